@@ -1,0 +1,309 @@
+Interface of the QP context cache
+=================================
+
+The cache holds queue-pair (QP) contexts for the scheduler as 64-byte lines
+that it owns through the NIC's CXL.cache agent. Eight slices, selected by
+``qpn[2:0]``, each hold 64 sets of 4 ways. This note gives what is seen at the
+ports and registers of ``qpc_cache`` and of the hardened slice ``qpc_slice``.
+A bench can be written from it alone.
+
+Clocks and resets
+-----------------
+
+=============  =====  ========================================================
+Port           Dir    Description
+=============  =====  ========================================================
+``clk``        in     Core clock, 1.0 GHz. Every port except ``axi_*`` is sampled on its rising edge.
+``csr_clk``    in     CSR clock, 500 MHz, made outside by dividing ``clk`` by two. Its rising edges coincide with rising edges of ``clk``.
+``rst_n``      in     Core reset, active low, asserted asynchronously, released synchronously inside.
+``csr_rst_n``  in     CSR port reset, active low, asserted asynchronously, released synchronously inside.
+``scan_en``    in     Scan shift enable. Held at 0 in functional mode.
+``test_mode``  in     Test mode. Held at 0 in functional mode.
+``scan_in``    in     Scan chain inputs, 108 bits (12 per slice, then 12 for the top).
+``scan_out``   out    Scan chain outputs, 108 bits, in the order of ``scan_in``.
+=============  =====  ========================================================
+
+Core reset (``rst_n`` low):
+
+* Every line is dropped, dirty lines too, and every open agent transaction
+  and scheduler tag is forgotten. The agent's cache side and the scheduler
+  must take the same reset.
+* CSRs return to their reset values. The AXI4-Lite slave is held idle as well,
+  because the registers behind it are in the core domain.
+* After ``rst_n`` rises, the release passes a two-stage synchronizer and a
+  distribution register, then each slice writes state I into all 64 sets
+  (64 cycles). Until that sweep ends, every ready and every valid output of
+  the block is low.
+  ``STATUS.ready`` reads 1 once all slices have swept.
+* The first transfer accepted after release is handled normally; nothing
+  before it is replayed.
+
+CSR reset (``csr_rst_n`` low) returns the AXI4-Lite slave to idle and aborts a
+transfer in progress without a response. The registers, counters, error log
+and the cache are untouched. While ``csr_rst_n`` is low, or ``rst_n`` is low or
+the sweep runs, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low.
+
+Scheduler ports
+---------------
+
+All are valid/ready channels, except ``sch_rsp``, which has no ready: the
+scheduler owns 256 tags and always accepts.
+
+====================  =====  =====  =================================================
+Port                  Dir    Width  Description
+====================  =====  =====  =================================================
+``sch_lkp_valid``     in     1      Lookup offered
+``sch_lkp_ready``     out    1      Lookup accepted when both are high
+``sch_lkp_qpn``       in     24     Queue pair number
+``sch_lkp_op``        in     3      Field operation, see below
+``sch_lkp_arg``       in     24     Operand of the field operation
+``sch_lkp_tag``       in     8      Returned with the response
+``sch_upd_valid``     in     1      Update writeback offered
+``sch_upd_ready``     out    1      Update accepted when both are high
+``sch_upd_qpn``       in     24     Queue pair number
+``sch_upd_data``      in     512    Line; only its device-owned words are used
+``sch_rsp_valid``     out    1      Response, one per accepted lookup
+``sch_rsp_tag``       out    8      The lookup's tag
+``sch_rsp_status``    out    2      Bit 0: the lookup missed. Bit 1: error, data is zero.
+``sch_rsp_data``      out    512    The line before the lookup's field operation
+====================  =====  =====  =================================================
+
+An update produces no response.
+
+Agent ports
+-----------
+
+An address is ``addr[51:6]`` of a 64-byte line. A context lives at
+``CTX_BASE + qpn * 64``, so ``qpn = addr[29:6]`` and a line is in the table
+when ``addr[51:30] == CTX_BASE[51:30]``. Transaction ids are
+``{slice[2:0], entry[4:0]}``.
+
+=====================  =====  =====  ================================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ================================================
+``agt_req_valid``      out    1      Request
+``agt_req_ready``      in     1
+``agt_req_op``         out    2      0 read own, 1 dirty evict, 2 clean evict
+``agt_req_addr``       out    46     ``[51:6]``
+``agt_req_id``         out    8      Transaction id
+``agt_snp_valid``      in     1      Invalidating snoop
+``agt_snp_ready``      out    1
+``agt_snp_addr``       in     46     ``[51:6]``
+``agt_snp_sid``        in     8      Snoop id
+``agt_srsp_valid``     out    1      Snoop response
+``agt_srsp_ready``     in     1
+``agt_srsp_sid``       out    8
+``agt_srsp_op``        out    1      0 invalid, 1 invalid with data (data follows on ``agt_wb``)
+``agt_fill_valid``     in     1      Fill data for a read own
+``agt_fill_ready``     out    1
+``agt_fill_id``        in     8      Transaction id of the read own
+``agt_fill_status``    in     1      1: error, the data is not usable
+``agt_fill_data``      in     512
+``agt_wb_valid``       out    1      Writeback data
+``agt_wb_ready``       in     1
+``agt_wb_id``          out    8      Transaction id, or the snoop id when ``agt_wb_snp`` is 1
+``agt_wb_snp``         out    1      Data of a snoop response
+``agt_wb_data``        out    512
+=====================  =====  =====  ================================================
+
+* A read own is answered by exactly one fill with its id. The agent may
+  return fills in any order.
+* A dirty evict is followed by exactly one ``agt_wb`` transfer with the same
+  id, in request order per slice. A clean evict has no data.
+* A snoop is answered by exactly one ``agt_srsp``. With op 1, exactly one
+  ``agt_wb`` transfer with ``agt_wb_snp`` = 1 and ``agt_wb_id`` = sid follows.
+  A snoop outside the table is answered with op 0 and goes to no slice.
+* The agent delivers a fill and a snoop for one line in the order in which
+  the host granted them, and the block keeps that order.
+* Writeback data waits in the line buffer, so a low ``agt_wb_ready`` never
+  stops responses or snoops.
+
+Context line
+------------
+
+A line is sixteen 32-bit words, word 0 in bits 31:0. The ownership map is
+fixed.
+
+=====  ===========  ========  ==============================================
+Word   Bits         Owner     Use
+=====  ===========  ========  ==============================================
+0      23:0         device    Send sequence number (SSN)
+1      23:0         device    Expected receive sequence number (RSN)
+2      23:0         device    Message sequence number (MSN)
+3      15:0         device    Send credits
+4-7    all          device    Scheduler state, opaque to the cache
+8-15   all          driver    QP state, keys and addresses, opaque to the cache
+=====  ===========  ========  ==============================================
+
+Unused upper bits of words 0 to 3 are device-owned and kept as written.
+
+Field operations
+----------------
+
+A lookup returns the line as it stood before its operation (fetch and
+operate), then applies the operation to the cached copy.
+
+===  ============  ==================================================
+op   Name          Effect on the cached line
+===  ============  ==================================================
+0    READ          None
+1    SSN_ADD       ``SSN = (SSN + arg) mod 2^24``
+2    RSN_ADD       ``RSN = (RSN + arg) mod 2^24``
+3    MSN_ADD       ``MSN = (MSN + arg) mod 2^24``
+4    CREDIT_ADD    ``credits = min(credits + arg[15:0], 65535)``
+5    CREDIT_SUB    ``credits = max(credits - arg[15:0], 0)``
+6-7  reserved      Treated as READ
+===  ============  ==================================================
+
+An update (``sch_upd``) writes words 0 to 7 of its data into the cached line
+and keeps words 8 to 15 of the cached copy. So an update built from a copy
+returned before a refetch cannot restore stale driver fields. An update to a
+QP that is not resident allocates the line first, as a lookup miss does.
+
+Ordering and outcomes
+---------------------
+
+* Lookups on one QP take effect in the order they were accepted, across
+  misses, snoops and refetches, and each response carries every earlier
+  lookup's operation on its QP. Responses to different QPs may return in any
+  order; the tag tells them apart.
+* An update is ordered before every lookup on its QP accepted in the same
+  cycle or later, and after every lookup on its QP whose response was
+  returned before the update was accepted. Between a lookup still in flight
+  and an update to the same QP the order is free. Updates on one QP take
+  effect in the order they were accepted.
+* A hit returns within 11 cycles (9 without contention), counted from the
+  accept cycle to the cycle in which ``sch_rsp_valid`` is high.
+* A miss allocates a tracker entry and a way, sends at most one read own per
+  line, and answers every lookup waiting on it in order after the fill.
+  A dirty victim is sent as a dirty evict with its data; a clean one as a
+  clean evict.
+* Snoop to a resident line: the slice answers invalid with data (device-owned
+  words from its newest copy, driver-owned words as last fetched), marks the
+  line refetch pending, sends a read own for it, and keeps serving lookups
+  from its own copy. When the refetched line arrives, its driver-owned words
+  replace the cached ones and the device-owned words of the newest device copy
+  are kept, including a copy in flight.
+* Snoop to a line in fill or refetch pending, or to a line not resident:
+  answered invalid without data.
+* Snoop to a line in evict pending: answered invalid with data from the
+  parked copy. The dirty evict's own writeback still follows.
+* Fill with error status: waiting lookups are answered with status bit 1 and
+  zero data, their operations are not applied, pending updates are dropped,
+  the line stays invalid and the error log records it. A refetch fill with
+  error keeps the cached copy and refetches again.
+* Tag parity error: the way is treated as invalid, the error log records it,
+  and the access proceeds as a miss. Device-owned updates made since the last
+  writeback of that line are lost.
+* Two snoops to one line back to back: the second finds the line refetch
+  pending and is answered invalid without data.
+* Stall: when no tracker entry, way or waiting slot is free, the operation is
+  retried inside the slice; the port's ready stays high while the slice's
+  queues have room. Order per QP is kept.
+
+CSR port (AXI4-Lite)
+--------------------
+
+A 32-bit AXI4-Lite slave with a 12-bit address, on ``csr_clk``. ``axi_*``
+ports: ``awvalid``, ``awready``, ``awaddr[11:0]``, ``wvalid``, ``wready``,
+``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``,
+``arvalid``, ``arready``, ``araddr[11:0]``, ``rvalid``, ``rready``,
+``rdata[31:0]``, ``rresp[1:0]``. Responses are OKAY; an unmapped address reads
+zero and ignores writes. Byte strobes are honoured on RW registers.
+
+===============  ======  ======  =========  ==========================================
+Offset           Name    Access  Reset      Fields
+===============  ======  ======  =========  ==========================================
+0x000            ID      RO      0x51500100 Identification
+0x004            CTRL    RW      0x1        bit 0 enable: lookups and updates accepted; bit 1 flush (W1, reads 0)
+0x008            BASE_LO RW      0x0        bits 31:30 are ``CTX_BASE[31:30]``, other bits read 0
+0x00C            BASE_HI RW      0x0        bits 19:0 are ``CTX_BASE[51:32]``
+0x010            STATUS  RO      --         bit 0 ready (sweep done), bit 1 flush busy
+0x014            ERRINJ  RW      0x0        bit 0 arm (W1, reads 0 once used), bits 6:4 slice: the next tag write in that slice stores a wrong parity bit
+0x018            ERRLOG  RW1C    0x0        bit 0 valid, bits 2:1 kind (1 tag parity, 2 fill error), bits 6:4 slice; write 1 to bit 0 to clear
+0x01C            ERRQPN  RO      0x0        QP number of the first logged error
+0x100 + 16*s     LKP_s   RO      0x0        Lookups accepted by slice s, wrapping
+0x104 + 16*s     HIT_s   RO      0x0        Lookup hits in slice s
+0x108 + 16*s     MISS_s  RO      0x0        Lookup misses in slice s
+0x10C + 16*s     SNP_s   RO      0x0        Snoops taken by slice s
+===============  ======  ======  =========  ==========================================
+
+* A write acts exactly once, on the core clock, at most four core cycles
+  after its response. A read returns the value held at most four core cycles
+  before its response.
+* Counters count every event exactly once. A lookup counts as a hit or a miss
+  once, when it first reaches the tag compare; a retried lookup is not counted
+  again.
+* Flush writes back every valid dirty line, invalidates every valid line,
+  and holds lookups and updates off (ready low) until done. Lines in a
+  pending state are left to complete.
+* The error log keeps the first error until cleared.
+
+Slice partition ports
+---------------------
+
+``qpc_slice`` has parameter ``TRACKER_ENTRIES`` (8 to 24, default 16). The
+hub drives every slice input from a register and registers every slice
+output it uses, except the grants, which are registered in the hub.
+
+====================  =====  =====  ==================================================
+Port                  Dir    Width  Description
+====================  =====  =====  ==================================================
+``clk``               in     1
+``rst_n``             in     1      Synchronous core reset, already synchronized
+``scan_en``           in     1
+``test_mode``         in     1
+``scan_in``           in     12
+``scan_out``          out    12
+``lkp_valid``         in     1      Lookup from the hub
+``lkp_ready``         out    1
+``lkp_qpn``           in     24
+``lkp_op``            in     3
+``lkp_arg``           in     24
+``lkp_tag``           in     8
+``wr_valid``          in     1      Write stream: a fill or an update
+``wr_ready``          out    1
+``wr_fill``           in     1      1 fill, 0 update
+``wr_entry``          in     5      Fill: tracker entry (``id[4:0]``)
+``wr_status``         in     1      Fill: error status
+``wr_qpn``            in     24     Update: QP number
+``wr_data``           in     512
+``snp_valid``         in     1      Snoop already found in the table
+``snp_ready``         out    1
+``snp_qpn``           in     24
+``snp_sid``           in     8
+``req_valid``         out    1      Agent request
+``req_ready``         in     1
+``req_op``            out    2
+``req_qpn``           out    24
+``req_entry``         out    5
+``srsp_valid``        out    1      Snoop response
+``srsp_ready``        in     1
+``srsp_sid``          out    8
+``srsp_op``           out    1
+``ret_req``           out    1      Request for the return stream, raised in S4
+``ret_grant``         in     1      Registered grant, seen when the line is in S6
+``wb_req``            out    1      Request for the writeback stream
+``wb_grant``          in     1      Registered grant for the writeback stream
+``out_valid``         out    1      A line leaves the slice this cycle
+``out_wb``            out    1      0 return, 1 writeback
+``out_tag``           out    8      Return: lookup tag
+``out_status``        out    2      Return: status
+``out_id``            out    8      Writeback: ``{3'b0, entry}`` or sid
+``out_snp``           out    1      Writeback: data of a snoop response
+``out_data``          out    512    Zero when ``out_valid`` is low
+``cfg_flush``         in     1      One-cycle pulse: start a flush
+``cfg_err_inject``    in     1      One-cycle pulse: corrupt the parity of the next tag write
+``sts_ready``         out    1      Sweep after reset done
+``sts_flush_busy``    out    1
+``evt_lookup``        out    1      One-cycle event pulses for the counters
+``evt_hit``           out    1
+``evt_miss``          out    1
+``evt_snoop``         out    1
+``err_valid``         out    1      One-cycle pulse: an error to log
+``err_kind``          out    2      1 tag parity, 2 fill error
+``err_qpn``           out    24
+====================  =====  =====  ==================================================
+
+Every valid and ready output of the slice comes straight from a register, so
+a handshake across the partition edge costs one gate level on each side.
