@@ -1,0 +1,361 @@
+// Snoop and fill dispatch from the agent, and the shared write stream to the slices.
+module hub_agent_in (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+  input  logic              port_enable,
+  input  logic              core_ready,
+  input  logic [51:30]      ctx_base,
+
+  // AGENT SNOOPS
+  input  logic              agt_snp_valid,
+  output logic              agt_snp_ready,
+  input  logic [51:6]       agt_snp_addr,
+  input  logic [7:0]        agt_snp_sid,
+
+  // AGENT FILLS
+  input  logic              agt_fill_valid,
+  output logic              agt_fill_ready,
+  input  logic [7:0]        agt_fill_id,
+  input  logic              agt_fill_status,
+  input  logic [511:0]      agt_fill_data,
+
+  // UPDATES FROM THE SCHEDULER
+  input  logic              upd_valid,
+  input  logic [23:0]       upd_qpn,
+  input  logic [511:0]      upd_data,
+  output logic              upd_take,
+
+  // SNOOPS OUTSIDE THE TABLE
+  output logic              outside_valid,
+  output logic [7:0]        outside_sid,
+  input  logic              outside_take,
+
+  // SLICE SNOOP PORTS
+  output logic [7:0]        snp_valid,
+  input  logic [7:0]        snp_ready,
+  output logic [7:0][23:0]  snp_qpn,
+  output logic [7:0][7:0]   snp_sid,
+
+  // SLICE WRITE STREAM
+  output logic [7:0]        wr_valid,
+  input  logic [7:0]        wr_ready,
+  output logic              wr_fill,
+  output logic [4:0]        wr_entry,
+  output logic              wr_status,
+  output logic [23:0]       wr_qpn,
+  output logic [511:0]      wr_data
+);
+
+  localparam int DEPTH = 4;
+  localparam int ENTRY_BITS = 29;   // qpn[23:3], sid
+
+  // SNOOP INPUT REGISTER
+  logic        snoop_ready;
+  logic        snoop_accept;
+  logic        snoop_valid;
+  logic [51:6] snoop_addr;
+  logic [7:0]  snoop_sid;
+  logic        snoop_gclk;
+  logic        snoop_in_table;
+  logic [2:0]  snoop_slice;
+
+  assign agt_snp_ready = snoop_ready & port_enable;
+  assign snoop_accept = agt_snp_valid & agt_snp_ready;
+
+  clock_gate u_gate_snoop (
+    .clk     (clk),
+    .enable  (snoop_accept),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (snoop_gclk)
+  );
+
+  always_ff @(posedge snoop_gclk) begin
+    snoop_addr <= agt_snp_addr;
+    snoop_sid <= agt_snp_sid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      snoop_valid <= 1'b0;
+    else
+      snoop_valid <= snoop_accept;
+  end
+
+  // In the table when addr[51:30] matches CTX_BASE, which is aligned to 1 GiB
+  assign snoop_in_table = snoop_addr[51:30] == ctx_base;
+  assign snoop_slice = snoop_addr[8:6];
+
+  // FILL REGISTER
+  // One fill is held at a time. Its place among the snoops of its slice is kept as the
+  // number of older snoops still queued for that slice (fill_ahead).
+  logic         fill_ready;
+  logic         fill_accept;
+  logic         fill_valid;
+  logic         fill_valid_next;
+  logic         fill_placed;
+  logic [7:0]   fill_id;
+  logic         fill_status;
+  logic [511:0] fill_data;
+  logic         fill_gclk;
+  logic [2:0]   fill_slice;
+  logic [2:0]   fill_ahead;
+  logic         fill_go;
+  logic         update_go;
+
+  assign agt_fill_ready = fill_ready & port_enable;
+  assign fill_accept = agt_fill_valid & agt_fill_ready;
+  assign fill_valid_next = (fill_valid & ~fill_go) | fill_accept;
+  assign fill_slice = fill_id[7:5];
+
+  clock_gate u_gate_fill (
+    .clk     (clk),
+    .enable  (fill_accept),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (fill_gclk)
+  );
+
+  always_ff @(posedge fill_gclk) begin
+    fill_id <= agt_fill_id;
+    fill_status <= agt_fill_status;
+    fill_data <= agt_fill_data;
+  end
+
+  // PER-SLICE SNOOP QUEUES
+  logic [7:0]       room;
+  logic [7:0][2:0]  count_after_pop;
+  logic [7:0]       pop;
+
+  for (genvar s = 0; s < 8; s++) begin : g_queue
+    logic [ENTRY_BITS-1:0] entry [DEPTH];
+    logic [1:0]            read_ptr;
+    logic [1:0]            write_ptr;
+    logic [2:0]            count;
+    logic [2:0]            count_next;
+    logic                  queued;
+    logic                  push;
+    logic                  out_valid;
+    logic [20:0]           out_qpn;
+    logic [7:0]            out_sid;
+    logic                  out_taken;
+    logic                  out_free;
+    logic                  fill_first;
+    logic                  out_gclk;
+
+    assign queued = count != 3'd0;
+    assign push = snoop_valid & snoop_in_table & (snoop_slice == 3'(s));
+
+    // A placed fill with no older snoop left goes first. The slice takes it in the cycle
+    // it is offered, so a snoop popped in that cycle still reaches the slice after it.
+    assign fill_first = fill_valid & fill_placed & (fill_slice == 3'(s)) & (fill_ahead == 3'd0);
+    assign out_taken = out_valid & snp_ready[s];
+    assign out_free = ~out_valid | out_taken;
+    assign pop[s] = queued & out_free & ~fill_first;
+
+    assign count_next = count + 3'(push) - 3'(pop[s]);
+    assign count_after_pop[s] = count - 3'(pop[s]);
+    assign room[s] = count_next <= 3'(DEPTH - 2);
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic write;
+      logic entry_gclk;
+      logic [ENTRY_BITS-1:0] value;
+
+      assign write = push & (write_ptr == 2'(e));
+
+      clock_gate u_gate_entry (
+        .clk     (clk),
+        .enable  (write),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .gclk    (entry_gclk)
+      );
+
+      always_ff @(posedge entry_gclk) begin
+        value <= {snoop_addr[29:9], snoop_sid};
+      end
+
+      assign entry[e] = value;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_ptr <= 2'd0;
+        write_ptr <= 2'd0;
+        count <= 3'd0;
+      end else begin
+        read_ptr <= read_ptr + 2'(pop[s]);
+        write_ptr <= write_ptr + 2'(push);
+        count <= count_next;
+      end
+    end
+
+    // Slice snoop register
+    clock_gate u_gate_out (
+      .clk     (clk),
+      .enable  (pop[s]),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .gclk    (out_gclk)
+    );
+
+    always_ff @(posedge out_gclk) begin
+      {out_qpn, out_sid} <= entry[read_ptr];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        out_valid <= 1'b0;
+      else
+        out_valid <= (out_valid & ~out_taken) | pop[s];
+    end
+
+    assign snp_valid[s] = out_valid;
+    assign snp_qpn[s] = {out_qpn, 3'(s)};
+    assign snp_sid[s] = out_sid;
+  end
+
+  // FILL ORDER
+  logic fill_out_free;
+
+  assign fill_out_free = ~snp_valid[fill_slice] | snp_ready[fill_slice];
+
+  always_ff @(posedge clk) begin
+    if (reset || !fill_valid || fill_go) begin
+      fill_placed <= 1'b0;
+      fill_ahead <= 3'd0;
+    end else if (!fill_placed) begin
+      fill_placed <= 1'b1;
+      fill_ahead <= count_after_pop[fill_slice];
+    end else begin
+      fill_ahead <= fill_ahead - 3'(pop[fill_slice]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_valid <= 1'b0;
+      fill_ready <= 1'b0;
+    end else begin
+      fill_valid <= fill_valid_next;
+      fill_ready <= core_ready & ~fill_valid_next;
+    end
+  end
+
+  // WRITE STREAM REGISTER
+  // One register feeds every slice. A slice takes a fill in the cycle it is offered, and
+  // an update when wr_ready is high. The update stays in its input register until the
+  // slice takes it, so a fill can replace a waiting update, which may itself be waiting
+  // in the slice for that fill.
+  logic [7:0]   stream_valid;
+  logic         stream_fill;
+  logic         stream_any;
+  logic         update_taken;
+  logic         stream_free;
+  logic         stream_load;
+  logic         stream_gclk;
+  logic [2:0]   stream_slice;
+
+  assign stream_any = |stream_valid;
+  assign update_taken = ~stream_fill & (|(stream_valid & wr_ready));
+  assign stream_free = ~stream_any | stream_fill | update_taken;
+  assign fill_go = fill_valid & fill_placed & (fill_ahead == 3'd0) & fill_out_free;
+  assign update_go = upd_valid & stream_free & ~update_taken & ~fill_go;
+  assign stream_load = fill_go | update_go;
+  assign stream_slice = fill_go ? fill_slice : upd_qpn[2:0];
+  assign upd_take = update_taken;
+
+  clock_gate u_gate_stream (
+    .clk     (clk),
+    .enable  (stream_load),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (stream_gclk)
+  );
+
+  always_ff @(posedge stream_gclk) begin
+    wr_entry <= fill_id[4:0];
+    wr_status <= fill_status;
+    wr_qpn <= upd_qpn;
+    wr_data <= fill_go ? fill_data : upd_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_valid <= 8'd0;
+      stream_fill <= 1'b0;
+    end else if (stream_load) begin
+      stream_valid <= 8'd1 << stream_slice;
+      stream_fill <= fill_go;
+    end else if (stream_free) begin
+      stream_valid <= 8'd0;
+      stream_fill <= 1'b0;
+    end
+  end
+
+  assign wr_valid = stream_valid;
+  assign wr_fill = stream_fill;
+
+  // SNOOPS OUTSIDE THE TABLE
+  logic [7:0] outside_entry [DEPTH];
+  logic [1:0] outside_read_ptr;
+  logic [1:0] outside_write_ptr;
+  logic [2:0] outside_count;
+  logic [2:0] outside_count_next;
+  logic       outside_push;
+  logic       outside_pop;
+  logic       outside_room;
+
+  assign outside_push = snoop_valid & ~snoop_in_table;
+  assign outside_pop = outside_take & outside_valid;
+  assign outside_count_next = outside_count + 3'(outside_push) - 3'(outside_pop);
+  assign outside_room = outside_count_next <= 3'(DEPTH - 2);
+  assign outside_valid = outside_count != 3'd0;
+  assign outside_sid = outside_entry[outside_read_ptr];
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_outside
+    logic write;
+    logic entry_gclk;
+    logic [7:0] value;
+
+    assign write = outside_push & (outside_write_ptr == 2'(e));
+
+    clock_gate u_gate_entry (
+      .clk     (clk),
+      .enable  (write),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .gclk    (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      value <= snoop_sid;
+    end
+
+    assign outside_entry[e] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outside_read_ptr <= 2'd0;
+      outside_write_ptr <= 2'd0;
+      outside_count <= 3'd0;
+    end else begin
+      outside_read_ptr <= outside_read_ptr + 2'(outside_pop);
+      outside_write_ptr <= outside_write_ptr + 2'(outside_push);
+      outside_count <= outside_count_next;
+    end
+  end
+
+  // SNOOP READY
+  // As for lookups, every queue keeps room for the snoop in the input register and one more.
+  always_ff @(posedge clk) begin
+    if (reset)
+      snoop_ready <= 1'b0;
+    else
+      snoop_ready <= core_ready & (&room) & outside_room;
+  end
+
+endmodule

@@ -1,0 +1,404 @@
+// Requests, snoop responses and the writeback stream from the slices to the agent.
+module hub_agent_out (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+  input  logic              port_enable,
+  input  logic [51:30]      ctx_base,
+
+  // SLICE REQUESTS
+  input  logic [7:0]        req_valid,
+  output logic [7:0]        req_ready,
+  input  logic [7:0][1:0]   req_op,
+  input  logic [7:0][23:0]  req_qpn,
+  input  logic [7:0][4:0]   req_entry,
+
+  // AGENT REQUESTS
+  output logic              agt_req_valid,
+  input  logic              agt_req_ready,
+  output logic [1:0]        agt_req_op,
+  output logic [51:6]       agt_req_addr,
+  output logic [7:0]        agt_req_id,
+
+  // SLICE SNOOP RESPONSES
+  input  logic [7:0]        srsp_valid,
+  output logic [7:0]        srsp_ready,
+  input  logic [7:0][7:0]   srsp_sid,
+  input  logic [7:0]        srsp_op,
+
+  // SNOOPS OUTSIDE THE TABLE
+  input  logic              outside_valid,
+  input  logic [7:0]        outside_sid,
+  output logic              outside_take,
+
+  // AGENT SNOOP RESPONSES
+  output logic              agt_srsp_valid,
+  input  logic              agt_srsp_ready,
+  output logic [7:0]        agt_srsp_sid,
+  output logic              agt_srsp_op,
+
+  // WRITEBACK STREAM REQUESTS AND GRANTS
+  input  logic [7:0]        wb_req,
+  input  logic [7:0]        ret_req,
+  output logic [7:0]        wb_claim,
+  output logic [7:0]        wb_grant,
+
+  // SLICE OUTPUTS
+  input  logic [7:0]        out_valid,
+  input  logic [7:0]        out_wb,
+  input  logic [7:0][7:0]   out_id,
+  input  logic [7:0]        out_snp,
+  input  logic [7:0][511:0] out_data,
+
+  // AGENT WRITEBACK DATA
+  output logic              agt_wb_valid,
+  input  logic              agt_wb_ready,
+  output logic [7:0]        agt_wb_id,
+  output logic              agt_wb_snp,
+  output logic [511:0]      agt_wb_data
+);
+
+  localparam logic [1:0] OP_DIRTY_EVICT = 2'd1;
+
+  // REQUEST CAPTURE
+  logic [7:0]        request_held;
+  logic [7:0][1:0]   request_op;
+  logic [7:0][20:0]  request_qpn;
+  logic [7:0][4:0]   request_entry;
+  logic [7:0]        request_win;
+  logic              request_out_valid;
+  logic              request_out_load;
+  logic [2:0]        request_out_slice;
+
+  assign request_out_load = (|request_held) & (~request_out_valid | agt_req_ready);
+
+  for (genvar s = 0; s < 8; s++) begin : g_request
+    logic accept;
+    logic held_next;
+    logic capture_gclk;
+
+    assign accept = req_valid[s] & req_ready[s];
+    assign held_next = (request_held[s] & ~(request_out_load & request_win[s])) | accept;
+
+    clock_gate u_gate_capture (
+      .clk     (clk),
+      .enable  (accept),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .gclk    (capture_gclk)
+    );
+
+    logic [1:0]  op;
+    logic [20:0] qpn;
+    logic [4:0]  entry;
+
+    always_ff @(posedge capture_gclk) begin
+      op <= req_op[s];
+      qpn <= req_qpn[s][23:3];
+      entry <= req_entry[s];
+    end
+
+    assign request_op[s] = op;
+    assign request_qpn[s] = qpn;
+    assign request_entry[s] = entry;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        request_held[s] <= 1'b0;
+        req_ready[s] <= 1'b0;
+      end else begin
+        request_held[s] <= held_next;
+        req_ready[s] <= ~held_next;
+      end
+    end
+  end
+
+  hub_arbiter #(
+    .WIDTH (8)
+  ) u_request_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .request (request_held),
+    .advance (request_out_load),
+    .grant   (request_win)
+  );
+
+  // REQUEST OUTPUT REGISTER
+  logic [1:0]  request_pick_op;
+  logic [20:0] request_pick_qpn;
+  logic [4:0]  request_pick_entry;
+  logic [2:0]  request_pick_slice;
+  logic        request_gclk;
+
+  always_comb begin
+    request_pick_op = 2'd0;
+    request_pick_qpn = 21'd0;
+    request_pick_entry = 5'd0;
+    request_pick_slice = 3'd0;
+    for (int s = 0; s < 8; s++) begin
+      request_pick_op = request_pick_op | (request_op[s] & {2{request_win[s]}});
+      request_pick_qpn = request_pick_qpn | (request_qpn[s] & {21{request_win[s]}});
+      request_pick_entry = request_pick_entry | (request_entry[s] & {5{request_win[s]}});
+      request_pick_slice = request_pick_slice | (3'(s) & {3{request_win[s]}});
+    end
+  end
+
+  clock_gate u_gate_request (
+    .clk     (clk),
+    .enable  (request_out_load),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (request_gclk)
+  );
+
+  always_ff @(posedge request_gclk) begin
+    agt_req_op <= request_pick_op;
+    agt_req_addr <= {ctx_base, request_pick_qpn, request_pick_slice};
+    agt_req_id <= {request_pick_slice, request_pick_entry};
+    request_out_slice <= request_pick_slice;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      request_out_valid <= 1'b0;
+    else
+      request_out_valid <= request_out_load | (request_out_valid & ~agt_req_ready);
+  end
+
+  assign agt_req_valid = request_out_valid & port_enable;
+
+  // SNOOP RESPONSE CAPTURE
+  // Source 8 is the queue of snoops answered outside the table.
+  logic [7:0]       response_held;
+  logic [7:0][7:0]  response_sid;
+  logic [7:0]       response_op;
+  logic [8:0]       response_win;
+  logic             response_out_valid;
+  logic             response_out_load;
+  logic [8:0]       response_source;
+  logic [3:0]       response_out_source;
+
+  assign response_source = {outside_valid, response_held};
+  assign response_out_load = (|response_source) & (~response_out_valid | agt_srsp_ready);
+  assign outside_take = response_out_load & response_win[8];
+
+  for (genvar s = 0; s < 8; s++) begin : g_response
+    logic accept;
+    logic held_next;
+    logic capture_gclk;
+
+    assign accept = srsp_valid[s] & srsp_ready[s];
+    assign held_next = (response_held[s] & ~(response_out_load & response_win[s])) | accept;
+
+    clock_gate u_gate_capture (
+      .clk     (clk),
+      .enable  (accept),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .gclk    (capture_gclk)
+    );
+
+    logic [7:0] sid;
+    logic       op;
+
+    always_ff @(posedge capture_gclk) begin
+      sid <= srsp_sid[s];
+      op <= srsp_op[s];
+    end
+
+    assign response_sid[s] = sid;
+    assign response_op[s] = op;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        response_held[s] <= 1'b0;
+        srsp_ready[s] <= 1'b0;
+      end else begin
+        response_held[s] <= held_next;
+        srsp_ready[s] <= ~held_next;
+      end
+    end
+  end
+
+  hub_arbiter #(
+    .WIDTH (9)
+  ) u_response_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .request (response_source),
+    .advance (response_out_load),
+    .grant   (response_win)
+  );
+
+  // SNOOP RESPONSE OUTPUT REGISTER
+  logic [7:0] response_pick_sid;
+  logic       response_pick_op;
+  logic [3:0] response_pick_source;
+  logic       response_gclk;
+
+  always_comb begin
+    response_pick_sid = outside_sid & {8{response_win[8]}};
+    response_pick_op = 1'b0;
+    response_pick_source = {response_win[8], 3'd0};
+    for (int s = 0; s < 8; s++) begin
+      response_pick_sid = response_pick_sid | (response_sid[s] & {8{response_win[s]}});
+      response_pick_op = response_pick_op | (response_op[s] & response_win[s]);
+      response_pick_source = response_pick_source | (4'(s) & {4{response_win[s]}});
+    end
+  end
+
+  clock_gate u_gate_response (
+    .clk     (clk),
+    .enable  (response_out_load),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (response_gclk)
+  );
+
+  always_ff @(posedge response_gclk) begin
+    agt_srsp_sid <= response_pick_sid;
+    agt_srsp_op <= response_pick_op;
+    response_out_source <= response_pick_source;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      response_out_valid <= 1'b0;
+    else
+      response_out_valid <= response_out_load | (response_out_valid & ~agt_srsp_ready);
+  end
+
+  assign agt_srsp_valid = response_out_valid & port_enable;
+
+  // WRITEBACK ORDER
+  // A slice gets no writeback grant while it has a dirty evict or a snoop response with
+  // data between its outputs and the agent ports, so the data never passes its request.
+  logic [7:0] data_pending;
+  logic [7:0] wb_blocked;
+
+  for (genvar s = 0; s < 8; s++) begin : g_order
+    assign data_pending[s] = (req_valid[s] & (req_op[s] == OP_DIRTY_EVICT))
+                           | (srsp_valid[s] & srsp_op[s])
+                           | (request_held[s] & (request_op[s] == OP_DIRTY_EVICT))
+                           | (response_held[s] & response_op[s])
+                           | (request_out_valid & (agt_req_op == OP_DIRTY_EVICT) & (request_out_slice == 3'(s)))
+                           | (response_out_valid & agt_srsp_op & (response_out_source == 4'(s)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      wb_blocked <= 8'd0;
+    else
+      wb_blocked <= data_pending;
+  end
+
+  // WRITEBACK GRANT
+  // The band and output registers hold two lines. A grant is given only while the
+  // lines already granted leave room, so the band register never has to hold a line
+  // with another arriving. A slice that asks for both streams is offered them in
+  // alternate cycles.
+  logic       wb_phase;
+  logic       wb_band_valid;
+  logic       wb_out_valid;
+  logic [1:0] wb_lines;
+  logic       wb_room;
+  logic [7:0] wb_can;
+  logic [7:0] wb_winner;
+
+  assign wb_lines = 2'(wb_band_valid) + 2'(wb_out_valid) + 2'(|wb_grant);
+  assign wb_room = wb_lines <= 2'd1;
+  assign wb_can = wb_req & ~wb_blocked & {8{wb_room}};
+  assign wb_claim = wb_can & {8{wb_phase}};
+
+  hub_arbiter #(
+    .WIDTH (8)
+  ) u_wb_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .request (wb_can & ({8{wb_phase}} | ~ret_req)),
+    .advance (1'b1),
+    .grant   (wb_winner)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wb_grant <= 8'd0;
+      wb_phase <= 1'b0;
+    end else begin
+      wb_grant <= wb_winner;
+      wb_phase <= ~wb_phase;
+    end
+  end
+
+  // WRITEBACK BAND MERGE
+  logic         merge_valid;
+  logic [7:0]   merge_id;
+  logic         merge_snp;
+  logic [511:0] merge_data;
+
+  always_comb begin
+    merge_valid = 1'b0;
+    merge_id = 8'd0;
+    merge_snp = 1'b0;
+    merge_data = 512'd0;
+    for (int s = 0; s < 8; s++) begin
+      merge_valid = merge_valid | (out_valid[s] & out_wb[s] & wb_grant[s]);
+      merge_id = merge_id | (out_id[s] & {8{wb_grant[s]}});
+      merge_snp = merge_snp | (out_snp[s] & wb_grant[s]);
+      merge_data = merge_data | (out_data[s] & {512{wb_grant[s]}});
+    end
+  end
+
+  // WRITEBACK BAND REGISTER
+  logic [7:0]   wb_band_id;
+  logic         wb_band_snp;
+  logic [511:0] wb_band_data;
+  logic         wb_band_gclk;
+  logic         wb_out_load;
+
+  assign wb_out_load = wb_band_valid & (~wb_out_valid | agt_wb_ready);
+
+  clock_gate u_gate_wb_band (
+    .clk     (clk),
+    .enable  (|wb_grant),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (wb_band_gclk)
+  );
+
+  always_ff @(posedge wb_band_gclk) begin
+    wb_band_id <= merge_id;
+    wb_band_snp <= merge_snp;
+    wb_band_data <= merge_data;
+  end
+
+  // WRITEBACK OUTPUT REGISTER
+  logic wb_out_gclk;
+
+  clock_gate u_gate_wb_out (
+    .clk     (clk),
+    .enable  (wb_out_load),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (wb_out_gclk)
+  );
+
+  always_ff @(posedge wb_out_gclk) begin
+    agt_wb_id <= wb_band_id;
+    agt_wb_snp <= wb_band_snp;
+    agt_wb_data <= wb_band_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wb_band_valid <= 1'b0;
+      wb_out_valid <= 1'b0;
+    end else begin
+      wb_band_valid <= merge_valid | (wb_band_valid & ~wb_out_load);
+      wb_out_valid <= wb_out_load | (wb_out_valid & ~agt_wb_ready);
+    end
+  end
+
+  assign agt_wb_valid = wb_out_valid & port_enable;
+
+endmodule

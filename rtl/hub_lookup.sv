@@ -1,0 +1,194 @@
+// Lookup and update intake from the scheduler, with one lookup queue per slice.
+module hub_lookup (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+  input  logic              port_enable,
+  input  logic              accept_enable,
+
+  // SCHEDULER LOOKUP
+  input  logic              sch_lkp_valid,
+  output logic              sch_lkp_ready,
+  input  logic [23:0]       sch_lkp_qpn,
+  input  logic [2:0]        sch_lkp_op,
+  input  logic [23:0]       sch_lkp_arg,
+  input  logic [7:0]        sch_lkp_tag,
+
+  // SCHEDULER UPDATE
+  input  logic              sch_upd_valid,
+  output logic              sch_upd_ready,
+  input  logic [23:0]       sch_upd_qpn,
+  input  logic [511:0]      sch_upd_data,
+
+  // UPDATE TO THE WRITE STREAM
+  output logic              upd_valid,
+  output logic [23:0]       upd_qpn,
+  output logic [511:0]      upd_data,
+  input  logic              upd_take,
+
+  // SLICE LOOKUP PORTS
+  output logic [7:0]        lkp_valid,
+  input  logic [7:0]        lkp_ready,
+  output logic [7:0][23:0]  lkp_qpn,
+  output logic [7:0][2:0]   lkp_op,
+  output logic [7:0][23:0]  lkp_arg,
+  output logic [7:0][7:0]   lkp_tag
+);
+
+  localparam int DEPTH = 4;
+  localparam int ENTRY_BITS = 56;   // qpn[23:3], op, arg, tag
+
+  // LOOKUP INPUT REGISTER
+  logic                  lookup_ready;
+  logic                  lookup_accept;
+  logic                  in_valid;
+  logic [23:0]           in_qpn;
+  logic [2:0]            in_op;
+  logic [23:0]           in_arg;
+  logic [7:0]            in_tag;
+  logic                  in_gclk;
+  logic [ENTRY_BITS-1:0] in_word;
+
+  assign sch_lkp_ready = lookup_ready & port_enable;
+  assign lookup_accept = sch_lkp_valid & sch_lkp_ready;
+
+  clock_gate u_gate_in (
+    .clk     (clk),
+    .enable  (lookup_accept),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (in_gclk)
+  );
+
+  always_ff @(posedge in_gclk) begin
+    in_qpn <= sch_lkp_qpn;
+    in_op <= sch_lkp_op;
+    in_arg <= sch_lkp_arg;
+    in_tag <= sch_lkp_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      in_valid <= 1'b0;
+    else
+      in_valid <= lookup_accept;
+  end
+
+  assign in_word = {in_qpn[23:3], in_op, in_arg, in_tag};
+
+  // UPDATE INPUT REGISTER
+  logic update_ready;
+  logic update_accept;
+  logic update_valid_next;
+  logic upd_gclk;
+
+  assign sch_upd_ready = update_ready & port_enable;
+  assign update_accept = sch_upd_valid & sch_upd_ready;
+  assign update_valid_next = (upd_valid & ~upd_take) | update_accept;
+
+  clock_gate u_gate_upd (
+    .clk     (clk),
+    .enable  (update_accept),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (upd_gclk)
+  );
+
+  always_ff @(posedge upd_gclk) begin
+    upd_qpn <= sch_upd_qpn;
+    upd_data <= sch_upd_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      upd_valid <= 1'b0;
+      update_ready <= 1'b0;
+    end else begin
+      upd_valid <= update_valid_next;
+      update_ready <= accept_enable & ~update_valid_next;
+    end
+  end
+
+  // PER-SLICE QUEUES
+  logic [7:0] room;
+
+  for (genvar s = 0; s < 8; s++) begin : g_queue
+    logic [ENTRY_BITS-1:0]            entry [DEPTH];
+    logic [1:0]                       read_ptr;
+    logic [1:0]                       write_ptr;
+    logic [2:0]                       count;
+    logic [2:0]                       count_next;
+    logic                             queued;
+    logic                             in_here;
+    logic                             held;
+    logic                             take;
+    logic                             pop;
+    logic                             push;
+    logic [ENTRY_BITS-1:0]            out_word;
+
+    assign queued = count != 3'd0;
+    assign in_here = in_valid & (in_qpn[2:0] == 3'(s));
+
+    // An update to this slice, accepted in this cycle or earlier, is taken by the slice first
+    assign held = upd_valid & (upd_qpn[2:0] == 3'(s));
+
+    // Head of the queue, or the input register when the queue is empty
+    assign out_word = queued ? entry[read_ptr] : in_word;
+    assign lkp_valid[s] = (queued | in_here) & ~held;
+    assign lkp_qpn[s] = {out_word[55:35], 3'(s)};
+    assign lkp_op[s] = out_word[34:32];
+    assign lkp_arg[s] = out_word[31:8];
+    assign lkp_tag[s] = out_word[7:0];
+
+    assign take = lkp_valid[s] & lkp_ready[s];
+    assign pop = take & queued;
+    assign push = in_here & ~(take & ~queued);
+    assign count_next = count + 3'(push) - 3'(pop);
+    assign room[s] = count_next <= 3'(DEPTH - 2);
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic write;
+      logic entry_gclk;
+      logic [ENTRY_BITS-1:0] value;
+
+      assign write = push & (write_ptr == 2'(e));
+
+      clock_gate u_gate_entry (
+        .clk     (clk),
+        .enable  (write),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .gclk    (entry_gclk)
+      );
+
+      always_ff @(posedge entry_gclk) begin
+        value <= in_word;
+      end
+
+      assign entry[e] = value;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_ptr <= 2'd0;
+        write_ptr <= 2'd0;
+        count <= 3'd0;
+      end else begin
+        read_ptr <= read_ptr + 2'(pop);
+        write_ptr <= write_ptr + 2'(push);
+        count <= count_next;
+      end
+    end
+  end
+
+  // LOOKUP READY
+  // The input register is assumed full, so every queue keeps two entries free, for the
+  // lookup in the input register and for one accepted in the cycle that this ready covers.
+  always_ff @(posedge clk) begin
+    if (reset)
+      lookup_ready <= 1'b0;
+    else
+      lookup_ready <= accept_enable & (&room);
+  end
+
+endmodule
