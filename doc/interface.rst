@@ -19,8 +19,8 @@ Port           Dir    Description
 ``csr_rst_n``  in     CSR port reset, active low, asserted asynchronously, released synchronously inside.
 ``scan_en``    in     Scan shift enable. Held at 0 in functional mode.
 ``test_mode``  in     Test mode. Held at 0 in functional mode.
-``scan_in``    in     Scan chain inputs, 108 bits (12 per slice, then 12 for the top).
-``scan_out``   out    Scan chain outputs, 108 bits, in the order of ``scan_in``.
+``scan_in``    in     Scan chain inputs, 144 bits. Bits 16s to 16s+15 feed slice s, bits 128 to 143 the top.
+``scan_out``   out    Scan chain outputs, 144 bits, in the order of ``scan_in``.
 =============  =====  ========================================================
 
 Core reset (``rst_n`` low):
@@ -114,7 +114,8 @@ Port                   Dir    Width  Description
   ``agt_wb`` transfer with ``agt_wb_snp`` = 1 and ``agt_wb_id`` = sid follows.
   A snoop outside the table is answered with op 0 and goes to no slice.
 * The agent delivers a fill and a snoop for one line in the order in which
-  the host granted them, and the block keeps that order.
+  the host granted them, and the block keeps that order. A fill and a snoop
+  accepted in the same cycle are taken as fill first.
 * Writeback data waits in the line buffer, so a low ``agt_wb_ready`` never
   stops responses or snoops.
 
@@ -211,22 +212,22 @@ ports: ``awvalid``, ``awready``, ``awaddr[11:0]``, ``wvalid``, ``wready``,
 ``rdata[31:0]``, ``rresp[1:0]``. Responses are OKAY; an unmapped address reads
 zero and ignores writes. Byte strobes are honoured on RW registers.
 
-===============  ======  ======  =========  ==========================================
-Offset           Name    Access  Reset      Fields
-===============  ======  ======  =========  ==========================================
-0x000            ID      RO      0x51500100 Identification
-0x004            CTRL    RW      0x1        bit 0 enable: lookups and updates accepted; bit 1 flush (W1, reads 0)
-0x008            BASE_LO RW      0x0        bits 31:30 are ``CTX_BASE[31:30]``, other bits read 0
-0x00C            BASE_HI RW      0x0        bits 19:0 are ``CTX_BASE[51:32]``
-0x010            STATUS  RO      --         bit 0 ready (sweep done), bit 1 flush busy
-0x014            ERRINJ  RW      0x0        bit 0 arm (W1, reads 0 once used), bits 6:4 slice: the next tag write in that slice stores a wrong parity bit
-0x018            ERRLOG  RW1C    0x0        bit 0 valid, bits 2:1 kind (1 tag parity, 2 fill error), bits 6:4 slice; write 1 to bit 0 to clear
-0x01C            ERRQPN  RO      0x0        QP number of the first logged error
-0x100 + 16*s     LKP_s   RO      0x0        Lookups accepted by slice s, wrapping
-0x104 + 16*s     HIT_s   RO      0x0        Lookup hits in slice s
-0x108 + 16*s     MISS_s  RO      0x0        Lookup misses in slice s
-0x10C + 16*s     SNP_s   RO      0x0        Snoops taken by slice s
-===============  ======  ======  =========  ==========================================
+============  =======  ======  ==========  ==================================================================================================================
+Offset        Name     Access  Reset       Fields
+============  =======  ======  ==========  ==================================================================================================================
+0x000         ID       RO      0x51500100  Identification
+0x004         CTRL     RW      0x00000001  bit 0 enable: lookups and updates accepted; bit 1 flush (write 1, reads 0)
+0x008         BASE_LO  RW      0x00000000  bits 31:30 are ``CTX_BASE[31:30]``, other bits read 0
+0x00C         BASE_HI  RW      0x00000000  bits 19:0 are ``CTX_BASE[51:32]``
+0x010         STATUS   RO      --          bit 0 ready (sweep done), bit 1 flush busy
+0x014         ERRINJ   RW      0x00000000  bit 0 arm (write 1, reads 0 once used), bits 6:4 slice: the next tag write in that slice stores a wrong parity bit
+0x018         ERRLOG   RW1C    0x00000000  bit 0 valid, bits 2:1 kind (1 tag parity, 2 fill error), bits 6:4 slice; write 1 to bit 0 to clear
+0x01C         ERRQPN   RO      0x00000000  QP number of the logged error
+0x100 + 16*s  LKP_s    RO      0x00000000  Lookups accepted by slice s, wrapping
+0x104 + 16*s  HIT_s    RO      0x00000000  Lookup hits in slice s
+0x108 + 16*s  MISS_s   RO      0x00000000  Lookup misses in slice s
+0x10C + 16*s  SNP_s    RO      0x00000000  Snoops taken by slice s
+============  =======  ======  ==========  ==================================================================================================================
 
 * A write acts exactly once, on the core clock, at most four core cycles
   after its response. A read returns the value held at most four core cycles
@@ -244,7 +245,9 @@ Slice partition ports
 
 ``qpc_slice`` has parameter ``TRACKER_ENTRIES`` (8 to 24, default 16). The
 hub drives every slice input from a register and registers every slice
-output it uses, except the grants, which are registered in the hub.
+output it uses, except the grants, which are registered in the hub. The
+lookup inputs also pass a 2:1 multiplexer and the slice decode after the hub
+input register, because a lookup skips its queue when the queue is empty.
 
 ====================  =====  =====  ==================================================
 Port                  Dir    Width  Description
@@ -253,8 +256,8 @@ Port                  Dir    Width  Description
 ``rst_n``             in     1      Synchronous core reset, already synchronized
 ``scan_en``           in     1
 ``test_mode``         in     1
-``scan_in``           in     12
-``scan_out``          out    12
+``scan_in``           in     16
+``scan_out``          out    16
 ``lkp_valid``         in     1      Lookup from the hub
 ``lkp_ready``         out    1
 ``lkp_qpn``           in     24
@@ -262,7 +265,7 @@ Port                  Dir    Width  Description
 ``lkp_arg``           in     24
 ``lkp_tag``           in     8
 ``wr_valid``          in     1      Write stream: a fill or an update
-``wr_ready``          out    1
+``wr_ready``          out    1      Update taken when this and ``wr_valid`` are high; a fill is always taken
 ``wr_fill``           in     1      1 fill, 0 update
 ``wr_entry``          in     5      Fill: tracker entry (``id[4:0]``)
 ``wr_status``         in     1      Fill: error status
@@ -285,13 +288,13 @@ Port                  Dir    Width  Description
 ``ret_grant``         in     1      Registered grant, seen when the line is in S6
 ``wb_req``            out    1      Request for the writeback stream
 ``wb_grant``          in     1      Registered grant for the writeback stream
-``out_valid``         out    1      A line leaves the slice this cycle
+``out_valid``         out    1      S6 holds a line, which leaves when its grant is high
 ``out_wb``            out    1      0 return, 1 writeback
 ``out_tag``           out    8      Return: lookup tag
 ``out_status``        out    2      Return: status
 ``out_id``            out    8      Writeback: ``{3'b0, entry}`` or sid
 ``out_snp``           out    1      Writeback: data of a snoop response
-``out_data``          out    512    Zero when ``out_valid`` is low
+``out_data``          out    512    Zero when ``out_valid`` is low; the hub masks it with the grant
 ``cfg_flush``         in     1      One-cycle pulse: start a flush
 ``cfg_err_inject``    in     1      One-cycle pulse: corrupt the parity of the next tag write
 ``sts_ready``         out    1      Sweep after reset done
@@ -307,3 +310,19 @@ Port                  Dir    Width  Description
 
 Every valid and ready output of the slice comes straight from a register, so
 a handshake across the partition edge costs one gate level on each side.
+
+The slice takes a fill in every cycle in which ``wr_valid`` and ``wr_fill`` are
+high, whatever ``wr_ready`` shows. An update can wait in the slice for a fill
+to the same line, so a fill held back behind ``wr_ready`` could deadlock the
+slice. The hub must therefore count a fill as transferred in the cycle it
+offers it.
+
+The return and writeback streams are granted one cycle after the request.
+A ``ret_req`` or ``wb_req`` seen in one cycle is answered, if the hub grants
+it, by ``ret_grant`` or ``wb_grant`` in the next cycle, and that grant takes
+whatever line S6 then holds. The hub keeps no request, so a slice raises its
+request again in every cycle until it is granted. A slice never gets both
+grants in one cycle. A writeback grant is withheld while the slice has a
+dirty evict or a snoop response with data that has not yet left the
+``agt_req`` or ``agt_srsp`` port, so the slice must offer that request or
+response no later than the matching ``wb_req``.
