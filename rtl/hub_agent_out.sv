@@ -40,6 +40,7 @@ module hub_agent_out (
   // WRITEBACK STREAM REQUESTS AND GRANTS
   input  logic [7:0]        wb_req,
   input  logic [7:0]        ret_req,
+  input  logic [7:0]        ret_grant,
   output logic [7:0]        wb_claim,
   output logic [7:0]        wb_grant,
 
@@ -62,15 +63,19 @@ module hub_agent_out (
 
   // REQUEST CAPTURE
   logic [7:0]        request_held;
+  logic [7:0]        request_held_next;
   logic [7:0][1:0]   request_op;
   logic [7:0][20:0]  request_qpn;
   logic [7:0][4:0]   request_entry;
   logic [7:0]        request_win;
+  logic [7:0]        request_id_busy;   // entry still named by a writeback line in the hub
+  logic [7:0]        request_eligible;
   logic              request_out_valid;
   logic              request_out_load;
   logic [2:0]        request_out_slice;
 
-  assign request_out_load = (|request_held) & (~request_out_valid | agt_req_ready);
+  assign request_eligible = request_held & ~request_id_busy;
+  assign request_out_load = (|request_eligible) & (~request_out_valid | agt_req_ready);
 
   for (genvar s = 0; s < 8; s++) begin : g_request
     logic accept;
@@ -79,6 +84,7 @@ module hub_agent_out (
 
     assign accept = req_valid[s] & req_ready[s];
     assign held_next = (request_held[s] & ~(request_out_load & request_win[s])) | accept;
+    assign request_held_next[s] = held_next;
 
     clock_gate u_gate_capture (
       .clk     (clk),
@@ -118,7 +124,7 @@ module hub_agent_out (
   ) u_request_arbiter (
     .clk     (clk),
     .reset   (reset),
-    .request (request_held),
+    .request (request_eligible),
     .advance (request_out_load),
     .grant   (request_win)
   );
@@ -170,6 +176,7 @@ module hub_agent_out (
   // SNOOP RESPONSE CAPTURE
   // Source 8 is the queue of snoops answered outside the table.
   logic [7:0]       response_held;
+  logic [7:0]       response_clear;   // no older request of the slice left in the hub
   logic [7:0][7:0]  response_sid;
   logic [7:0]       response_op;
   logic [8:0]       response_win;
@@ -178,7 +185,7 @@ module hub_agent_out (
   logic [8:0]       response_source;
   logic [3:0]       response_out_source;
 
-  assign response_source = {outside_valid, response_held};
+  assign response_source = {outside_valid, response_held & response_clear};
   assign response_out_load = (|response_source) & (~response_out_valid | agt_srsp_ready);
   assign outside_take = response_out_load & response_win[8];
 
@@ -218,6 +225,37 @@ module hub_agent_out (
         srsp_ready[s] <= ~held_next;
       end
     end
+
+    // Order against the slice's requests
+    // A slice answers a snoop to a clean victim once the hub has taken the evict, so the
+    // response must not overtake that evict at the agent. It waits until the requests of
+    // its slice that were already here have left, which is counted by their departures.
+    logic [1:0] older;
+    logic [1:0] older_next;
+    logic       request_leaves;
+    logic       request_out_stays;
+
+    assign request_leaves = agt_req_valid & agt_req_ready & (request_out_slice == 3'(s));
+    assign request_out_stays = (request_out_load & request_win[s])
+                             | (request_out_valid & ~agt_req_ready & (request_out_slice == 3'(s)));
+
+    always_comb begin
+      if (accept)
+        older_next = 2'(request_held_next[s]) + 2'(request_out_stays);
+      else if (older != 2'd0 && request_leaves)
+        older_next = older - 2'd1;
+      else
+        older_next = older;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        older <= 2'd0;
+      else
+        older <= older_next;
+    end
+
+    assign response_clear[s] = older == 2'd0;
   end
 
   hub_arbiter #(
@@ -273,12 +311,16 @@ module hub_agent_out (
   // WRITEBACK ORDER
   // A slice gets no writeback grant while it has a dirty evict or a snoop response with
   // data between its outputs and the agent ports, so the data never passes its request.
+  // The slice's request outputs are also used directly, because it may offer the request
+  // in the same cycle as wb_req.
+  logic [7:0] data_offered;
   logic [7:0] data_pending;
   logic [7:0] wb_blocked;
 
   for (genvar s = 0; s < 8; s++) begin : g_order
-    assign data_pending[s] = (req_valid[s] & (req_op[s] == OP_DIRTY_EVICT))
-                           | (srsp_valid[s] & srsp_op[s])
+    assign data_offered[s] = (req_valid[s] & (req_op[s] == OP_DIRTY_EVICT))
+                           | (srsp_valid[s] & srsp_op[s]);
+    assign data_pending[s] = data_offered[s]
                            | (request_held[s] & (request_op[s] == OP_DIRTY_EVICT))
                            | (response_held[s] & response_op[s])
                            | (request_out_valid & (agt_req_op == OP_DIRTY_EVICT) & (request_out_slice == 3'(s)))
@@ -303,19 +345,27 @@ module hub_agent_out (
   logic [1:0] wb_lines;
   logic       wb_room;
   logic [7:0] wb_can;
+  logic [7:0] return_stays;
+  logic [7:0] wb_first;
   logic [7:0] wb_winner;
 
   assign wb_lines = 2'(wb_band_valid) + 2'(wb_out_valid) + 2'(|wb_grant);
   assign wb_room = wb_lines <= 2'd1;
-  assign wb_can = wb_req & ~wb_blocked & {8{wb_room}};
-  assign wb_claim = wb_can & {8{wb_phase}};
+  assign wb_can = wb_req & ~wb_blocked & ~data_offered & {8{wb_room}};
+
+  // A return line that stays in S6 leaves only on ret_grant, so a writeback grant would be
+  // lost on it. Such a slice gets the return stream first, or a slice that requests every
+  // other cycle can meet the writeback phase every time.
+  assign return_stays = out_valid & ~out_wb & ~ret_grant;
+  assign wb_first = {8{wb_phase}} & ~return_stays;
+  assign wb_claim = wb_can & wb_first;
 
   hub_arbiter #(
     .WIDTH (8)
   ) u_wb_arbiter (
     .clk     (clk),
     .reset   (reset),
-    .request (wb_can & ({8{wb_phase}} | ~ret_req)),
+    .request (wb_can & (wb_first | ~ret_req)),
     .advance (1'b1),
     .grant   (wb_winner)
   );
@@ -331,10 +381,16 @@ module hub_agent_out (
   end
 
   // WRITEBACK BAND MERGE
+  // An evict line carries only its entry, so the id takes the slice bits from the grant.
   logic         merge_valid;
   logic [7:0]   merge_id;
   logic         merge_snp;
   logic [511:0] merge_data;
+  logic [7:0][7:0] line_id;
+
+  for (genvar s = 0; s < 8; s++) begin : g_line_id
+    assign line_id[s] = out_snp[s] ? out_id[s] : {3'(s), out_id[s][4:0]};
+  end
 
   always_comb begin
     merge_valid = 1'b0;
@@ -343,7 +399,7 @@ module hub_agent_out (
     merge_data = 512'd0;
     for (int s = 0; s < 8; s++) begin
       merge_valid = merge_valid | (out_valid[s] & out_wb[s] & wb_grant[s]);
-      merge_id = merge_id | (out_id[s] & {8{wb_grant[s]}});
+      merge_id = merge_id | (line_id[s] & {8{wb_grant[s]}});
       merge_snp = merge_snp | (out_snp[s] & wb_grant[s]);
       merge_data = merge_data | (out_data[s] & {512{wb_grant[s]}});
     end
@@ -400,5 +456,18 @@ module hub_agent_out (
   end
 
   assign agt_wb_valid = wb_out_valid & port_enable;
+
+  // ENTRY REUSE
+  // A slice frees an evict entry at the writeback grant, while the line can still wait
+  // here for agt_wb_ready. A request that reuses the entry waits until the line has left,
+  // so that no id is open twice at the agent. A reuse comes a cycle or more after the
+  // grant, so the band and output registers are the only places to look.
+  for (genvar s = 0; s < 8; s++) begin : g_reuse
+    logic [7:0] id;
+
+    assign id = {3'(s), request_entry[s]};
+    assign request_id_busy[s] = (wb_band_valid & ~wb_band_snp & (wb_band_id == id))
+                              | (wb_out_valid & ~agt_wb_snp & (agt_wb_id == id));
+  end
 
 endmodule

@@ -420,7 +420,8 @@ module hub_csr (
   end
 
   // READ MUX
-  // Counters sit at 0x100 + 16 * slice + 4 * kind.
+  // Counters sit at 0x100 + 16 * slice + 4 * kind. A cleared error log reads zero in
+  // every field, its QP number included.
   always_comb begin
     read_word = 32'd0;
     if (read_addr[11:7] == 5'd2) begin
@@ -433,8 +434,8 @@ module hub_csr (
         ADDR_BASE_HI: read_word = {12'd0, ctx_base[51:32]};
         ADDR_STATUS:  read_word = {30'd0, flush_busy, core_ready};
         ADDR_ERRINJ:  read_word = {25'd0, inject_slice, 3'd0, inject_armed};
-        ADDR_ERRLOG:  read_word = {25'd0, log_slice, 1'b0, log_kind, log_valid};
-        ADDR_ERRQPN:  read_word = {8'd0, log_qpn};
+        ADDR_ERRLOG:  read_word = log_valid ? {25'd0, log_slice, 1'b0, log_kind, 1'b1} : 32'd0;
+        ADDR_ERRQPN:  read_word = log_valid ? {8'd0, log_qpn} : 32'd0;
         default:      read_word = 32'd0;
       endcase
     end

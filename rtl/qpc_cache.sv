@@ -302,6 +302,7 @@ module qpc_cache (
     .agt_srsp_op    (agt_srsp_op),
     .wb_req         (wb_req),
     .ret_req        (ret_req),
+    .ret_grant      (ret_grant),
     .wb_claim       (wb_claim),
     .wb_grant       (wb_grant),
     .out_valid      (out_valid),
