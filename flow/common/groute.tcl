@@ -1,0 +1,15 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_common/reports.tcl
+read_stage 3_place
+constrain
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/4_groute.congestion -verbose
+
+estimate_parasitics -global_routing
+report_timing_stage $reports/4_groute
+report_wire_length -global_route -summary > $reports/4_groute.wire
+write_global_route_segments $results/4_groute.segments
+write_route_geometry $results/4_groute.geometry
+save_stage 4_groute
+write_def $results/4_groute.def

@@ -1,0 +1,85 @@
+foreach name {KIT_TCL CELLS_DIR DESIGN_CONFIG RESULTS REPORTS} {
+    if {![info exists ::env($name)]} { error "setup.tcl: $name is not set" }
+}
+set flow_common [file dirname [file normalize [info script]]]
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+file mkdir $results $reports
+
+source $::env(KIT_TCL)
+source $::env(DESIGN_CONFIG)
+source $flow_common/checks.tcl
+if {[info exists ::env(CORNERS)]} { set design(corners) $::env(CORNERS) }
+
+proc cell_patterns {file} {
+    set patterns {}
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend patterns [lindex $line 0]
+    }
+    close $handle
+    return $patterns
+}
+
+# LIBERTY
+# Standard cells come first, because the first library sets the time unit
+# (ps) and the SRAM views are in ns.
+define_corners {*}$design(corners)
+foreach corner $design(corners) {
+    foreach flavour $design(flavours) {
+        foreach file $kit(lib,$corner,$flavour) {
+            read_liberty -corner $corner $file
+        }
+    }
+    foreach macro $kit(macros) {
+        read_liberty -corner $corner $kit(macro_lib,$macro,$corner)
+    }
+}
+
+proc read_netlist {netlist} {
+    global kit design
+    read_lef $kit(tech_lef)
+    foreach flavour $design(flavours) {
+        read_lef $kit(cell_lef,$flavour)
+    }
+    foreach macro $kit(macros) {
+        read_lef $kit(macro_lef,$macro)
+    }
+    read_verilog $netlist
+    link_design $design(top)
+}
+
+proc read_stage {name} {
+    read_db $::results/$name.odb
+}
+
+proc save_stage {name} {
+    write_db $::results/$name.odb
+}
+
+# Constraints, wire values, layers and cell lists: the same at every stage.
+# The routing layers need tracks, so a stage that makes them calls
+# set_layers itself.
+proc set_layers {} {
+    global design
+    set_routing_layers -signal $design(min_layer)-$design(max_layer) \
+        -clock $design(min_clock_layer)-$design(max_layer)
+}
+
+proc constrain {} {
+    global kit design
+    read_constraints $design(sdc)
+    source $kit(layer_rc)
+    if {[llength [[ord::get_db_block] getTrackGrids]]} { set_layers }
+
+    set_dont_use [cell_patterns $::env(CELLS_DIR)/dont_use.txt]
+    unset_dont_use [cell_patterns $::env(CELLS_DIR)/clock.txt]
+}
+
+# The delay cells stay barred until hold repair, or buffering for setup
+# and slew would pick them too.
+proc free_hold_cells {} {
+    unset_dont_use [cell_patterns $::env(CELLS_DIR)/hold.txt]
+}

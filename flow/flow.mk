@@ -1,0 +1,192 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+include $(FLOW_DIR)/../tools/tools.mk
+
+# KIT
+# The set-up scripts are written from the installed kit at every build.
+# The generator rewrites only files whose content changed, so the stages
+# behind them run again only then.
+FLOW_HOME ?= /opt/orfs/flow
+KIT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+KIT_DIR := build/kit
+KIT_TCL := $(KIT_DIR)/kit.tcl
+
+$(KIT_TCL): FORCE
+	@tclsh $(FLOW_DIR)/kit/make_kit.tcl $(KIT_PLATFORM) $(KIT_DIR)
+
+# STAMPS
+# $(call stamp,FILE,INPUTS,WORDS) keeps in FILE the hash of the contents of
+# the input files and of the words, and rewrites FILE only when that hash
+# changes. A stage depends on its stamp, so it runs again when its inputs
+# change in content, whatever their dates or the paths they are named by.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) | cut -d ' ' -f 1; echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call run_logged,LOG,COMMAND) keeps the whole log and shows its end on failure.
+define run_logged
+	@mkdir -p $(dir $(1))
+	@echo "  $(notdir $(1:.log=))"
+	@$(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed: see $(1)"; exit 1; }
+endef
+
+FORCE:
+
+# SLICE DESIGN
+SLICE_TOP := qpc_slice
+SLICE_JSON := designs/qpc_slice.json
+SLICE_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_JSON) 2>/dev/null)
+SLICE_PARAMS ?=
+SLICE_SDC := constraints/qpc_slice_func.sdc constraints/qpc_slice_shift.sdc
+SLICE_CONFIG := $(FLOW_DIR)/qpc_slice/setup.tcl
+CELL_LISTS := $(wildcard $(FLOW_DIR)/cells/*.txt)
+COMMON_TCL := $(addprefix $(FLOW_DIR)/common/,setup.tcl checks.tcl reports.tcl)
+
+SLICE_OUT ?= build/slice
+SLICE_SYNTH = $(SLICE_OUT)/synth
+SLICE_PNR = $(SLICE_OUT)/pnr
+SLICE_LOGS = $(SLICE_OUT)/logs
+SLICE_NETLIST = $(SLICE_SYNTH)/$(SLICE_TOP).v
+
+SLICE_PNR_ENV = KIT_TCL=$(abspath $(KIT_TCL)) CELLS_DIR=$(FLOW_DIR)/cells DESIGN_CONFIG=$(SLICE_CONFIG) \
+	RESULTS=$(SLICE_PNR) REPORTS=$(SLICE_PNR)/reports NETLIST=$(SLICE_NETLIST)
+
+# SYNTHESIS
+$(SLICE_SYNTH)/inputs.sha: $(KIT_TCL) FORCE
+	@test -n "$(SLICE_RTL)" || { echo "no RTL files: $(SLICE_JSON) is missing or empty"; exit 1; }
+	$(call stamp,$@,$(SLICE_RTL) $(SLICE_SDC) /opt/signoff/sdc.tcl $(SYNTH_SCRIPT) $(CELL_LISTS) $(KIT_TCL),$(SLICE_PARAMS))
+
+$(SLICE_NETLIST): $(SLICE_SYNTH)/inputs.sha
+	$(call run_logged,$(SLICE_LOGS)/1_synth.log,SYNTH_TOP=$(SLICE_TOP) SYNTH_RTL="$(SLICE_RTL)" \
+		SYNTH_SDC=constraints/qpc_slice_func.sdc SYNTH_OUT=$(SLICE_SYNTH) SYNTH_PARAMS="$(SLICE_PARAMS)" \
+		KIT_TCL=$(KIT_TCL) CELLS_DIR=$(FLOW_DIR)/cells $(SYNTH_RUN))
+	@grep -E '^(cells|registers|area|worst slack)' $(SLICE_SYNTH)/results.txt
+
+# FLOORPLAN AND SCAN SWAP
+SLICE_FLOORPLAN_TCL := $(addprefix $(FLOW_DIR)/qpc_slice/,floorplan.tcl pins.tcl pdn.tcl) $(FLOW_DIR)/common/scan_swap.tcl
+
+$(SLICE_PNR)/2_floorplan.sha: $(SLICE_NETLIST) FORCE
+	$(call stamp,$@,$< $(SLICE_FLOORPLAN_TCL) $(COMMON_TCL) $(SLICE_CONFIG) $(SLICE_SDC) $(CELL_LISTS) $(KIT_TCL))
+
+$(SLICE_PNR)/2_floorplan.odb: $(SLICE_PNR)/2_floorplan.sha
+	$(call run_logged,$(SLICE_LOGS)/2_floorplan.log,$(SLICE_PNR_ENV) $(PNR_RUN) $(FLOW_DIR)/qpc_slice/floorplan.tcl)
+
+$(SLICE_PNR)/2_floorplan.def: $(SLICE_PNR)/2_floorplan.odb
+
+# GLOBAL PLACEMENT AND SCAN STITCHING
+SLICE_GPLACE_TCL := $(addprefix $(FLOW_DIR)/common/,place.tcl scan_stitch.tcl)
+
+$(SLICE_PNR)/3_1_gplace.sha: $(SLICE_PNR)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(SLICE_GPLACE_TCL) $(COMMON_TCL) $(SLICE_CONFIG) $(SLICE_SDC) $(CELL_LISTS) $(KIT_TCL))
+
+$(SLICE_PNR)/3_1_gplace.odb: $(SLICE_PNR)/3_1_gplace.sha
+	$(call run_logged,$(SLICE_LOGS)/3_1_gplace.log,$(SLICE_PNR_ENV) $(PNR_RUN) $(FLOW_DIR)/common/place.tcl)
+
+$(SLICE_PNR)/3_1_gplace.def $(SLICE_PNR)/3_1_gplace.v: $(SLICE_PNR)/3_1_gplace.odb
+
+# TIMING REPAIR AT PLACEMENT
+$(SLICE_PNR)/3_place.sha: $(SLICE_PNR)/3_1_gplace.odb FORCE
+	$(call stamp,$@,$< $(FLOW_DIR)/common/repair.tcl $(COMMON_TCL) $(SLICE_CONFIG) $(SLICE_SDC) $(CELL_LISTS) $(KIT_TCL))
+
+$(SLICE_PNR)/3_place.odb: $(SLICE_PNR)/3_place.sha
+	$(call run_logged,$(SLICE_LOGS)/3_place.log,$(SLICE_PNR_ENV) $(PNR_RUN) $(FLOW_DIR)/common/repair.tcl)
+	@cat $(SLICE_PNR)/reports/3_place.slack
+
+# GLOBAL ROUTE
+$(SLICE_PNR)/4_groute.sha: $(SLICE_PNR)/3_place.odb FORCE
+	$(call stamp,$@,$< $(FLOW_DIR)/common/groute.tcl $(COMMON_TCL) $(SLICE_CONFIG) $(SLICE_SDC) $(CELL_LISTS) $(KIT_TCL))
+
+$(SLICE_PNR)/4_groute.odb: $(SLICE_PNR)/4_groute.sha
+	$(call run_logged,$(SLICE_LOGS)/4_groute.log,$(SLICE_PNR_ENV) $(PNR_RUN) $(FLOW_DIR)/common/groute.tcl)
+	@grep -E 'GRT-(9038|9011)|Total wirelength' $(SLICE_LOGS)/4_groute.log | tail -n 3
+	@cat $(SLICE_PNR)/reports/4_groute.slack
+
+# PICTURES
+# The router draws none: the layout comes from openroad, the congestion map
+# from the router's own global routes.
+SLICE_PICTURES := $(SLICE_PNR)/4_groute_layout.png $(SLICE_PNR)/4_groute_congestion.png
+
+$(SLICE_PNR)/4_groute_layout.png: $(SLICE_PNR)/4_groute.odb $(FLOW_DIR)/common/layout_image.tcl
+	$(call run_logged,$(SLICE_LOGS)/4_groute_layout.log,QT_QPA_PLATFORM=offscreen KIT_TCL=$(KIT_TCL) \
+		IMAGE_DEF=$(SLICE_PNR)/4_groute.def IMAGE_PNG=$@ openroad -exit -no_splash $(FLOW_DIR)/common/layout_image.tcl)
+
+$(SLICE_PNR)/4_groute_congestion.png: $(SLICE_PNR)/4_groute.odb $(FLOW_DIR)/common/congestion_map.tcl
+	$(call run_logged,$(SLICE_LOGS)/4_groute_congestion.log,tclsh $(FLOW_DIR)/common/congestion_map.tcl \
+		$(SLICE_PNR)/4_groute.geometry $(SLICE_PNR)/4_groute.segments $@)
+	@cat $(SLICE_LOGS)/4_groute_congestion.log
+
+# FLOORPLAN AND SCAN CHECK
+SLICE_CHECK_DEF ?= $(SLICE_PNR)/3_1_gplace.def
+
+slice-check: $(SLICE_CHECK_DEF)
+	$(call run_logged,$(SLICE_LOGS)/floorplan_check.log,KIT_TCL=$(abspath $(KIT_TCL)) DESIGN_CONFIG=$(SLICE_CONFIG) \
+		CHECK_DEF=$(SLICE_CHECK_DEF) $(PNR_RUN) checks/floorplan_check.tcl)
+	@grep -E '^(PASS|FAIL|floorplan check)' $(SLICE_LOGS)/floorplan_check.log
+
+# ABSTRACT
+# LEF from the placed slice, and one timing view per corner, each written
+# in a session that loads only that corner.
+SLICE_ABSTRACT = $(SLICE_OUT)/abstract
+SLICE_VIEW_CORNERS := SS TT FF
+
+$(SLICE_ABSTRACT)/$(SLICE_TOP).lef: $(SLICE_PNR)/3_place.odb $(FLOW_DIR)/common/abstract.tcl
+	$(call run_logged,$(SLICE_LOGS)/abstract_lef.log,$(SLICE_PNR_ENV) CORNERS=SS ABSTRACT_STAGE=3_place \
+		ABSTRACT_DIR=$(SLICE_ABSTRACT) ABSTRACT_LEF=1 $(PNR_RUN) $(FLOW_DIR)/common/abstract.tcl)
+
+$(SLICE_ABSTRACT)/$(SLICE_TOP)_%.lib: $(SLICE_PNR)/3_place.odb $(FLOW_DIR)/common/abstract.tcl
+	$(call run_logged,$(SLICE_LOGS)/abstract_$*.log,$(SLICE_PNR_ENV) CORNERS=$* ABSTRACT_STAGE=3_place \
+		ABSTRACT_DIR=$(SLICE_ABSTRACT) $(PNR_RUN) $(FLOW_DIR)/common/abstract.tcl)
+
+# EQUIVALENCE
+# The placed netlist, scan chains and port buffers included, against the
+# RTL. Scan is held off and the scan outputs leave both designs. The check
+# runs in the real folder, with its inputs one folder below.
+SLICE_EQUIV = $(shell mkdir -p build/slice && cd build/slice && pwd -P)/$(notdir $(SLICE_OUT))_equiv
+SLICE_EQUIV_LIBS = $(shell tclsh $(FLOW_DIR)/kit/kit_libs.tcl $(KIT_TCL) SS LVT SLVT)
+
+define slice_equiv
+	@rm -rf $(SLICE_EQUIV) && mkdir -p $(SLICE_EQUIV)/in
+	$(call run_logged,$(SLICE_EQUIV)/reference.log,$(EQUIV_REF) --top $(SLICE_TOP) \
+		$(addprefix --lib ,$(SLICE_EQUIV_LIBS)) --remove-port scan_out -o $(SLICE_EQUIV)/in/ref.v \
+		--findings $(SLICE_EQUIV)/in/findings.txt $(addprefix -G ,$(SLICE_PARAMS)) $(SLICE_RTL))
+	@cp -r $(SLICE_SYNTH)/stages $(SLICE_EQUIV)/in/stages
+	@tclsh $(EQUIV_STRIP_PORTS) $(1) $(SLICE_EQUIV)/in/net.v $(SLICE_TOP) scan_out
+	@sed -e "s|@TOP@|$(SLICE_TOP)|g" -e "s|@THREADS@|$(THREADS)|" \
+		-e "s|@LIBERTY@|$(foreach lib,$(SLICE_EQUIV_LIBS),'$(lib)',)|" -e "s|,\]|]|" \
+		$(EQUIV_JOB_TEMPLATE) > $(SLICE_EQUIV)/job.yaml
+	$(call run_logged,$(SLICE_EQUIV)/equiv.log,cd $(SLICE_EQUIV) && $(EQUIV_RUN) job.yaml)
+	@grep -i verdict $(SLICE_EQUIV)/equiv.log | tail -n 1
+endef
+
+# TARGETS
+slice-synth: $(SLICE_NETLIST)
+slice-floorplan: $(SLICE_PNR)/2_floorplan.odb
+slice-gplace: $(SLICE_PNR)/3_1_gplace.odb
+slice-place: $(SLICE_PNR)/3_place.odb
+slice-groute: $(SLICE_PNR)/4_groute.odb
+slice-pictures: $(SLICE_PICTURES)
+slice-abstract: $(SLICE_ABSTRACT)/$(SLICE_TOP).lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_ABSTRACT)/$(SLICE_TOP)_$(corner).lib)
+
+slice-equiv: $(SLICE_PNR)/3_1_gplace.v
+	$(call slice_equiv,$<)
+
+# CI
+# From a clean folder, through global placement and scan stitching. The
+# flow itself stops on a constraint that matches nothing, an untimed
+# endpoint, a macro off the core or the grid, and a supply pin or net
+# that is not joined; the floorplan check follows on the placed DEF.
+SLICE_CI := build/slice/ci
+SLICE_CI_DEF := $(SLICE_CI)/pnr/3_1_gplace.def
+
+ci-slice-place:
+	@rm -rf $(SLICE_CI)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SLICE_OUT=$(SLICE_CI) THREADS=$(THREADS) slice-gplace slice-check
+	@echo "placed DEF: $(SLICE_CI_DEF)"
+
+ci-slice-equiv:
+	@test -f $(SLICE_CI)/pnr/3_1_gplace.v || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ci-slice-place
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SLICE_OUT=$(SLICE_CI) THREADS=$(THREADS) slice-equiv
+
+.PHONY: FORCE slice-synth slice-floorplan slice-gplace slice-place slice-groute slice-pictures slice-abstract \
+	slice-check slice-equiv ci-slice-place ci-slice-equiv

@@ -1,0 +1,38 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 feed M5 straps, which rise to the M8 and M9 mesh through via stacks
+# that land on M6 and M7. Those stacks are kept to two rows of cuts so that they block as
+# few M6 tracks of the band as possible.
+# Mesh straps of one net repeat every 10 um with VDD on multiples of 10 um and VSS halfway
+# between. A bump site of either net then sits between two straps of its own net.
+set mesh_pitch 10.0
+set mesh_width 1.6
+set mesh_offset $mesh_pitch
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch \
+    -offset $mesh_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch \
+    -offset $mesh_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 2
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SLICE GRID
+# The slices bring their supply out as horizontal M6 straps, parallel to M8, so short
+# vertical M7 straps over each slice join the two. They are sparse because the far slices
+# cross the near ones on M7.
+define_pdn_grid -name slice -macro -cells qpc_slice -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slice -layers {M7 M8}
+
+pdngen

@@ -1,0 +1,33 @@
+set design(top) qpc_slice
+set design(sdc) {constraints/qpc_slice_func.sdc}
+set design(corners) {SS FF}
+set design(flavours) {LVT SLVT}
+
+# FLOORPLAN
+set design(utilisation) 0.53            ;# cells, taps and macros over the core
+set design(core_width) {}               ;# derived from the netlist until the outline is frozen
+set design(core_margin) 1.08            ;# die to core, on every side
+set design(pin_band) 10.8               ;# logic band between the SRAM columns and the pin edge
+set design(macro_gap) 2.16              ;# between macros that stand in one column
+set design(macro_halo) 1.08             ;# rows kept off every macro edge
+set design(macro_grid_y) 2.16           ;# multiple of the M4 pitch and of the row height
+set design(hold_room) 3.24              ;# strip at each SRAM pin edge kept free for hold buffers
+set design(tap_distance) 25
+set design(middle_stack) {fakeram7_64x256 stacked fakeram7_64x28 pair}
+
+# LAYERS
+set design(min_layer) M2
+set design(max_layer) M6
+set design(min_clock_layer) M4
+set design(pin_layers) {M3 M5}
+
+# SCAN
+set design(scan_max_length) 600
+set design(scan_enable) scan_en
+set design(scan_in) scan_in
+set design(scan_out) scan_out
+set design(synchronizer_pattern) {*u_sync*}
+
+# PLACEMENT
+set design(place_density) 0.55
+set design(port_buffer) BUFx2_ASAP7_75t_L
