@@ -50,6 +50,26 @@ the miss entry's id and is queued ahead of the read own. The refetch entry
 parks the snoop data in row 32 + entry and receives the refetched line in
 row entry, so the models need no separate snoop writeback entry.
 
+Misses leave two entries for snoops, but a burst of snoops can still find
+the tracker full. A refetch entry is freed only by its fill, and that fill
+may wait in the hub behind the very snoop that needs the entry (R4). A snoop
+to a line in V that finds no free entry therefore takes a snoop slot
+instead:
+
+* There are eight slots. Slot k is named entry 24 + k and parks its data in
+  line buffer row 56 + k, which no tracker entry uses, since a tracker has at
+  most 24 entries.
+* The snoop answers 1, parks the line in its slot and writes the way to I.
+  No read own is sent. The line is given up, and the next operation on it
+  misses.
+* The slot's data joins the writeback queue like any snoop data and leaves
+  after the slot's response has been accepted. The slot is freed when the
+  data has left.
+
+A slot is freed through ``agt_req``, ``agt_srsp`` and ``agt_wb`` alone (the
+hub holds a response behind older requests of its slice), so a snoop that
+finds every slot busy may wait for one.
+
 Messages
 --------
 
@@ -79,6 +99,7 @@ A snoop is answered by the state of its line:
 Line state          Answer
 ==================  ================================================================================
 V                   take a refetch entry, respond 1 with the line, clear dirty, send read own, go to refetch pending
+V, no entry free    take a snoop slot, respond 1 with the line, go to I, no read own
 fill pending        respond 0 (the host took the line back while a clean evict crossed the snoop)
 evict pending       respond 1 with the parked copy, read from row 32 + entry in S3; the dirty evict's own data still follows
 not resident        respond 0
@@ -86,11 +107,23 @@ refetch pending     not expected, see Decisions
 ==================  ================================================================================
 
 A snoop response is not offered on ``agt_srsp`` while an evict (dirty or
-clean) of its line still waits in the slice's request queue. A snoop is
-replayed when it finds no free entry, no room in the agent queues, a fill for
-its line in the replay queue or in S1, or an evict entry whose victim has not
-yet been parked. The fill and snoop queue goes on behind it, which is safe
-because no fill can be queued for a line that a replayed snoop is waiting on.
+clean) of its line still waits in the slice's request queue. A snoop that
+cannot be answered is set aside and tried again when the tracker changes. It
+is set aside when it finds:
+
+* no room in the snoop response queue,
+* an evict of its line not yet accepted on ``agt_req``,
+* a merged entry of its line whose earlier snoop data has not yet left,
+* a line in V with no free entry and no free snoop slot.
+
+Each of these clears through ``agt_req``, ``agt_srsp`` or ``agt_wb`` alone.
+A snoop must never wait for a fill or for a tracker entry, because the hub
+holds the slice's next fill behind it, and with one fill register in the hub
+the fills of every slice would stop. The fill and snoop queue goes on behind
+a set-aside snoop, which is safe because no fill can be queued for a line
+that such a snoop is waiting on. A snoop is also held at S0 while a fill
+that has already arrived waits to be installed, so that it sees the line
+the fill installs.
 
 Pipeline rules
 --------------
@@ -365,6 +398,16 @@ Decisions
   it. Against a host that handles one transaction per line, the second snoop
   can only follow the refetch fill, which is ahead of it in the ordered
   queue.
+* A snoop to a line in V with no free tracker entry gives the line up through
+  a snoop slot rather than waiting for an entry. Waiting deadlocked the block
+  whenever the fills that would free entries sat in the hub behind the snoop.
+  A larger snoop reserve only moves the limit, and separate fill and snoop
+  queues in the hub would break R4. Giving the line up costs one miss on the
+  next lookup, and it happens only while the tracker is full. The refetch
+  path is kept whenever an entry is free, because it keeps the line serving
+  lookups.
+* The models do not contain the snoop slots yet. The slot path was checked
+  in simulation only.
 * A snoop to a line in fill pending is reachable. It happens when the host
   still believes that the slice owns a line whose clean evict is in flight,
   and the answer invalid without data is correct.

@@ -116,8 +116,13 @@ Port                   Dir    Width  Description
 * The agent delivers a fill and a snoop for one line in the order in which
   the host granted them, and the block keeps that order. A fill and a snoop
   accepted in the same cycle are taken as fill first.
-* Writeback data waits in the line buffer, so a low ``agt_wb_ready`` never
-  stops responses or snoops.
+* Writeback data waits in the line buffer, so a low ``agt_wb_ready`` does not
+  stop responses or snoops. The one exception is a snoop to a resident line
+  that finds no free tracker entry and every snoop slot busy (see
+  *Ordering and outcomes*). It waits until a slot's data has left on
+  ``agt_wb``.
+* Taking a snoop never waits for a fill. A snoop the slice cannot answer at
+  once waits only for ``agt_req``, ``agt_srsp`` or ``agt_wb`` to accept.
 
 Context line
 ------------
@@ -185,6 +190,11 @@ Ordering and outcomes
   from its own copy. When the refetched line arrives, its driver-owned words
   replace the cached ones and the device-owned words of the newest device copy
   are kept, including a copy in flight.
+* Snoop to a resident line when the slice has no free tracker entry: the
+  slice answers invalid with data, parks the data in one of eight snoop
+  slots until it leaves, and gives the line up (state I). No read own is sent, so the next lookup or
+  update on the QP misses. When every slot is busy as well, the snoop waits
+  for a slot.
 * Snoop to a line in fill or refetch pending, or to a line not resident:
   answered invalid without data.
 * Snoop to a line in evict pending: answered invalid with data from the
@@ -316,6 +326,12 @@ high, whatever ``wr_ready`` shows. An update can wait in the slice for a fill
 to the same line, so a fill held back behind ``wr_ready`` could deadlock the
 slice. The hub must therefore count a fill as transferred in the cycle it
 offers it.
+
+The hub keeps the fills and snoops of a slice in one ordered queue, so a
+snoop that a slice could not take would hold back the fill stream of every
+slice. ``snp_ready`` falls while the slice's set-aside snoops are waiting, but
+each of them waits only for ``req_ready``, ``srsp_ready`` or ``wb_grant``,
+never for a fill or for a tracker entry.
 
 The return and writeback streams are granted one cycle after the request.
 A ``ret_req`` or ``wb_req`` seen in one cycle is answered, if the hub grants

@@ -75,7 +75,9 @@ module slice_tracker
   localparam int ASIDE_DEPTH  = 4;
   localparam int REQ_DEPTH    = 2 * ENTRIES;
   localparam int REQ_BITS     = $clog2(REQ_DEPTH);
-  localparam int WB_DEPTH     = 2 * ENTRIES;
+  localparam int SLOTS        = 8;
+  localparam int SLOT_BASE    = 24;      // slot k is named entry 24 + k and parks in row 56 + k
+  localparam int WB_DEPTH     = 2 * ENTRIES + SLOTS;
   localparam int WB_BITS      = $clog2(WB_DEPTH);
   localparam int SNOOP_RESERVE = 2;      // entries a lookup or update miss leaves for snoops
   localparam int SEND_BACKOFF  = 15;     // cycles between a refused writeback and the next try
@@ -135,7 +137,14 @@ module slice_tracker
     logic [4:0]  entry;
   } response_t;
 
+  typedef struct packed {
+    logic        busy;           // parked snoop data not yet sent
+    logic        srsp_pending;   // its snoop response not yet accepted
+    logic [7:0]  sid;
+  } slot_t;
+
   entry_t     entry [32];          // indexed by a 5-bit entry number, unused ones stay free
+  slot_t      snoop_slot [SLOTS];
   entry_t     entry_next [ENTRIES];
   logic [ENTRIES-1:0] entry_touch;
   logic [ENTRIES-1:0] entry_clock;
@@ -259,6 +268,21 @@ module slice_tracker
     end
   end
 
+  // FREE SNOOP SLOTS
+  logic       slot_found;
+  logic [2:0] first_slot;
+
+  always_comb begin
+    slot_found = 1'b0;
+    first_slot = 3'd0;
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      if (!snoop_slot[k].busy) begin
+        slot_found = 1'b1;
+        first_slot = k[2:0];
+      end
+    end
+  end
+
   // S3 RESOLVE
   logic        replay_cam;
   logic        wait_room;
@@ -303,7 +327,10 @@ module slice_tracker
   logic        refetch_convert;
   logic        refetch_again;
   logic        release_waiter;
+  logic        slot_take;
+  logic [4:0]  slot_entry;
 
+  assign slot_entry = 5'(SLOT_BASE) + {2'b00, first_slot};
   assign is_lookup = resolve_op.kind == KIND_LOOKUP;
   assign is_update = resolve_op.kind == KIND_UPDATE;
   assign wait_room = wait_count < (WAIT_BITS+1)'(WAIT_DEPTH);
@@ -365,6 +392,7 @@ module slice_tracker
     refetch_convert = 1'b0;
     refetch_again = 1'b0;
     release_waiter = 1'b0;
+    slot_take = 1'b0;
 
     if (resolve_op.valid) begin
       if (resolve_parity_error && resolve_op.kind != KIND_INSTALL && resolve_op.kind != KIND_SEND) begin
@@ -533,8 +561,26 @@ module slice_tracker
           end else if (m_clean_victim || !srsp_room) begin
             to_aside = 1'b1;
           end else if (resolve_hit && resolve_word.state == STATE_V) begin
-            if (!first_found) begin
+            if (!first_found && !slot_found) begin
               to_aside = 1'b1;
+            end else if (!first_found) begin
+              // A refetch entry could wait for fills queued behind this snoop in the hub, so
+              // with no entry free the line is given up and its data drains from a slot.
+              slot_take = 1'b1;
+              push_srsp = 1'b1;
+              srsp_new.with_data = 1'b1;
+              srsp_new.entry = slot_entry;
+              push_wb = 1'b1;
+              wb_new.snoop = 1'b1;
+              wb_new.entry = slot_entry;
+              action.proceed = 1'b1;
+              action.array_read = 1'b1;
+              action.park = 1'b1;
+              action.park_row = {1'b1, slot_entry};
+              action.tag_write = 1'b1;
+              action.tag_way = resolve_way;
+              action.tag_word = '0;
+              action.tag_word.state = STATE_I;
             end else begin
               // refetch: the snoop takes the line, which is fetched again
               alloc_a = 1'b1;
@@ -825,6 +871,36 @@ module slice_tracker
   end
 
   assign fill_expected = entry[fill_entry].awaiting_fill;
+
+  // SNOOP SLOTS
+  logic srsp_slot;
+  logic send_slot;
+
+  assign srsp_slot = srsp_with_entry && srsp_entry >= 5'(SLOT_BASE);
+  assign send_slot = send_head.entry >= 5'(SLOT_BASE);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        snoop_slot[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < SLOTS; k++) begin
+        if (commit && slot_take && first_slot == 3'(k)) begin
+          snoop_slot[k].busy <= 1'b1;
+          snoop_slot[k].srsp_pending <= 1'b1;
+          snoop_slot[k].sid <= resolve_op.sid;
+        end else begin
+          if (srsp_accept && srsp_slot && srsp_entry[2:0] == 3'(k)) begin
+            snoop_slot[k].srsp_pending <= 1'b0;
+          end
+          if (send_finished && send_slot && send_head.entry[2:0] == 3'(k)) begin
+            snoop_slot[k].busy <= 1'b0;
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     evict_live = 1'b0;
@@ -1118,11 +1194,24 @@ module slice_tracker
   end
 
   // WRITEBACKS
-  entry_t wb_owner;
-  logic   wb_ready;
+  entry_t     wb_owner;
+  logic       wb_slot_pending;
+  logic [7:0] wb_slot_sid;
+  logic       wb_ready;
 
   assign wb_owner = entry[send_head.entry];
-  assign wb_ready = send_head.snoop ? !wb_owner.srsp_pending : !wb_owner.evict_request;
+  assign wb_slot_pending = snoop_slot[send_head.entry[2:0]].srsp_pending;
+  assign wb_slot_sid = snoop_slot[send_head.entry[2:0]].sid;
+
+  always_comb begin
+    if (send_slot) begin
+      wb_ready = !wb_slot_pending;
+    end else if (send_head.snoop) begin
+      wb_ready = !wb_owner.srsp_pending;
+    end else begin
+      wb_ready = !wb_owner.evict_request;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (commit && push_wb) begin
@@ -1164,7 +1253,7 @@ module slice_tracker
     send_op.kind = KIND_SEND;
     send_op.qpn = wb_owner.qpn;
     send_op.op = {2'b00, send_head.snoop};
-    send_op.sid = wb_owner.sid;
+    send_op.sid = send_slot ? wb_slot_sid : wb_owner.sid;
     send_op.entry = send_head.entry;
   end
 
