@@ -253,7 +253,7 @@ Offset        Name     Access  Reset       Fields
 Slice partition ports
 ---------------------
 
-``qpc_slice`` has parameter ``TRACKER_ENTRIES`` (8 to 24, default 16). The
+``qpc_slice`` has parameter ``TRACKER_ENTRIES`` (8 to 24, default 14). The
 hub drives every slice input from a register and registers every slice
 output it uses, except the grants, which are registered in the hub. The
 lookup inputs also pass a 2:1 multiplexer and the slice decode after the hub

@@ -26,7 +26,9 @@ partition    ``qpc_slice``   ``signoff/qpc_slice.toml``    ``u_slice0`` .. ``u_s
 top          ``qpc_cache``   ``signoff/qpc_cache.toml``    one
 ===========  ==============  ============================  ================================
 
-The slice has one parameter, ``TRACKER_ENTRIES`` (8 to 24, default 16). Only
+The slice has one parameter, ``TRACKER_ENTRIES`` (8 to 24). It was planned at
+16 and is set to 14, the count whose synthesized slice comes nearest the
+estimate of 22,000 cells (22,097 cells, against 23,203 at 16; run 010). Only
 the default is hardened. Modes are ``func`` and ``shift``. Clocks are ``clk``
 (1.0 GHz) and ``csr_clk`` (500 MHz).
 

@@ -2,7 +2,7 @@
 module qpc_slice
   import slice_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 16
+  parameter int TRACKER_ENTRIES = 14
 ) (
   input  logic         clk,
   input  logic         rst_n,
