@@ -93,28 +93,115 @@ $(SLICE_PNR)/3_place.odb: $(SLICE_PNR)/3_place.sha
 	$(call run_logged,$(SLICE_LOGS)/3_place.log,$(SLICE_PNR_ENV) $(PNR_RUN) $(FLOW_DIR)/common/repair.tcl)
 	@cat $(SLICE_PNR)/reports/3_place.slack
 
-# GLOBAL ROUTE
-$(SLICE_PNR)/4_groute.sha: $(SLICE_PNR)/3_place.odb FORCE
-	$(call stamp,$@,$< $(FLOW_DIR)/common/groute.tcl $(COMMON_TCL) $(SLICE_CONFIG) $(SLICE_SDC) $(CELL_LISTS) $(KIT_TCL))
+# CLOCK TREE
+SLICE_CTS_TCL := $(addprefix $(FLOW_DIR)/common/,cts.tcl clock_report.tcl)
 
-$(SLICE_PNR)/4_groute.odb: $(SLICE_PNR)/4_groute.sha
-	$(call run_logged,$(SLICE_LOGS)/4_groute.log,$(SLICE_PNR_ENV) $(PNR_RUN) $(FLOW_DIR)/common/groute.tcl)
-	@grep -E 'GRT-(9038|9011)|Total wirelength' $(SLICE_LOGS)/4_groute.log | tail -n 3
-	@cat $(SLICE_PNR)/reports/4_groute.slack
+$(SLICE_PNR)/4_cts.sha: $(SLICE_PNR)/3_place.odb FORCE
+	$(call stamp,$@,$< $(SLICE_CTS_TCL) $(COMMON_TCL) $(SLICE_CONFIG) $(SLICE_SDC) $(CELL_LISTS) $(KIT_TCL))
+
+$(SLICE_PNR)/4_cts.odb: $(SLICE_PNR)/4_cts.sha
+	$(call run_logged,$(SLICE_LOGS)/4_cts.log,$(SLICE_PNR_ENV) $(PNR_RUN) $(FLOW_DIR)/common/cts.tcl)
+	@head -n 3 $(SLICE_PNR)/reports/4_cts_clock.clock
+	@cat $(SLICE_PNR)/reports/4_cts.slack
+
+# GLOBAL ROUTE
+SLICE_GROUTE_TCL := $(addprefix $(FLOW_DIR)/common/,groute.tcl clock_report.tcl)
+
+$(SLICE_PNR)/5_1_groute.sha: $(SLICE_PNR)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(SLICE_GROUTE_TCL) $(COMMON_TCL) $(SLICE_CONFIG) $(SLICE_SDC) $(CELL_LISTS) $(KIT_TCL))
+
+$(SLICE_PNR)/5_1_groute.odb: $(SLICE_PNR)/5_1_groute.sha
+	$(call run_logged,$(SLICE_LOGS)/5_1_groute.log,$(SLICE_PNR_ENV) $(PNR_RUN) $(FLOW_DIR)/common/groute.tcl)
+	@grep -E 'GRT-(9038|9011)|Total wirelength' $(SLICE_LOGS)/5_1_groute.log | tail -n 3
+	@cat $(SLICE_PNR)/reports/5_1_groute.slack
+
+# DETAILED ROUTE
+# The router always runs on ROUTE_THREADS, whatever THREADS says.
+ROUTE_THREADS := 8
+
+$(SLICE_PNR)/5_2_route.sha: $(SLICE_PNR)/5_1_groute.odb FORCE
+	$(call stamp,$@,$< $(FLOW_DIR)/common/route.tcl $(COMMON_TCL) $(SLICE_CONFIG) $(SLICE_SDC) $(CELL_LISTS) $(KIT_TCL))
+
+$(SLICE_PNR)/5_2_route.odb: private override THREADS = $(ROUTE_THREADS)
+$(SLICE_PNR)/5_2_route.odb: $(SLICE_PNR)/5_2_route.sha
+	$(call run_logged,$(SLICE_LOGS)/5_2_route.log,$(SLICE_PNR_ENV) $(PNR_RUN) $(FLOW_DIR)/common/route.tcl)
+	@echo "router violations: $$(grep -c -i '^ *violation' $(SLICE_PNR)/reports/5_2_route.drc)"
+	@cat $(SLICE_PNR)/reports/5_2_route.slack
+
+# FILL AND FINAL DATABASE
+SLICE_FINAL_TCL := $(addprefix $(FLOW_DIR)/common/,final.tcl clock_report.tcl)
+
+$(SLICE_PNR)/6_final.sha: $(SLICE_PNR)/5_2_route.odb FORCE
+	$(call stamp,$@,$< $(SLICE_FINAL_TCL) $(COMMON_TCL) $(SLICE_CONFIG) $(SLICE_SDC) $(CELL_LISTS) $(KIT_TCL))
+
+$(SLICE_PNR)/6_final.odb: $(SLICE_PNR)/6_final.sha
+	$(call run_logged,$(SLICE_LOGS)/6_final.log,$(SLICE_PNR_ENV) $(PNR_RUN) $(FLOW_DIR)/common/final.tcl)
+	@cat $(SLICE_PNR)/reports/6_final.slack
+
+# GDS
+# KLayout merges the kit's cells into the final DEF. The SRAMs have no
+# layout and stay empty.
+SLICE_FINAL = $(SLICE_OUT)/final
+SLICE_GDS_TOOLS := $(addprefix $(FLOW_DIR)/common/,gds.tcl gds_merge.py)
+
+$(SLICE_FINAL)/$(SLICE_TOP).gds: $(SLICE_PNR)/6_final.odb $(SLICE_GDS_TOOLS) $(SLICE_CONFIG) $(KIT_TCL)
+	@mkdir -p $(SLICE_FINAL)
+	$(call run_logged,$(SLICE_LOGS)/6_gds.log,tclsh $(FLOW_DIR)/common/gds.tcl $(KIT_TCL) $(SLICE_CONFIG) \
+		$(SLICE_PNR)/6_final.def $@)
+	@grep '^gds_merge' $(SLICE_LOGS)/6_gds.log
+
+# HAND-OFF VIEWS
+# The routed DEF, netlist, SPEF and SDC of the final stage go to final/
+# under the design's name. The abstract (LEF and one timing view a corner)
+# goes to abstract/, where the top reads it. Each timing view is written in
+# a session that loads only its corner, with the final SPEF and the clock
+# tree. Rules that use a stage's side files depend on its database, since
+# make would not see those files change.
+SLICE_ABSTRACT = $(SLICE_OUT)/abstract
+SLICE_VIEW_CORNERS := SS TT FF
+SLICE_FINAL_VIEWS := $(foreach suffix,def v spef sdc,$(SLICE_FINAL)/$(SLICE_TOP).$(suffix))
+
+$(SLICE_FINAL)/$(SLICE_TOP).%: $(SLICE_PNR)/6_final.odb
+	@mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_PNR)/6_final.$* $@
+
+$(SLICE_ABSTRACT)/$(SLICE_TOP).lef: $(SLICE_PNR)/6_final.odb $(FLOW_DIR)/common/abstract.tcl
+	$(call run_logged,$(SLICE_LOGS)/abstract_lef.log,$(SLICE_PNR_ENV) CORNERS=SS ABSTRACT_STAGE=6_final \
+		ABSTRACT_DIR=$(SLICE_ABSTRACT) ABSTRACT_LEF=1 $(PNR_RUN) $(FLOW_DIR)/common/abstract.tcl)
+
+$(SLICE_ABSTRACT)/$(SLICE_TOP)_%.lib: $(SLICE_PNR)/6_final.odb $(FLOW_DIR)/common/abstract.tcl
+	$(call run_logged,$(SLICE_LOGS)/abstract_$*.log,$(SLICE_PNR_ENV) CORNERS=$* ABSTRACT_STAGE=6_final \
+		ABSTRACT_SPEF=$(SLICE_PNR)/6_final.spef ABSTRACT_DIR=$(SLICE_ABSTRACT) $(PNR_RUN) $(FLOW_DIR)/common/abstract.tcl)
 
 # PICTURES
-# The router draws none: the layout comes from openroad, the congestion map
-# from the router's own global routes.
-SLICE_PICTURES := $(SLICE_PNR)/4_groute_layout.png $(SLICE_PNR)/4_groute_congestion.png
+# The router draws none: the layout comes from openroad on the routed DEF
+# before fill, the congestion map from the router's own global routes.
+SLICE_PICTURES := $(SLICE_PNR)/5_2_route_layout.png $(SLICE_PNR)/5_1_groute_congestion.png
 
-$(SLICE_PNR)/4_groute_layout.png: $(SLICE_PNR)/4_groute.odb $(FLOW_DIR)/common/layout_image.tcl
-	$(call run_logged,$(SLICE_LOGS)/4_groute_layout.log,QT_QPA_PLATFORM=offscreen KIT_TCL=$(KIT_TCL) \
-		IMAGE_DEF=$(SLICE_PNR)/4_groute.def IMAGE_PNG=$@ openroad -exit -no_splash $(FLOW_DIR)/common/layout_image.tcl)
+$(SLICE_PNR)/5_2_route_layout.png: $(SLICE_PNR)/5_2_route.odb $(FLOW_DIR)/common/layout_image.tcl
+	$(call run_logged,$(SLICE_LOGS)/5_2_route_layout.log,QT_QPA_PLATFORM=offscreen KIT_TCL=$(KIT_TCL) \
+		IMAGE_DEF=$(SLICE_PNR)/5_2_route.def IMAGE_PNG=$@ openroad -exit -no_splash $(FLOW_DIR)/common/layout_image.tcl)
 
-$(SLICE_PNR)/4_groute_congestion.png: $(SLICE_PNR)/4_groute.odb $(FLOW_DIR)/common/congestion_map.tcl
-	$(call run_logged,$(SLICE_LOGS)/4_groute_congestion.log,tclsh $(FLOW_DIR)/common/congestion_map.tcl \
-		$(SLICE_PNR)/4_groute.geometry $(SLICE_PNR)/4_groute.segments $@)
-	@cat $(SLICE_LOGS)/4_groute_congestion.log
+$(SLICE_PNR)/5_1_groute_congestion.png: $(SLICE_PNR)/5_1_groute.odb $(FLOW_DIR)/common/congestion_map.tcl
+	$(call run_logged,$(SLICE_LOGS)/5_1_groute_congestion.log,tclsh $(FLOW_DIR)/common/congestion_map.tcl \
+		$(SLICE_PNR)/5_1_groute.geometry $(SLICE_PNR)/5_1_groute.segments $@)
+	@cat $(SLICE_LOGS)/5_1_groute_congestion.log
+
+# SIGN-OFF
+# The whole run takes tens of minutes and much of the memory: run one at a
+# time. SIGNOFF_ONLY=CHECKS runs some checks into a folder of their own, and
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+SLICE_SIGNOFF_CONFIG := signoff/qpc_slice.toml
+
+slice-signoff: $(SLICE_FINAL)/$(SLICE_TOP).gds $(SLICE_FINAL_VIEWS)
+	$(SIGNOFF) run $(SLICE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+slice-signoff-only: $(SLICE_FINAL)/$(SLICE_TOP).gds $(SLICE_FINAL_VIEWS)
+	$(SIGNOFF) run $(SLICE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --only $(SIGNOFF_ONLY) \
+		--out build/signoff/qpc_slice_only
 
 # FLOORPLAN AND SCAN CHECK
 SLICE_CHECK_DEF ?= $(SLICE_PNR)/3_1_gplace.def
@@ -123,20 +210,6 @@ slice-check: $(SLICE_CHECK_DEF)
 	$(call run_logged,$(SLICE_LOGS)/floorplan_check.log,KIT_TCL=$(abspath $(KIT_TCL)) DESIGN_CONFIG=$(SLICE_CONFIG) \
 		CHECK_DEF=$(SLICE_CHECK_DEF) $(PNR_RUN) checks/floorplan_check.tcl)
 	@grep -E '^(PASS|FAIL|floorplan check)' $(SLICE_LOGS)/floorplan_check.log
-
-# ABSTRACT
-# LEF from the placed slice, and one timing view per corner, each written
-# in a session that loads only that corner.
-SLICE_ABSTRACT = $(SLICE_OUT)/abstract
-SLICE_VIEW_CORNERS := SS TT FF
-
-$(SLICE_ABSTRACT)/$(SLICE_TOP).lef: $(SLICE_PNR)/3_place.odb $(FLOW_DIR)/common/abstract.tcl
-	$(call run_logged,$(SLICE_LOGS)/abstract_lef.log,$(SLICE_PNR_ENV) CORNERS=SS ABSTRACT_STAGE=3_place \
-		ABSTRACT_DIR=$(SLICE_ABSTRACT) ABSTRACT_LEF=1 $(PNR_RUN) $(FLOW_DIR)/common/abstract.tcl)
-
-$(SLICE_ABSTRACT)/$(SLICE_TOP)_%.lib: $(SLICE_PNR)/3_place.odb $(FLOW_DIR)/common/abstract.tcl
-	$(call run_logged,$(SLICE_LOGS)/abstract_$*.log,$(SLICE_PNR_ENV) CORNERS=$* ABSTRACT_STAGE=3_place \
-		ABSTRACT_DIR=$(SLICE_ABSTRACT) $(PNR_RUN) $(FLOW_DIR)/common/abstract.tcl)
 
 # EQUIVALENCE
 # The placed netlist, scan chains and port buffers included, against the
@@ -164,7 +237,12 @@ slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_PNR)/2_floorplan.odb
 slice-gplace: $(SLICE_PNR)/3_1_gplace.odb
 slice-place: $(SLICE_PNR)/3_place.odb
-slice-groute: $(SLICE_PNR)/4_groute.odb
+slice-cts: $(SLICE_PNR)/4_cts.odb
+slice-groute: $(SLICE_PNR)/5_1_groute.odb
+slice-route: $(SLICE_PNR)/5_2_route.odb
+slice-final: $(SLICE_PNR)/6_final.odb
+slice-gds: $(SLICE_FINAL)/$(SLICE_TOP).gds
+slice-views: slice-gds $(SLICE_FINAL_VIEWS) slice-abstract
 slice-pictures: $(SLICE_PICTURES)
 slice-abstract: $(SLICE_ABSTRACT)/$(SLICE_TOP).lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_ABSTRACT)/$(SLICE_TOP)_$(corner).lib)
 
@@ -188,5 +266,6 @@ ci-slice-equiv:
 	@test -f $(SLICE_CI)/pnr/3_1_gplace.v || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ci-slice-place
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SLICE_OUT=$(SLICE_CI) THREADS=$(THREADS) slice-equiv
 
-.PHONY: FORCE slice-synth slice-floorplan slice-gplace slice-place slice-groute slice-pictures slice-abstract \
-	slice-check slice-equiv ci-slice-place ci-slice-equiv
+.PHONY: FORCE slice-synth slice-floorplan slice-gplace slice-place slice-cts slice-groute slice-route slice-final \
+	slice-gds slice-views slice-pictures slice-abstract slice-signoff slice-signoff-only slice-check slice-equiv \
+	ci-slice-place ci-slice-equiv

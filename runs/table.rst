@@ -2,9 +2,11 @@ Runs
 ====
 
 Slack is at SS with 5% OCV, the 10% SRAM derate and 30 ps of setup
-uncertainty, with ideal clocks; hold is at FF before the clock tree. Area is
-cell area without taps, and utilisation counts cells, taps and SRAMs over the
-core. Figures that rest on the SRAMs' typical-only views are estimates.
+uncertainty, and hold is at FF. Up to run 006 the clock is ideal. From run
+007 on it is propagated through the tree, and from run 008 on the wires
+are extracted. Area is cell area without taps and fill, and utilisation
+counts cells, taps and SRAMs over the core. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   Overflow      DRC    Cells   Area (um2)
@@ -15,10 +17,18 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 004  slice-port-buffers        placement      +61.1       0         -8.9        not run       --     24,484  3,975 (53.67%)
 005  slice-ci                  gl. placement  +78.0       0         -9.3        not run       --     24,596  3,971 (53.67%)
 006  slice-groute              global route   +42.6       0         -8.1        0 (2,731)     --     25,913  4,178 (53.75%)
+007  slice-clock-tree          clock tree     +30.2       0         +10.0       not run       --     28,790  4,417 (54.71%)
+008  slice-route               GDS            +32.9       0         +8.1        0 (1,856)     0      30,408  4,512 (55.09%)
+009  slice-signoff             sign-off       +52.9       0         +7.9        0 (1,856)     0      30,408  4,512 (55.09%)
+010  tracker-entries           synthesis      --          --        not run     not run       --     22,097  3,070.4
+011  slice-14-entries          sign-off       +50.9       0         +8.8        0 (1,129)     0      29,504  4,371 (55.21%)
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 
 Overflow is the router's final figure, with that of its first routes in
-brackets. DRC needs detailed routing, which no run has reached yet. Runs 001
-to 005 used one revision of the RTL (21,968 cells after synthesis), and run
-006 a later one (23,203 cells) with the floorplan of run 003. Its worst path
-at placement was +52.2 ps.
+brackets. DRC is the router's count after detailed routing, and at
+sign-off the deck's count beyond the stock markers. Runs 009 and 011 give
+the sign-off command's own extracted figures. Runs 001 to 005 used one
+revision of the RTL (21,968 cells after synthesis), runs 006 to 009 a later
+one (23,203 cells) with the floorplan of run 003, and run 011 the tracker
+at 14 entries (22,097 cells). The worst path of run 006 at placement was
++52.2 ps.

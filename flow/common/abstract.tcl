@@ -12,7 +12,8 @@ if {[info exists ::env(ABSTRACT_LEF)]} {
     # TIMING VIEW
     # One corner a session, so that no view takes another corner's delays.
     # The constraints go in without their driving cells, which would
-    # otherwise be counted into every arc from the clock port.
+    # otherwise be counted into every arc from the clock port. A routed
+    # stage brings its SPEF and its clock tree.
     set corner [lindex $design(corners) 0]
     set plain $out/$design(top)_$corner.sdc
     set handle [open [lindex $design(sdc) 0]]
@@ -21,8 +22,16 @@ if {[info exists ::env(ABSTRACT_LEF)]} {
     set handle [open $plain w]
     puts -nonewline $handle [regsub -all -line {^set_driving_cell.*$} $text ""]
     close $handle
-    read_constraints [list $plain]
-    source $kit(layer_rc)
-    estimate_parasitics -placement
+
+    if {[info exists ::env(ABSTRACT_SPEF)]} {
+        read_spef $::env(ABSTRACT_SPEF)
+        set ::clock_tree_built 1
+        read_constraints [list $plain]
+        set_propagated_clock [all_clocks]
+    } else {
+        read_constraints [list $plain]
+        source $kit(layer_rc)
+        estimate_parasitics -placement
+    }
     write_timing_model -corner $corner -library_name $design(top)_$corner $out/$design(top)_$corner.lib
 }

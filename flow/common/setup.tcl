@@ -61,21 +61,38 @@ proc save_stage {name} {
 
 # Constraints, wire values, layers and cell lists: the same at every stage.
 # The routing layers need tracks, so a stage that makes them calls
-# set_layers itself.
+# set_layers itself. Once the clock tree stands, the port budgets count
+# from the register nearest the mean arrival and clocks are propagated.
 proc set_layers {} {
     global design
     set_routing_layers -signal $design(min_layer)-$design(max_layer) \
         -clock $design(min_clock_layer)-$design(max_layer)
 }
 
-proc constrain {} {
+proc constrain {{clock_tree 0}} {
     global kit design
+    set ::clock_tree_built $clock_tree
     read_constraints $design(sdc)
     source $kit(layer_rc)
+    if {$clock_tree} {
+        set_propagated_clock [all_clocks]
+        if {[info exists design(clock_rc_layer)]} { set_wire_rc -clock -layer $design(clock_rc_layer) }
+    }
     if {[llength [[ord::get_db_block] getTrackGrids]]} { set_layers }
 
     set_dont_use [cell_patterns $::env(CELLS_DIR)/dont_use.txt]
     unset_dont_use [cell_patterns $::env(CELLS_DIR)/clock.txt]
+}
+
+# Extraction with the kit's rules. The timer takes the result from the
+# SPEF, read once for each corner.
+proc extract_to {spef} {
+    global kit design
+    extract_parasitics -ext_model_file $kit(rcx_rules)
+    write_spef $spef
+    foreach corner $design(corners) {
+        read_spef -corner $corner $spef
+    }
 }
 
 # The delay cells stay barred until hold repair, or buffering for setup

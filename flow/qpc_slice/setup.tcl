@@ -31,3 +31,15 @@ set design(synchronizer_pattern) {*u_sync*}
 # PLACEMENT
 set design(place_density) 0.55
 set design(port_buffer) BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+set design(clock_port) clk
+set design(clock_rc_layer) M5           ;# the tree is routed on M4 to M6, mostly M5
+set design(clock_max_skew) 40           ;# ps, under the sign-off bar of 50 ps at port registers
+set design(clock_sink_slew) 50          ;# ps at SS, which keeps the typical corner under 60 ps
+set design(sram_clock_pin) clk
+set design(hold_margin) 10              ;# ps at FF, over the 8 ps of uncertainty in the constraints
+
+# ROUTING AND FILL
+set design(route_time_limit) 3600       ;# s, after which the router stops with what is left
+set design(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# both flavours, since SLVT rows take their own

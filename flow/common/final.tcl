@@ -1,0 +1,25 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_common/reports.tcl
+source $flow_common/clock_report.tcl
+read_stage 5_2_route
+constrain 1
+
+# FILL
+# Every gap in the rows gets a filler, so that each n-well runs through to
+# a tap. Decap cells are left out, since after routing they can break
+# spacing to the wires.
+filler_placement $design(fill_cells)
+global_connect
+check_placement
+check_supplies
+
+# FINAL DATABASE
+save_stage 6_final
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+write_sdc $results/6_final.sdc
+
+# EXTRACTED TIMING
+extract_to $results/6_final.spef
+report_clock_tree $reports/6_final_clock
+report_timing_stage $reports/6_final

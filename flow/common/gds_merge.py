@@ -1,0 +1,64 @@
+import fnmatch
+import sys
+
+import pya
+
+for name in ("top", "def_file", "out", "tech", "lefs", "gds_files", "empty"):
+    if name not in globals():
+        sys.exit("usage: klayout -zz -r gds_merge.py -rd top=NAME -rd def_file=DEF -rd out=GDS -rd tech=LYT "
+                 "-rd lefs='TECH.lef CELLS.lef' -rd gds_files='CELLS.gds' -rd empty='PATTERN'")
+
+# DEF WITH LEF
+# The technology's LEF paths count from the DEF's folder, so they are
+# replaced by full paths. Cells are read as empty ghosts, which the kit's
+# GDS then fills. The kit draws at 0.25 nm, so the layout takes that unit.
+# Placement blockages and regions would land on layers of their own.
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.macro_resolution_mode = 2
+options.lefdef_config.dbu = 0.00025
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
+
+layout = pya.Layout()
+layout.dbu = 0.00025
+layout.read(def_file, options)
+design = layout.cell(top)
+if design is None:
+    sys.exit(f"gds_merge.py: {def_file} has no cell {top}")
+
+# KIT CELLS
+for path in gds_files.split():
+    layout.read(path)
+
+used = set(design.called_cells())
+missing = []
+for index in used:
+    cell = layout.cell(index)
+    if cell.is_empty() and not any(fnmatch.fnmatch(cell.name, pattern) for pattern in empty.split()):
+        missing.append(cell.name)
+if missing:
+    sys.exit(f"gds_merge.py: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
+
+unused = [cell.cell_index() for cell in layout.each_cell() if cell.cell_index() not in used and cell.cell_index() != design.cell_index()]
+layout.delete_cells(unused)
+
+# PIN SHAPES
+# The deck reads metal from datatype 0 alone, while the DEF's pins land on
+# datatype 251. Each pin shape is copied to the drawing so that a wire of
+# the next level that ends on it meets metal.
+copied = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype != 251:
+        continue
+    drawing = layout.layer(info.layer, 0)
+    pins = pya.Region(design.shapes(index))
+    copied += pins.count()
+    design.shapes(drawing).insert(pins)
+
+layout.write(out)
+print(f"gds_merge: {top} with {len(used)} cells, {copied} pin shapes copied to the drawing, written to {out}")
