@@ -17,6 +17,7 @@
     "rtl/hub_agent_in.sv",
     "rtl/hub_agent_out.sv",
     "rtl/hub_arbiter.sv",
+    "rtl/hub_column_merge.sv",
     "rtl/hub_csr.sv",
     "rtl/hub_lookup.sv",
     "rtl/hub_return.sv",

@@ -19,8 +19,8 @@ Port           Dir    Description
 ``csr_rst_n``  in     CSR port reset, active low, asserted asynchronously, released synchronously inside.
 ``scan_en``    in     Scan shift enable. Held at 0 in functional mode.
 ``test_mode``  in     Test mode. Held at 0 in functional mode.
-``scan_in``    in     Scan chain inputs, 144 bits. Bits 16s to 16s+15 feed slice s, bits 128 to 143 the top.
-``scan_out``   out    Scan chain outputs, 144 bits, in the order of ``scan_in``.
+``scan_in``    in     Scan chain inputs, 152 bits. Bits 16s to 16s+15 feed slice s, bits 128 to 151 the top.
+``scan_out``   out    Scan chain outputs, 152 bits, in the order of ``scan_in``.
 =============  =====  ========================================================
 
 Core reset (``rst_n`` low):
@@ -178,7 +178,7 @@ Ordering and outcomes
   returned before the update was accepted. Between a lookup still in flight
   and an update to the same QP the order is free. Updates on one QP take
   effect in the order they were accepted.
-* A hit returns within 11 cycles (9 without contention), counted from the
+* A hit returns within 11 cycles (10 without contention), counted from the
   accept cycle to the cycle in which ``sch_rsp_valid`` is high.
 * A miss allocates a tracker entry and a way, sends at most one read own per
   line, and answers every lookup waiting on it in order after the fill.
@@ -256,8 +256,8 @@ Slice partition ports
 ``qpc_slice`` has parameter ``TRACKER_ENTRIES`` (8 to 24, default 14). The
 hub drives every slice input from a register and registers every slice
 output it uses, except the grants, which are registered in the hub. The
-lookup inputs also pass a 2:1 multiplexer and the slice decode after the hub
-input register, because a lookup skips its queue when the queue is empty.
+hub holds a lookup register for each slice, which drives its ``lkp_*``
+inputs with no gate in between.
 
 ====================  =====  =====  ==================================================
 Port                  Dir    Width  Description

@@ -147,26 +147,30 @@ the QP context cache, Ordering and outcomes*.
 Cycle  Work                                           Register loaded at the end of the cycle
 =====  =============================================  ==========================================
 0      lookup accepted at the port                    1 hub input register
-1      queue bypass, band, S0                         2 slice input register
-2      S1                                             3 tag SRAM
-3      S2                                             4 S2 register
-4      S3                                             5 data SRAM
-5      S4, return request prepared                    6 S4 register and ``ret_req``
-6      S5, hub arbitrates                             7 S6 register, hub grant register
-7      S6, AND-OR merge along the band                8 hub band register
-8      band to the scheduler port                     9 ``sch_rsp`` output register
-9      ``sch_rsp_valid`` is high
+1      queue bypass                                   2 hub lookup register of the slice
+2      band, S0                                       3 slice input register
+3      S1                                             4 tag SRAM
+4      S2                                             5 S2 register
+5      S3                                             6 data SRAM
+6      S4, return request prepared                    7 S4 register and ``ret_req``
+7      S5, hub arbitrates                             8 S6 register, hub grant registers
+8      S6, column merges to the middle of the band    9 hub band register
+9      band to the scheduler port                     10 ``sch_rsp`` output register
+10     ``sch_rsp_valid`` is high
 =====  =============================================  ==========================================
 
-The count is 9 against the specification's 11. The per-slice queue in
-``hub_lookup`` is bypassed when empty. The slice raises ``ret_req`` from a
-register loaded with the S4 register, the hub answers with a registered grant
-in the next cycle, and the slice sees that grant while the line is in S6. A
-refused grant holds the line in S6 and stalls S5. The S6 register drives
-``out_valid`` and ``out_data`` for as long as it holds a line, and the hub
-takes the line only in a cycle in which it granted that slice. We keep the
-two spare cycles for a repeater register on the longest route, should the
-placed top need one.
+The count is 10 against the specification's 11. The per-slice queue in
+``hub_lookup`` is bypassed when empty, and the bypassed lookup or the queue's
+head is loaded into the slice's own lookup register, which drives the slice
+pins directly. The slice raises ``ret_req`` from a register loaded with the
+S4 register, the hub answers with a registered grant in the next cycle, and
+the slice sees that grant while the line is in S6. A refused grant holds the
+line in S6 and stalls S5. The S6 register drives ``out_valid`` and
+``out_data`` for as long as it holds a line, and the hub takes the line only
+in a cycle in which it granted that slice. The return path keeps two hub
+registers after S6, the band register and the output register, for every
+slice. We keep the spare cycle for a repeater register on the longest route,
+should the placed top need one.
 
 Coherence behaviour
 -------------------
@@ -218,6 +222,15 @@ carries three 512-bit streams, the write stream out to the slices and the
 return and writeback streams back from them. A slice drives zeros on its line
 output while S6 is empty, and the hub masks each slice with its own grant, so
 both 8-to-1 merges are AND-OR trees that follow the band.
+
+Both merges run column by column from the two ends of the band to the band
+register in its middle, with {0, 4, 6} and then {1, 5, 7} from the left and
+{3} and then {2} from the right. No slice is then more than half the band
+away from a register. Each column's merge is a ``hub_column_merge`` instance
+kept as its own module, so synthesis cannot regroup the slices. The write
+stream register has one copy for each column, all loaded in the same cycle,
+and each grant bit has one flop for the slice pin and one for the merge
+select.
 
 Counting the registers that *Interface of the QP context cache, Slice
 partition ports* requires, the queues and the CSRs, we expect the top at about
@@ -543,7 +556,7 @@ Path                                       Treatment
 =========================================  =================================================================
 tag read, way compare, data address        S2 register between compare and address (S2 about 500 ps, estimate)
 merge select over 512 bits                 QP match in S4, replicated select flops per 32 bits
-streams along the band                     hub band register, repeaters, two spare latency cycles
+streams along the band                     band register in the middle, column copies, one spare latency cycle
 hub to the farthest slice                  one gate after a hub register, within the slice input budget
 slice request to grant                     registered grant, request raised with the S4 register
 =========================================  =================================================================

@@ -38,13 +38,14 @@ module hub_agent_in (
   output logic [7:0][7:0]   snp_sid,
 
   // SLICE WRITE STREAM
+  // Column c copy of the stream serves the slices of column c: {0,4,6}, {1,5,7}, {2}, {3}
   output logic [7:0]        wr_valid,
   input  logic [7:0]        wr_ready,
-  output logic              wr_fill,
-  output logic [4:0]        wr_entry,
-  output logic              wr_status,
-  output logic [23:0]       wr_qpn,
-  output logic [511:0]      wr_data
+  output logic [3:0]        wr_fill,
+  output logic [3:0][4:0]   wr_entry,
+  output logic [3:0]        wr_status,
+  output logic [3:0][23:0]  wr_qpn,
+  output logic [3:0][511:0] wr_data
 );
 
   localparam int DEPTH = 4;
@@ -245,18 +246,17 @@ module hub_agent_in (
   end
 
   // WRITE STREAM REGISTER
-  // One register feeds every slice. A slice takes a fill in the cycle it is offered, and
-  // an update when wr_ready is high. The update stays in its input register until the
-  // slice takes it, so a fill can replace a waiting update, which may itself be waiting
-  // in the slice for that fill.
+  // A slice takes a fill in the cycle it is offered, and an update when wr_ready is high.
+  // The update stays in its input register until the slice takes it, so a fill can replace
+  // a waiting update, which may itself be waiting in the slice for that fill.
   logic [7:0]   stream_valid;
   logic         stream_fill;
   logic         stream_any;
   logic         update_taken;
   logic         stream_free;
   logic         stream_load;
-  logic         stream_gclk;
   logic [2:0]   stream_slice;
+  logic [511:0] stream_data;
 
   assign stream_any = |stream_valid;
   assign update_taken = ~stream_fill & (|(stream_valid & wr_ready));
@@ -265,22 +265,8 @@ module hub_agent_in (
   assign update_go = upd_valid & stream_free & ~update_taken & ~fill_go;
   assign stream_load = fill_go | update_go;
   assign stream_slice = fill_go ? fill_slice : upd_qpn[2:0];
+  assign stream_data = fill_go ? fill_data : upd_data;
   assign upd_take = update_taken;
-
-  clock_gate u_gate_stream (
-    .clk     (clk),
-    .enable  (stream_load),
-    .reset   (reset),
-    .scan_en (scan_en),
-    .gclk    (stream_gclk)
-  );
-
-  always_ff @(posedge stream_gclk) begin
-    wr_entry <= fill_id[4:0];
-    wr_status <= fill_status;
-    wr_qpn <= upd_qpn;
-    wr_data <= fill_go ? fill_data : upd_data;
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -296,7 +282,49 @@ module hub_agent_in (
   end
 
   assign wr_valid = stream_valid;
-  assign wr_fill = stream_fill;
+
+  // Column copies
+  // Four copies of the stream register, all loaded in the same cycle, so that each one
+  // drives only the slices of its own column. They must stay separate registers, which
+  // synthesis does because it keeps every register under its own name.
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic         fill;
+    logic [4:0]   entry;
+    logic         status;
+    logic [23:0]  qpn;
+    logic [511:0] data;
+    logic         column_gclk;
+
+    clock_gate u_gate_stream (
+      .clk     (clk),
+      .enable  (stream_load),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .gclk    (column_gclk)
+    );
+
+    always_ff @(posedge column_gclk) begin
+      entry <= fill_id[4:0];
+      status <= fill_status;
+      qpn <= upd_qpn;
+      data <= stream_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        fill <= 1'b0;
+      else if (stream_load)
+        fill <= fill_go;
+      else if (stream_free)
+        fill <= 1'b0;
+    end
+
+    assign wr_fill[c] = fill;
+    assign wr_entry[c] = entry;
+    assign wr_status[c] = status;
+    assign wr_qpn[c] = qpn;
+    assign wr_data[c] = data;
+  end
 
   // SNOOPS OUTSIDE THE TABLE
   logic [7:0] outside_entry [DEPTH];

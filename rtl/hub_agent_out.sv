@@ -40,7 +40,7 @@ module hub_agent_out (
   // WRITEBACK STREAM REQUESTS AND GRANTS
   input  logic [7:0]        wb_req,
   input  logic [7:0]        ret_req,
-  input  logic [7:0]        ret_grant,
+  input  logic [7:0]        ret_select,
   output logic [7:0]        wb_claim,
   output logic [7:0]        wb_grant,
 
@@ -348,15 +348,16 @@ module hub_agent_out (
   logic [7:0] return_stays;
   logic [7:0] wb_first;
   logic [7:0] wb_winner;
+  logic [7:0] wb_select;
 
-  assign wb_lines = 2'(wb_band_valid) + 2'(wb_out_valid) + 2'(|wb_grant);
+  assign wb_lines = 2'(wb_band_valid) + 2'(wb_out_valid) + 2'(|wb_select);
   assign wb_room = wb_lines <= 2'd1;
   assign wb_can = wb_req & ~wb_blocked & ~data_offered & {8{wb_room}};
 
   // A return line that stays in S6 leaves only on ret_grant, so a writeback grant would be
   // lost on it. Such a slice gets the return stream first, or a slice that requests every
   // other cycle can meet the writeback phase every time.
-  assign return_stays = out_valid & ~out_wb & ~ret_grant;
+  assign return_stays = out_valid & ~out_wb & ~ret_select;
   assign wb_first = {8{wb_phase}} & ~return_stays;
   assign wb_claim = wb_can & wb_first;
 
@@ -371,39 +372,91 @@ module hub_agent_out (
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      wb_grant <= 8'd0;
+    if (reset)
       wb_phase <= 1'b0;
-    end else begin
-      wb_grant <= wb_winner;
+    else
       wb_phase <= ~wb_phase;
+  end
+
+  // As for the return stream, the slice pin and the merge select have a flop each.
+  for (genvar s = 0; s < 8; s++) begin : g_grant
+    logic pin;
+    logic select;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pin <= 1'b0;
+        select <= 1'b0;
+      end else begin
+        pin <= wb_winner[s];
+        select <= wb_winner[s];
+      end
     end
+
+    assign wb_grant[s] = pin;
+    assign wb_select[s] = select;
   end
 
-  // WRITEBACK BAND MERGE
-  // An evict line carries only its entry, so the id takes the slice bits from the grant.
-  logic         merge_valid;
-  logic [7:0]   merge_id;
-  logic         merge_snp;
-  logic [511:0] merge_data;
-  logic [7:0][7:0] line_id;
+  // COLUMN MERGES
+  // Merged in band order toward the band register in the middle, as for the return
+  // stream. An evict line carries only its entry, so the id takes the slice bits here.
+  localparam int LINE_BITS = 522;   // valid, id, snoop flag, data
 
-  for (genvar s = 0; s < 8; s++) begin : g_line_id
-    assign line_id[s] = out_snp[s] ? out_id[s] : {3'(s), out_id[s][4:0]};
+  logic [7:0][LINE_BITS-1:0] line;
+  logic [LINE_BITS-1:0]      column0;
+  logic [LINE_BITS-1:0]      column1;
+  logic [LINE_BITS-1:0]      column2;
+  logic [LINE_BITS-1:0]      column3;
+  logic [LINE_BITS-1:0]      merged;
+
+  for (genvar s = 0; s < 8; s++) begin : g_line
+    logic [7:0] id;
+
+    assign id = out_snp[s] ? out_id[s] : {3'(s), out_id[s][4:0]};
+    assign line[s] = {out_valid[s] & out_wb[s], id, out_snp[s], out_data[s]};
   end
 
-  always_comb begin
-    merge_valid = 1'b0;
-    merge_id = 8'd0;
-    merge_snp = 1'b0;
-    merge_data = 512'd0;
-    for (int s = 0; s < 8; s++) begin
-      merge_valid = merge_valid | (out_valid[s] & out_wb[s] & wb_grant[s]);
-      merge_id = merge_id | (line_id[s] & {8{wb_grant[s]}});
-      merge_snp = merge_snp | (out_snp[s] & wb_grant[s]);
-      merge_data = merge_data | (out_data[s] & {512{wb_grant[s]}});
-    end
-  end
+  hub_column_merge #(
+    .COUNT (3),
+    .WIDTH (LINE_BITS)
+  ) u_column0 (
+    .select   ({wb_select[6], wb_select[4], wb_select[0]}),
+    .line     ({line[6], line[4], line[0]}),
+    .upstream ('0),
+    .merged   (column0)
+  );
+
+  hub_column_merge #(
+    .COUNT (3),
+    .WIDTH (LINE_BITS)
+  ) u_column1 (
+    .select   ({wb_select[7], wb_select[5], wb_select[1]}),
+    .line     ({line[7], line[5], line[1]}),
+    .upstream (column0),
+    .merged   (column1)
+  );
+
+  hub_column_merge #(
+    .COUNT (1),
+    .WIDTH (LINE_BITS)
+  ) u_column3 (
+    .select   (wb_select[3]),
+    .line     (line[3]),
+    .upstream ('0),
+    .merged   (column3)
+  );
+
+  hub_column_merge #(
+    .COUNT (1),
+    .WIDTH (LINE_BITS)
+  ) u_column2 (
+    .select   (wb_select[2]),
+    .line     (line[2]),
+    .upstream (column3),
+    .merged   (column2)
+  );
+
+  assign merged = column1 | column2;
 
   // WRITEBACK BAND REGISTER
   logic [7:0]   wb_band_id;
@@ -416,16 +469,16 @@ module hub_agent_out (
 
   clock_gate u_gate_wb_band (
     .clk     (clk),
-    .enable  (|wb_grant),
+    .enable  (|wb_select),
     .reset   (reset),
     .scan_en (scan_en),
     .gclk    (wb_band_gclk)
   );
 
   always_ff @(posedge wb_band_gclk) begin
-    wb_band_id <= merge_id;
-    wb_band_snp <= merge_snp;
-    wb_band_data <= merge_data;
+    wb_band_id <= merged[520:513];
+    wb_band_snp <= merged[512];
+    wb_band_data <= merged[511:0];
   end
 
   // WRITEBACK OUTPUT REGISTER
@@ -450,7 +503,7 @@ module hub_agent_out (
       wb_band_valid <= 1'b0;
       wb_out_valid <= 1'b0;
     end else begin
-      wb_band_valid <= merge_valid | (wb_band_valid & ~wb_out_load);
+      wb_band_valid <= merged[521] | (wb_band_valid & ~wb_out_load);
       wb_out_valid <= wb_out_load | (wb_out_valid & ~agt_wb_ready);
     end
   end

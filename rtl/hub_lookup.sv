@@ -121,28 +121,56 @@ module hub_lookup (
     logic                             queued;
     logic                             in_here;
     logic                             held;
+    logic                             out_valid;
+    logic [ENTRY_BITS-1:0]            out_word;
+    logic                             out_gclk;
     logic                             take;
+    logic                             load;
     logic                             pop;
     logic                             push;
-    logic [ENTRY_BITS-1:0]            out_word;
 
     assign queued = count != 3'd0;
     assign in_here = in_valid & (in_qpn[2:0] == 3'(s));
 
-    // An update to this slice, accepted in this cycle or earlier, is taken by the slice first
+    // An update to this slice accepted before the lookup, or with it, is taken by the
+    // slice first. A lookup already in the output register is older than any update
+    // still held here, so the hold applies to loading only.
     assign held = upd_valid & (upd_qpn[2:0] == 3'(s));
 
-    // Head of the queue, or the input register when the queue is empty
-    assign out_word = queued ? entry[read_ptr] : in_word;
-    assign lkp_valid[s] = (queued | in_here) & ~held;
+    // Slice output register
+    // Loaded from the head of the queue, or from the input register when the queue is
+    // empty, so the slice pins see a register of their own.
+    assign take = out_valid & lkp_ready[s];
+    assign load = (queued | in_here) & ~held & (~out_valid | take);
+
+    clock_gate u_gate_out (
+      .clk     (clk),
+      .enable  (load),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .gclk    (out_gclk)
+    );
+
+    always_ff @(posedge out_gclk) begin
+      out_word <= queued ? entry[read_ptr] : in_word;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        out_valid <= 1'b0;
+      else
+        out_valid <= load | (out_valid & ~take);
+    end
+
+    assign lkp_valid[s] = out_valid;
     assign lkp_qpn[s] = {out_word[55:35], 3'(s)};
     assign lkp_op[s] = out_word[34:32];
     assign lkp_arg[s] = out_word[31:8];
     assign lkp_tag[s] = out_word[7:0];
 
-    assign take = lkp_valid[s] & lkp_ready[s];
-    assign pop = take & queued;
-    assign push = in_here & ~(take & ~queued);
+    // Queue
+    assign pop = load & queued;
+    assign push = in_here & ~(load & ~queued);
     assign count_next = count + 3'(push) - 3'(pop);
     assign room[s] = count_next <= 3'(DEPTH - 2);
 

@@ -9,6 +9,7 @@ module hub_return (
   input  logic [7:0]        ret_req,
   input  logic [7:0]        wb_claim,
   output logic [7:0]        ret_grant,
+  output logic [7:0]        ret_select,
 
   // SLICE OUTPUTS
   input  logic [7:0]        out_valid,
@@ -39,32 +40,84 @@ module hub_return (
     .grant   (winner)
   );
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      ret_grant <= 8'd0;
-    else
-      ret_grant <= winner;
-  end
+  // Each grant bit is held twice, once for the slice pin (ret_grant) and once for the
+  // merge gates of its column (ret_select), so that each flop can be placed by its own load.
+  for (genvar s = 0; s < 8; s++) begin : g_grant
+    logic pin;
+    logic select;
 
-  // BAND MERGE
-  // Only the granted slice drives a line, so the merge is an AND-OR over the slices.
-  logic         merge_valid;
-  logic [7:0]   merge_tag;
-  logic [1:0]   merge_status;
-  logic [511:0] merge_data;
-
-  always_comb begin
-    merge_valid = 1'b0;
-    merge_tag = 8'd0;
-    merge_status = 2'd0;
-    merge_data = 512'd0;
-    for (int s = 0; s < 8; s++) begin
-      merge_valid = merge_valid | (out_valid[s] & ~out_wb[s] & ret_grant[s]);
-      merge_tag = merge_tag | (out_tag[s] & {8{ret_grant[s]}});
-      merge_status = merge_status | (out_status[s] & {2{ret_grant[s]}});
-      merge_data = merge_data | (out_data[s] & {512{ret_grant[s]}});
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pin <= 1'b0;
+        select <= 1'b0;
+      end else begin
+        pin <= winner[s];
+        select <= winner[s];
+      end
     end
+
+    assign ret_grant[s] = pin;
+    assign ret_select[s] = select;
   end
+
+  // COLUMN MERGES
+  // Only the granted slice drives a line. The columns are merged in band order from
+  // both ends toward the band register in the middle: {0,4,6} then {1,5,7} from the
+  // left, {3} then {2} from the right.
+  localparam int LINE_BITS = 523;   // valid, tag, status, data
+
+  logic [7:0][LINE_BITS-1:0] line;
+  logic [LINE_BITS-1:0]      column0;
+  logic [LINE_BITS-1:0]      column1;
+  logic [LINE_BITS-1:0]      column2;
+  logic [LINE_BITS-1:0]      column3;
+  logic [LINE_BITS-1:0]      merged;
+
+  for (genvar s = 0; s < 8; s++) begin : g_line
+    assign line[s] = {out_valid[s] & ~out_wb[s], out_tag[s], out_status[s], out_data[s]};
+  end
+
+  hub_column_merge #(
+    .COUNT (3),
+    .WIDTH (LINE_BITS)
+  ) u_column0 (
+    .select   ({ret_select[6], ret_select[4], ret_select[0]}),
+    .line     ({line[6], line[4], line[0]}),
+    .upstream ('0),
+    .merged   (column0)
+  );
+
+  hub_column_merge #(
+    .COUNT (3),
+    .WIDTH (LINE_BITS)
+  ) u_column1 (
+    .select   ({ret_select[7], ret_select[5], ret_select[1]}),
+    .line     ({line[7], line[5], line[1]}),
+    .upstream (column0),
+    .merged   (column1)
+  );
+
+  hub_column_merge #(
+    .COUNT (1),
+    .WIDTH (LINE_BITS)
+  ) u_column3 (
+    .select   (ret_select[3]),
+    .line     (line[3]),
+    .upstream ('0),
+    .merged   (column3)
+  );
+
+  hub_column_merge #(
+    .COUNT (1),
+    .WIDTH (LINE_BITS)
+  ) u_column2 (
+    .select   (ret_select[2]),
+    .line     (line[2]),
+    .upstream (column3),
+    .merged   (column2)
+  );
+
+  assign merged = column1 | column2;
 
   // BAND STREAM REGISTER
   logic         band_valid;
@@ -75,23 +128,23 @@ module hub_return (
 
   clock_gate u_gate_band (
     .clk     (clk),
-    .enable  (|ret_grant),
+    .enable  (|ret_select),
     .reset   (reset),
     .scan_en (scan_en),
     .gclk    (band_gclk)
   );
 
   always_ff @(posedge band_gclk) begin
-    band_tag <= merge_tag;
-    band_status <= merge_status;
-    band_data <= merge_data;
+    band_tag <= merged[521:514];
+    band_status <= merged[513:512];
+    band_data <= merged[511:0];
   end
 
   always_ff @(posedge clk) begin
     if (reset)
       band_valid <= 1'b0;
     else
-      band_valid <= merge_valid;
+      band_valid <= merged[522];
   end
 
   // RESPONSE OUTPUT REGISTER

@@ -6,8 +6,8 @@ module qpc_cache (
   input  logic          csr_rst_n,
   input  logic          scan_en,
   input  logic          test_mode,
-  input  logic [143:0]  scan_in,
-  output logic [143:0]  scan_out,
+  input  logic [151:0]  scan_in,
+  output logic [151:0]  scan_out,
 
   // SCHEDULER
   input  logic          sch_lkp_valid,
@@ -137,11 +137,11 @@ module qpc_cache (
   logic [7:0][7:0]   lkp_tag;
   logic [7:0]        wr_valid;
   logic [7:0]        wr_ready;
-  logic              wr_fill;
-  logic [4:0]        wr_entry;
-  logic              wr_status;
-  logic [23:0]       wr_qpn;
-  logic [511:0]      wr_data;
+  logic [3:0]        wr_fill;      // per slice column
+  logic [3:0][4:0]   wr_entry;
+  logic [3:0]        wr_status;
+  logic [3:0][23:0]  wr_qpn;
+  logic [3:0][511:0] wr_data;
   logic [7:0]        snp_valid;
   logic [7:0]        snp_ready;
   logic [7:0][23:0]  snp_qpn;
@@ -157,6 +157,7 @@ module qpc_cache (
   logic [7:0]        srsp_op;
   logic [7:0]        ret_req;
   logic [7:0]        ret_grant;
+  logic [7:0]        ret_select;
   logic [7:0]        wb_req;
   logic [7:0]        wb_grant;
   logic [7:0]        wb_claim;
@@ -224,6 +225,7 @@ module qpc_cache (
     .ret_req        (ret_req),
     .wb_claim       (wb_claim),
     .ret_grant      (ret_grant),
+    .ret_select     (ret_select),
     .out_valid      (out_valid),
     .out_wb         (out_wb),
     .out_tag        (out_tag),
@@ -302,7 +304,7 @@ module qpc_cache (
     .agt_srsp_op    (agt_srsp_op),
     .wb_req         (wb_req),
     .ret_req        (ret_req),
-    .ret_grant      (ret_grant),
+    .ret_select     (ret_select),
     .wb_claim       (wb_claim),
     .wb_grant       (wb_grant),
     .out_valid      (out_valid),
@@ -375,11 +377,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[0]),
     .wr_valid       (wr_valid[0]),
     .wr_ready       (wr_ready[0]),
-    .wr_fill        (wr_fill),
-    .wr_entry       (wr_entry),
-    .wr_status      (wr_status),
-    .wr_qpn         (wr_qpn),
-    .wr_data        (wr_data),
+    .wr_fill        (wr_fill[0]),
+    .wr_entry       (wr_entry[0]),
+    .wr_status      (wr_status[0]),
+    .wr_qpn         (wr_qpn[0]),
+    .wr_data        (wr_data[0]),
     .snp_valid      (snp_valid[0]),
     .snp_ready      (snp_ready[0]),
     .snp_qpn        (snp_qpn[0]),
@@ -432,11 +434,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[1]),
     .wr_valid       (wr_valid[1]),
     .wr_ready       (wr_ready[1]),
-    .wr_fill        (wr_fill),
-    .wr_entry       (wr_entry),
-    .wr_status      (wr_status),
-    .wr_qpn         (wr_qpn),
-    .wr_data        (wr_data),
+    .wr_fill        (wr_fill[1]),
+    .wr_entry       (wr_entry[1]),
+    .wr_status      (wr_status[1]),
+    .wr_qpn         (wr_qpn[1]),
+    .wr_data        (wr_data[1]),
     .snp_valid      (snp_valid[1]),
     .snp_ready      (snp_ready[1]),
     .snp_qpn        (snp_qpn[1]),
@@ -489,11 +491,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[2]),
     .wr_valid       (wr_valid[2]),
     .wr_ready       (wr_ready[2]),
-    .wr_fill        (wr_fill),
-    .wr_entry       (wr_entry),
-    .wr_status      (wr_status),
-    .wr_qpn         (wr_qpn),
-    .wr_data        (wr_data),
+    .wr_fill        (wr_fill[2]),
+    .wr_entry       (wr_entry[2]),
+    .wr_status      (wr_status[2]),
+    .wr_qpn         (wr_qpn[2]),
+    .wr_data        (wr_data[2]),
     .snp_valid      (snp_valid[2]),
     .snp_ready      (snp_ready[2]),
     .snp_qpn        (snp_qpn[2]),
@@ -546,11 +548,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[3]),
     .wr_valid       (wr_valid[3]),
     .wr_ready       (wr_ready[3]),
-    .wr_fill        (wr_fill),
-    .wr_entry       (wr_entry),
-    .wr_status      (wr_status),
-    .wr_qpn         (wr_qpn),
-    .wr_data        (wr_data),
+    .wr_fill        (wr_fill[3]),
+    .wr_entry       (wr_entry[3]),
+    .wr_status      (wr_status[3]),
+    .wr_qpn         (wr_qpn[3]),
+    .wr_data        (wr_data[3]),
     .snp_valid      (snp_valid[3]),
     .snp_ready      (snp_ready[3]),
     .snp_qpn        (snp_qpn[3]),
@@ -603,11 +605,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[4]),
     .wr_valid       (wr_valid[4]),
     .wr_ready       (wr_ready[4]),
-    .wr_fill        (wr_fill),
-    .wr_entry       (wr_entry),
-    .wr_status      (wr_status),
-    .wr_qpn         (wr_qpn),
-    .wr_data        (wr_data),
+    .wr_fill        (wr_fill[0]),
+    .wr_entry       (wr_entry[0]),
+    .wr_status      (wr_status[0]),
+    .wr_qpn         (wr_qpn[0]),
+    .wr_data        (wr_data[0]),
     .snp_valid      (snp_valid[4]),
     .snp_ready      (snp_ready[4]),
     .snp_qpn        (snp_qpn[4]),
@@ -660,11 +662,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[5]),
     .wr_valid       (wr_valid[5]),
     .wr_ready       (wr_ready[5]),
-    .wr_fill        (wr_fill),
-    .wr_entry       (wr_entry),
-    .wr_status      (wr_status),
-    .wr_qpn         (wr_qpn),
-    .wr_data        (wr_data),
+    .wr_fill        (wr_fill[1]),
+    .wr_entry       (wr_entry[1]),
+    .wr_status      (wr_status[1]),
+    .wr_qpn         (wr_qpn[1]),
+    .wr_data        (wr_data[1]),
     .snp_valid      (snp_valid[5]),
     .snp_ready      (snp_ready[5]),
     .snp_qpn        (snp_qpn[5]),
@@ -717,11 +719,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[6]),
     .wr_valid       (wr_valid[6]),
     .wr_ready       (wr_ready[6]),
-    .wr_fill        (wr_fill),
-    .wr_entry       (wr_entry),
-    .wr_status      (wr_status),
-    .wr_qpn         (wr_qpn),
-    .wr_data        (wr_data),
+    .wr_fill        (wr_fill[0]),
+    .wr_entry       (wr_entry[0]),
+    .wr_status      (wr_status[0]),
+    .wr_qpn         (wr_qpn[0]),
+    .wr_data        (wr_data[0]),
     .snp_valid      (snp_valid[6]),
     .snp_ready      (snp_ready[6]),
     .snp_qpn        (snp_qpn[6]),
@@ -774,11 +776,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[7]),
     .wr_valid       (wr_valid[7]),
     .wr_ready       (wr_ready[7]),
-    .wr_fill        (wr_fill),
-    .wr_entry       (wr_entry),
-    .wr_status      (wr_status),
-    .wr_qpn         (wr_qpn),
-    .wr_data        (wr_data),
+    .wr_fill        (wr_fill[1]),
+    .wr_entry       (wr_entry[1]),
+    .wr_status      (wr_status[1]),
+    .wr_qpn         (wr_qpn[1]),
+    .wr_data        (wr_data[1]),
     .snp_valid      (snp_valid[7]),
     .snp_ready      (snp_ready[7]),
     .snp_qpn        (snp_qpn[7]),
@@ -820,7 +822,7 @@ module qpc_cache (
   // The top chains are stitched in the layout, so their outputs are tied off here.
   logic unused_scan_in;
 
-  assign scan_out[143:128] = 16'd0;
-  assign unused_scan_in = &{1'b0, scan_in[143:128]};
+  assign scan_out[151:128] = 24'd0;
+  assign unused_scan_in = &{1'b0, scan_in[151:128]};
 
 endmodule
