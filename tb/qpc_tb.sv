@@ -1,0 +1,1717 @@
+module qpc_tb;
+  import qpc_ref::*;
+
+  // CLOCKS AND RESETS
+  logic clk = 0;
+  logic csr_clk = 0;
+  logic rst_n = 0;
+  logic csr_rst_n = 0;
+  real  period_ns = 1.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    eps_ns = period_ns / 20.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      csr_clk = ~csr_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle++;
+
+  // DESIGN
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+
+  logic         sch_lkp_valid;
+  logic         sch_lkp_ready;
+  logic [23:0]  sch_lkp_qpn;
+  logic [2:0]   sch_lkp_op;
+  logic [23:0]  sch_lkp_arg;
+  logic [7:0]   sch_lkp_tag;
+  logic         sch_upd_valid;
+  logic         sch_upd_ready;
+  logic [23:0]  sch_upd_qpn;
+  logic [511:0] sch_upd_data;
+  logic         sch_rsp_valid;
+  logic [7:0]   sch_rsp_tag;
+  logic [1:0]   sch_rsp_status;
+  logic [511:0] sch_rsp_data;
+
+  logic         agt_req_valid;
+  logic         agt_req_ready;
+  logic [1:0]   agt_req_op;
+  logic [45:0]  agt_req_addr;
+  logic [7:0]   agt_req_id;
+  logic         agt_snp_valid;
+  logic         agt_snp_ready;
+  logic [45:0]  agt_snp_addr;
+  logic [7:0]   agt_snp_sid;
+  logic         agt_srsp_valid;
+  logic         agt_srsp_ready;
+  logic [7:0]   agt_srsp_sid;
+  logic         agt_srsp_op;
+  logic         agt_fill_valid;
+  logic         agt_fill_ready;
+  logic [7:0]   agt_fill_id;
+  logic         agt_fill_status;
+  logic [511:0] agt_fill_data;
+  logic         agt_wb_valid;
+  logic         agt_wb_ready;
+  logic [7:0]   agt_wb_id;
+  logic         agt_wb_snp;
+  logic [511:0] agt_wb_data;
+
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+
+  // Scan ports are tied off by name so that the chain count can change.
+  qpc_cache dut (.scan_in('0), .scan_out(), .*);
+
+  // BENCH MODELS
+  bit axi_quiet;
+
+  qpc_sched u_sched (
+    .clk, .active(rst_n),
+    .sch_lkp_valid, .sch_lkp_ready, .sch_lkp_qpn, .sch_lkp_op, .sch_lkp_arg, .sch_lkp_tag,
+    .sch_upd_valid, .sch_upd_ready, .sch_upd_qpn, .sch_upd_data,
+    .sch_rsp_valid, .sch_rsp_tag, .sch_rsp_status, .sch_rsp_data
+  );
+
+  qpc_agent u_agent (
+    .clk, .active(rst_n),
+    .agt_req_valid, .agt_req_ready, .agt_req_op, .agt_req_addr, .agt_req_id,
+    .agt_snp_valid, .agt_snp_ready, .agt_snp_addr, .agt_snp_sid,
+    .agt_srsp_valid, .agt_srsp_ready, .agt_srsp_sid, .agt_srsp_op,
+    .agt_fill_valid, .agt_fill_ready, .agt_fill_id, .agt_fill_status, .agt_fill_data,
+    .agt_wb_valid, .agt_wb_ready, .agt_wb_id, .agt_wb_snp, .agt_wb_data
+  );
+
+  qpc_axi u_axi (
+    .clk, .csr_clk, .active(rst_n && csr_rst_n), .quiet(axi_quiet),
+    .axi_awvalid, .axi_awready, .axi_awaddr, .axi_wvalid, .axi_wready, .axi_wdata, .axi_wstrb,
+    .axi_bvalid, .axi_bready, .axi_bresp, .axi_arvalid, .axi_arready, .axi_araddr,
+    .axi_rvalid, .axi_rready, .axi_rdata, .axi_rresp
+  );
+
+  // PORT CHECKS
+  // Reset reaches the port registers through the synchronizer and the
+  // distribution register, so the first cycles after assertion are not judged.
+  localparam int ASSERT_GRACE = 3;
+  localparam int SWEEP_CYCLES = 67;   // synchronizer, distribution register, 64 sets
+  localparam int READY_LIMIT = 100;
+  localparam int CSR_ACT_CYCLES = 6;  // a write acts within four cycles, ready follows through a register
+
+  longint core_assert_at = 0;
+  longint core_release_at = -1;
+  longint csr_assert_at = 0;
+  bit     hold_off = 0;
+  bit     flush_watch = 0;
+  longint flush_start = 0;
+  longint flush_ready_at = -1;
+  bit     quiet_reported = 0;
+  bit     unknown_reported = 0;
+  bit     held_req = 0;
+  bit     held_srsp = 0;
+  bit     held_wb = 0;
+  logic [55:0]  last_req = '0;
+  logic [8:0]   last_srsp = '0;
+  logic [520:0] last_wb = '0;
+  bit     hold_reported = 0;
+
+  function automatic bit core_quiet();
+    if (!rst_n)
+      return cycle - core_assert_at >= ASSERT_GRACE;
+    return core_release_at >= 0 && cycle - core_release_at < SWEEP_CYCLES;
+  endfunction
+
+  always @(negedge clk) begin
+    #(2 * eps_ns);
+    axi_quiet = core_quiet() || (!csr_rst_n && cycle - csr_assert_at >= 2 * ASSERT_GRACE);
+    if (core_quiet() && !quiet_reported &&
+        (sch_lkp_ready || sch_upd_ready || agt_snp_ready || agt_fill_ready ||
+         sch_rsp_valid || agt_req_valid || agt_srsp_valid || agt_wb_valid)) begin
+      fail($sformatf("port active during core reset or sweep (%0d cycles after %0s): ready lkp %0d upd %0d snp %0d fill %0d, valid rsp %0d req %0d srsp %0d wb %0d",
+                     rst_n ? cycle - core_release_at : cycle - core_assert_at, rst_n ? "release" : "assertion",
+                     sch_lkp_ready, sch_upd_ready, agt_snp_ready, agt_fill_ready,
+                     sch_rsp_valid, agt_req_valid, agt_srsp_valid, agt_wb_valid));
+      quiet_reported = 1;
+    end
+    if (flush_watch && flush_ready_at < 0 && (sch_lkp_ready || sch_upd_ready)) begin
+      flush_ready_at = cycle;
+      foreach (entries[k])
+        if (entries[k].held && entries[k].ok_fill_at < flush_start)
+          fail($sformatf("lookups accepted again while QP %06h is still owned after the flush", k));
+    end
+    if (hold_off && !hold_reported && (sch_lkp_ready || sch_upd_ready)) begin
+      fail($sformatf("lookup or update ready high while lookups are held off (lkp %0d upd %0d)", sch_lkp_ready, sch_upd_ready));
+      hold_reported = 1;
+    end
+
+    // unknown values, seen only by a four-state simulator
+    if (rst_n && cycle - core_release_at > ASSERT_GRACE && !unknown_reported) begin
+      if ($isunknown({sch_lkp_ready, sch_upd_ready, sch_rsp_valid, agt_req_valid, agt_snp_ready,
+                      agt_srsp_valid, agt_fill_ready, agt_wb_valid}) ||
+          (sch_rsp_valid && $isunknown({sch_rsp_tag, sch_rsp_status, sch_rsp_data})) ||
+          (agt_req_valid && $isunknown({agt_req_op, agt_req_addr, agt_req_id})) ||
+          (agt_srsp_valid && $isunknown({agt_srsp_sid, agt_srsp_op})) ||
+          (agt_wb_valid && $isunknown({agt_wb_id, agt_wb_snp, agt_wb_data}))) begin
+        fail("unknown value on a control output, or on the payload of a valid transfer");
+        unknown_reported = 1;
+      end
+    end
+
+    // valid held and payload stable until ready
+    if (rst_n) begin
+      if (held_req && !(agt_req_valid && {agt_req_op, agt_req_addr, agt_req_id} == last_req))
+        fail("agt_req changed or dropped before agt_req_ready");
+      if (held_srsp && !(agt_srsp_valid && {agt_srsp_sid, agt_srsp_op} == last_srsp))
+        fail("agt_srsp changed or dropped before agt_srsp_ready");
+      if (held_wb && !(agt_wb_valid && {agt_wb_id, agt_wb_snp, agt_wb_data} == last_wb))
+        fail("agt_wb changed or dropped before agt_wb_ready");
+    end
+    held_req = rst_n && agt_req_valid && !agt_req_ready;
+    held_srsp = rst_n && agt_srsp_valid && !agt_srsp_ready;
+    held_wb = rst_n && agt_wb_valid && !agt_wb_ready;
+    last_req = {agt_req_op, agt_req_addr, agt_req_id};
+    last_srsp = {agt_srsp_sid, agt_srsp_op};
+    last_wb = {agt_wb_id, agt_wb_snp, agt_wb_data};
+  end
+
+  // HELPERS
+  int unsigned seed_value = 0;
+
+  task automatic tick(int n = 1);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_sweep();
+    while (!sch_lkp_ready) begin
+      @(negedge clk);
+      if (cycle - core_release_at > READY_LIMIT) begin
+        fail($sformatf("sch_lkp_ready still low %0d cycles after reset release", READY_LIMIT));
+        return;
+      end
+    end
+    if (cycle - core_release_at < SWEEP_CYCLES)
+      fail($sformatf("sch_lkp_ready rose %0d cycles after reset release, before the sweep can have ended", cycle - core_release_at));
+    quiet_reported = 0;
+  endtask
+
+  task automatic power_on();
+    rst_n = 0;
+    csr_rst_n = 0;
+    core_assert_at = cycle;
+    csr_assert_at = cycle;
+    tick(10);
+    core_reset();
+    rst_n = 1;
+    csr_rst_n = 1;
+    core_release_at = cycle;
+    wait_sweep();
+  endtask
+
+  longint csr_done_at = 0;
+
+  task automatic csr_access(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int w_offset, int resp_wait,
+                            output logic [31:0] rdata);
+    axi_cmd_t cmd;
+    axi_res_t result;
+    cmd.write = write;
+    cmd.addr = addr;
+    cmd.data = data;
+    cmd.strb = strb;
+    cmd.w_offset = w_offset;
+    cmd.resp_wait = resp_wait;
+    axi_queue.push_back(cmd);
+    while (axi_results.size() == 0)
+      @(negedge clk);
+    result = axi_results.pop_front();
+    if (trace)
+      info($sformatf("csr %0s %03h data %08h%0s", write ? "write" : "read", addr, write ? data : result.data,
+                     result.aborted ? " aborted" : ""));
+    csr_done_at = result.done_at;
+    rdata = result.data;
+  endtask
+
+  task automatic csr_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, int w_offset = 0, int resp_wait = 0);
+    logic [31:0] unused;
+    csr_access(1, addr, data, strb, w_offset, resp_wait, unused);
+  endtask
+
+  task automatic csr_read(logic [11:0] addr, output logic [31:0] data, input int resp_wait = 0);
+    csr_access(0, addr, '0, '0, 0, resp_wait, data);
+  endtask
+
+  task automatic csr_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] got;
+    csr_read(addr, got);
+    if (got !== expected)
+      fail($sformatf("%0s: register %03h reads %08h, expected %08h", what, addr, got, expected));
+  endtask
+
+  task automatic set_base(logic [19:0] high, logic [1:0] low);
+    csr_write(CSR_BASE_HI, {12'h0, high});
+    csr_write(CSR_BASE_LO, {low, 30'h0});
+    ctx_base = {high, low, 30'h0};
+  endtask
+
+  task automatic check_counters(string what);
+    for (int s = 0; s < 8; s++) begin
+      csr_expect(CSR_LKP + 12'(16 * s), lookup_count[s], $sformatf("%0s, LKP_%0d", what, s));
+      csr_expect(CSR_HIT + 12'(16 * s), hit_count[s], $sformatf("%0s, HIT_%0d", what, s));
+      csr_expect(CSR_MISS + 12'(16 * s), miss_count[s], $sformatf("%0s, MISS_%0d", what, s));
+      csr_expect(CSR_SNP + 12'(16 * s), snoop_count[s], $sformatf("%0s, SNP_%0d", what, s));
+    end
+  endtask
+
+  task automatic clear_error_log();
+    csr_write(CSR_ERRLOG, 32'h0000_0001);
+    error_qpns.delete();
+  endtask
+
+  // Only fills with error status can log an error outside the parity cases,
+  // and the log holds one of them.
+  task automatic check_error_log(string what);
+    logic [31:0] log_value;
+    logic [31:0] qpn_value;
+    bit          known;
+    csr_read(CSR_ERRLOG, log_value);
+    if (error_qpns.size() == 0) begin
+      if (log_value != 32'h0)
+        fail($sformatf("%0s: ERRLOG reads %08h, but no error was caused", what, log_value));
+      return;
+    end
+    csr_read(CSR_ERRQPN, qpn_value);
+    known = 0;
+    foreach (error_qpns[i])
+      if (qpn_value == 32'(error_qpns[i]))
+        known = 1;
+    if (log_value != {25'h0, qpn_value[2:0], 4'h5} || !known)
+      fail($sformatf("%0s: ERRLOG %08h and ERRQPN %08h record no fill that came back with error status", what, log_value, qpn_value));
+  endtask
+
+  task automatic check_reset_values(string what);
+    csr_expect(CSR_ID, ID_VALUE, what);
+    csr_expect(CSR_CTRL, 32'h1, what);
+    csr_expect(CSR_BASE_LO, 32'h0, what);
+    csr_expect(CSR_BASE_HI, 32'h0, what);
+    csr_expect(CSR_STATUS, 32'h1, what);
+    csr_expect(CSR_ERRINJ, 32'h0, what);
+    csr_expect(CSR_ERRLOG, 32'h0, what);
+    csr_expect(CSR_ERRQPN, 32'h0, what);
+    check_counters(what);
+  endtask
+
+  task automatic drain(int limit = 20000, bit ignore_updates = 0);
+    int     quiet_cycles;
+    longint start;
+    quiet_cycles = 0;
+    start = cycle;
+    while (quiet_cycles < 8) begin
+      @(negedge clk);
+      quiet_cycles = idle(ignore_updates) ? quiet_cycles + 1 : 0;
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not drain within %0d cycles", limit));
+        report_open();
+        info($sformatf("ports: lkp ready %0d, upd ready %0d, req valid %0d, snp ready %0d, srsp valid %0d, fill valid %0d ready %0d, wb valid %0d ready %0d",
+                       sch_lkp_ready, sch_upd_ready, agt_req_valid, agt_snp_ready, agt_srsp_valid,
+                       agt_fill_valid, agt_fill_ready, agt_wb_valid, agt_wb_ready));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Make lines resident, each with one read, and wait for them.
+  task automatic warm(int qpns[$], logic [2:0] op = OP_READ);
+    foreach (qpns[i])
+      lookup(qpns[i], op, 24'd1);
+    drain();
+  endtask
+
+  task automatic knobs_default();
+    fill_delay_min = 20;
+    fill_delay_max = 20;
+    fill_error_pct = 0;
+    fill_shuffle = 0;
+    req_ready_pct = 100;
+    srsp_ready_pct = 100;
+    wb_ready_pct = 100;
+    wb_hold = 0;
+    srsp_limit = 0;
+    chase_fill_qpn = -1;
+    lead_snoop_qpn = -1;
+    hold_fill_qpn = -1;
+    hold_fills = 0;
+  endtask
+
+  function automatic dev_t pattern(int qpn, int n);
+    dev_t d;
+    for (int w = 0; w < 8; w++)
+      d[32*w +: 32] = mix32(32'(qpn) ^ 32'(n * 8 + w) ^ 32'hC0DE_0000);
+    return d;
+  endfunction
+
+  // Background traffic for the reset runs: lookups, updates and snoops over
+  // a small set of QPs, some of them misses.
+  bit traffic_on = 0;
+  int traffic_qpns[$];
+
+  task automatic background_traffic();
+    while (traffic_on) begin
+      int q;
+      @(negedge clk);
+      if (!rst_n)
+        continue;
+      q = traffic_qpns[below(traffic_qpns.size())];
+      if (lookup_queue.size() < 2)
+        lookup(q, 3'(below(6)), 24'(below(9)));
+      if (update_queue.size() < 1 && chance(20))
+        update(traffic_qpns[below(traffic_qpns.size())], random_dev());
+      if (snoop_queue.size() < 1 && chance(10))
+        snoop(qp(below(8), below(64), 40 + below(8)), 0);
+    end
+  endtask
+
+  // TESTS
+  // SMOKE
+  task automatic test_smoke();
+    int          q;
+    int          q1;
+    logic [31:0] value;
+    power_on();
+    check_reset_values("reset value");
+    for (int a = 12'h020; a < 12'h100; a += 12'h04C)
+      csr_expect(12'(a), 32'h0, "unmapped register");
+    csr_expect(12'hFFC, 32'h0, "unmapped register");
+    set_base(20'h00ABC, 2'b11);
+    csr_expect(CSR_BASE_HI, 32'h0000_0ABC, "table base");
+    csr_expect(CSR_BASE_LO, 32'hC000_0000, "table base");
+
+    // miss, then every field operation as a hit
+    q = qp(0, 1, 0);
+    lookup(q, OP_READ, 0, 1);
+    drain();
+    lookup(q, OP_SSN_ADD, 24'h000005, 0);
+    lookup(q, OP_SSN_ADD, 24'hFFFFFF, 0);
+    lookup(q, OP_RSN_ADD, 24'h800001, 0);
+    lookup(q, OP_MSN_ADD, 24'h123456, 0);
+    lookup(q, OP_CREDIT_ADD, 24'hAB0010, 0);
+    lookup(q, OP_CREDIT_ADD, 24'h00FFFF, 0);
+    lookup(q, OP_CREDIT_SUB, 24'h000100, 0);
+    lookup(q, OP_CREDIT_SUB, 24'h01FFFF, 0);
+    lookup(q, OP_CREDIT_SUB, 24'h000001, 0);
+    lookup(q, 3'd6, 24'hFFFFFF, 0);
+    lookup(q, 3'd7, 24'hFFFFFF, 0);
+    lookup(q, OP_READ, 0, 0);
+    drain();
+
+    // updates, on a resident line and on one that is not
+    update(q, pattern(q, 1));
+    lookup(q, OP_SSN_ADD, 24'd1, 0);
+    q1 = qp(0, 1, 1);
+    update(q1, pattern(q1, 1));
+    drain();
+    lookup(q1, OP_RSN_ADD, 24'd2, 0);
+    drain();
+
+    // snoops: resident, not resident, outside the table
+    snoop(q, 1);
+    lookup(q, OP_MSN_ADD, 24'd1);
+    drain();
+    lookup(q, OP_READ, 0, 0);
+    snoop(qp(0, 2, 5), 0);
+    snoop_outside(q);
+    drain();
+
+    // a driver write, then the new driver-owned words
+    driver_update(q1);
+    drain();
+    tick(LAG + 4);
+    lookup(q1, OP_READ, 0, 0);
+    drain();
+
+    // every other slice
+    for (int s = 1; s < 8; s++) begin
+      lookup(qp(s, 5 * s, s), OP_SSN_ADD, 24'(s), 1);
+      snoop(qp(s, 5 * s, 9), 0);
+    end
+    drain();
+    for (int s = 1; s < 8; s++) begin
+      lookup(qp(s, 5 * s, s), OP_CREDIT_SUB, 24'(s), 0);
+      snoop(qp(s, 5 * s, s), 1);
+    end
+    drain();
+
+    check_counters("smoke");
+    csr_expect(CSR_ERRLOG, 32'h0, "error log after smoke traffic");
+    csr_expect(CSR_STATUS, 32'h1, "status after smoke traffic");
+    info("smoke: registers, every field operation, updates, snoops, driver write, counters");
+  endtask
+
+  // HIT LATENCY
+  task automatic test_latency();
+    int qpns[$];
+    power_on();
+    set_base(20'h00001, 2'b01);
+    for (int w = 0; w < 4; w++)
+      qpns.push_back(qp(0, 3, w));
+    qpns.push_back(qp(0, 63, 0));
+    qpns.push_back(qp(0, 0, 9));
+    for (int s = 1; s < 8; s++)
+      qpns.push_back(qp(s, (7 * s) % 64, s));
+    warm(qpns);
+    tick(20);
+
+    worst_hit_latency = 0;
+    best_hit_latency = 1_000_000;
+    hit_responses = 0;
+    for (int round = 0; round < 3; round++)
+      foreach (qpns[i]) begin
+        lookup(qpns[i], (i + round) % 2 == 0 ? OP_READ : OP_SSN_ADD, 24'd1, 0, 0, 11);
+        drain();
+        tick(4);
+      end
+    if (worst_hit_latency != 10 || best_hit_latency != 10 || hit_responses != 3 * qpns.size())
+      fail($sformatf("hit latency without contention %0d to %0d cycles over %0d hits, the specification gives 10",
+                     best_hit_latency, worst_hit_latency, hit_responses));
+    check_counters("latency");
+    $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
+    info($sformatf("latency: %0d single hits over all slices and all ways of one set", hit_responses));
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic test_workload();
+    localparam int WORKING_SET = 1536;
+    localparam int MEASURED = 10000;
+    int     next_qpn;
+    int     snoop_index;
+    int     op_index;
+    longint start;
+    real    lookup_rate;
+    real    snoop_rate;
+
+    power_on();
+    set_base(20'h00042, 2'b10);
+
+    // warm-up: every line of the working set once
+    fill_delay_min = 20;
+    fill_delay_max = 20;
+    for (int i = 0; i < WORKING_SET; i++)
+      lookup(i, OP_READ, 0, 1);
+    drain(40000);
+
+    fill_delay_min = 200;
+    fill_delay_max = 200;
+    next_qpn = 0;
+    snoop_index = 0;
+    op_index = 0;
+    start = cycle;
+    while (cycle - start < MEASURED + 600) begin
+      int ops_cycle;
+      if (cycle - start == 500)
+        measuring = 1;
+      if (cycle - start == 500 + MEASURED)
+        measuring = 0;
+
+      // lookups on consecutive QPs, every second one with a field operation
+      while (lookup_queue.size() < 2) begin
+        if (next_qpn % 2 == 0) begin
+          lookup(next_qpn % WORKING_SET, OP_READ);
+        end else begin
+          lookup(next_qpn % WORKING_SET, 3'(1 + op_index % 5), 24'(1 + op_index % 3));
+          op_index++;
+        end
+        next_qpn++;
+      end
+
+      // a scheduler writeback every fourth cycle, of a context returned earlier
+      if ((cycle - start) % 4 == 0) begin
+        int u;
+        u = (next_qpn + WORKING_SET - 300) % WORKING_SET;
+        if (last_response.exists(u)) begin
+          line_t c;
+          c = last_response[u];
+          c[159:128] = c[159:128] + 32'd1;
+          c[255:224] = 32'(cycle);
+          update_line(u, c);
+        end
+      end
+
+      // snoops every cycle, one in 32 to a resident line with a driver write
+      while (snoop_queue.size() < 2) begin
+        if (snoop_index % 32 == 31) begin
+          int r;
+          r = (next_qpn + 700 + 17 * snoop_index) % WORKING_SET;
+          if (entry(r).driver_waiting == 0)
+            snoop_and_write(r);
+          else
+            snoop(r);
+        end else begin
+          snoop(WORKING_SET + (snoop_index * 13) % 2560, 0);
+        end
+        snoop_index++;
+      end
+      tick();
+    end
+    drain(20000);
+
+    lookup_rate = 100.0 * real'(lookup_taken) / real'(lookup_offered);
+    snoop_rate = 100.0 * real'(snoop_taken) / real'(snoop_offered);
+    $display("FIGURE lookup_rate_pct %0.2f", lookup_rate);
+    $display("FIGURE snoop_rate_pct %0.2f", snoop_rate);
+    info($sformatf("workload: %0d of %0d lookup offers and %0d of %0d snoop offers taken in %0d cycles",
+                   lookup_taken, lookup_offered, snoop_taken, snoop_offered, MEASURED));
+    check_counters("workload");
+  endtask
+
+  // SAME-QP ORDER AND MISS BURSTS
+  task automatic test_order();
+    int     qa;
+    int     qb;
+    int     qc;
+    int     qn;
+    int     qu;
+    int     burst[$];
+    longint t;
+
+    power_on();
+    set_base(20'h00003, 2'b00);
+    qa = qp(0, 2, 0);
+    qb = qp(0, 2, 1);
+    qc = qp(0, 2, 2);
+    warm('{qa, qb, qc}, OP_SSN_ADD);
+
+    // updates and field operations on one QP, 1 to 6 cycles apart
+    for (int d = 1; d <= 6; d++) begin
+      t = cycle + 4;
+      lookup(qa, OP_SSN_ADD, 24'(d), 0, t);
+      lookup(qa, OP_SSN_ADD, 24'd1, 0, t + d);
+      drain();
+      t = cycle + 4;
+      lookup(qa, OP_CREDIT_ADD, 24'd7, 0, t);
+      update(qa, pattern(qa, 10 * d), t + d);
+      lookup(qa, OP_READ, 0, 0, t + d + 8);
+      drain();
+      t = cycle + 4;
+      update(qa, pattern(qa, 10 * d + 1), t);
+      lookup(qa, OP_RSN_ADD, 24'd3, 0, t + d);
+      drain();
+      t = cycle + 4;
+      update(qa, pattern(qa, 10 * d + 2), t);
+      update(qa, pattern(qa, 10 * d + 3), t + d);
+      lookup(qa, OP_MSN_ADD, 24'd1, 0, t + d);
+      lookup(qa, OP_READ, 0, 0, t + d + 1);
+      drain();
+      t = cycle + 4;
+      lookup(qa, OP_MSN_ADD, 24'd1, 0, t);
+      lookup(qb, OP_SSN_ADD, 24'd1, 0, t + 1);
+      lookup(qa, OP_MSN_ADD, 24'd2, 0, t + d);
+      lookup(qc, OP_CREDIT_SUB, 24'd1, 0, t + d + 1);
+      update(qb, pattern(qb, d), t + d);
+      lookup(qa, OP_READ, 0, 0, t + d + 2);
+      lookup(qb, OP_READ, 0, 0, t + d + 2);
+      drain();
+    end
+
+    // r1_same_qp: lookup, update and lookup on one QP in consecutive cycles
+    info("case r1_same_qp");
+    for (int d = 1; d <= 3; d++) begin
+      t = cycle + 4;
+      lookup(qa, OP_SSN_ADD, 24'd1, 0, t);
+      update(qa, pattern(qa, 200 + d), t + d);
+      lookup(qa, OP_SSN_ADD, 24'd1, 0, t + 2 * d);
+      lookup(qa, OP_READ, 0, 0, t + 2 * d + 1);
+      drain();
+    end
+
+    // one QP every cycle
+    for (int i = 0; i < 24; i++)
+      lookup(qa, OP_SSN_ADD, 24'd1, 0);
+    for (int i = 0; i < 24; i++) begin
+      lookup(i % 2 == 0 ? qa : qb, OP_CREDIT_ADD, 24'd1, 0);
+      if (i % 3 == 0)
+        update(i % 2 == 0 ? qb : qa, pattern(qa, 100 + i));
+    end
+    drain();
+
+    // r1_two_ways: fills to two ways of one set in consecutive cycles
+    info("case r1_two_ways");
+    fill_delay_min = 30;
+    fill_delay_max = 30;
+    t = cycle + 4;
+    lookup(qp(0, 4, 0), OP_SSN_ADD, 24'd1, 1, t);
+    lookup(qp(0, 4, 1), OP_SSN_ADD, 24'd1, 1, t + 1);
+    lookup(qp(0, 4, 0), OP_SSN_ADD, 24'd1, 1, t + 2);
+    lookup(qp(0, 4, 1), OP_RSN_ADD, 24'd1, 1, t + 3);
+    for (int i = 0; i < 16; i++)
+      lookup(qp(0, 4, i % 2), OP_SSN_ADD, 24'd1, -1, t + 28 + i);
+    drain();
+
+    // r2_miss_burst: operations on one missing QP in consecutive cycles, one read own
+    info("case r2_miss_burst");
+    fill_delay_min = 40;
+    fill_delay_max = 40;
+    t = cycle + 4;
+    lookup(qp(0, 5, 6), OP_SSN_ADD, 24'd1, 1, t);
+    update(qp(0, 5, 6), pattern(qp(0, 5, 6), 1), t + 1);
+    lookup(qp(0, 5, 6), OP_SSN_ADD, 24'd1, 1, t + 2);
+    drain();
+    qn = qp(0, 5, 7);
+    for (int i = 0; i < 8; i++)
+      lookup(qn, 3'(i % 6), 24'(i + 1), 1);
+    drain();
+    lookup(qn, OP_READ, 0, 0);
+    drain();
+
+    // r3_victim_fill: miss burst to one set, more lines than ways, operations waiting on each
+    info("case r3_victim_fill");
+    for (int i = 0; i < 6; i++)
+      burst.push_back(qp(0, 6, 10 + i));
+    for (int round = 0; round < 2; round++)
+      foreach (burst[i])
+        lookup(burst[i], OP_SSN_ADD, 24'd1, 1);
+    drain();
+    foreach (burst[i])
+      lookup(burst[i], OP_READ);
+    drain();
+
+    // updates to a QP that is not resident, with a lookup in the same cycle
+    qu = qp(0, 7, 3);
+    t = cycle + 4;
+    update(qu, pattern(qu, 1), t);
+    update(qu, pattern(qu, 2), t + 1);
+    lookup(qu, OP_SSN_ADD, 24'd1, 1, t + 1);
+    lookup(qu, OP_READ, 0, -1, t + 2);
+    drain();
+
+    // the same bursts on slice 3
+    qn = qp(3, 9, 4);
+    for (int i = 0; i < 8; i++)
+      lookup(qn, OP_SSN_ADD, 24'd1, 1);
+    for (int i = 0; i < 5; i++)
+      lookup(qp(3, 10, i), OP_CREDIT_ADD, 24'd2, 1);
+    drain();
+
+    check_counters("order");
+    info("order: same-QP updates and field operations 1 to 6 cycles apart, miss bursts to one QP and one set");
+  endtask
+
+  // EVICTIONS WITH UPDATES IN FLIGHT
+  task automatic test_evict();
+    int     used[$];
+    int     fresh;
+    longint t;
+
+    power_on();
+    set_base(20'h00007, 2'b11);
+    fill_delay_min = 12;
+    fill_delay_max = 12;
+
+    // four dirty lines in set 9 of slice 0
+    for (int w = 0; w < 4; w++)
+      used.push_back(qp(0, 9, w));
+    warm(used, OP_SSN_ADD);
+
+    // r3_victim_forward: new lines into the full set, updates and field operations on the others in flight
+    info("case r3_victim_forward");
+    for (int k = 0; k < 28; k++) begin
+      int d;
+      int n;
+      d = k % 7;
+      n = used.size();
+      t = cycle + 4;
+      for (int i = 0; i < 4; i++)
+        update(used[n - 1 - i], pattern(used[n - 1 - i], k), t + i);
+      lookup(used[n - 4], OP_SSN_ADD, 24'd1, -1, t);
+      lookup(used[n - 3], OP_CREDIT_ADD, 24'd5, -1, t + 1);
+      fresh = qp(0, 9, 4 + k);
+      lookup(fresh, OP_MSN_ADD, 24'd1, 1, t + d);
+      used.push_back(fresh);
+      if (k % 4 == 3)
+        drain();
+      else
+        tick(d + 3);
+    end
+    drain();
+    foreach (used[i])
+      lookup(used[i], OP_READ);
+    drain();
+
+    // the same with writebacks held back by the agent
+    wb_ready_pct = 40;
+    for (int k = 0; k < 12; k++) begin
+      int n;
+      n = used.size();
+      t = cycle + 4;
+      update(used[n - 1], pattern(used[n - 1], 50 + k), t);
+      update(used[n - 2], pattern(used[n - 2], 50 + k), t + 1);
+      fresh = qp(0, 9, 40 + k);
+      lookup(fresh, OP_SSN_ADD, 24'd2, 1, t + k % 3);
+      used.push_back(fresh);
+      tick(3);
+    end
+    drain();
+    foreach (used[i])
+      lookup(used[i], OP_READ);
+    drain();
+    wb_ready_pct = 100;
+
+    // clean victims in set 10
+    for (int i = 0; i < 8; i++)
+      lookup(qp(0, 10, i), OP_READ, 0, 1);
+    drain();
+    for (int i = 0; i < 8; i++)
+      lookup(qp(0, 10, i), OP_READ);
+    drain();
+
+    // dirty and clean victims in every other slice, with updates in flight
+    for (int s = 1; s < 8; s++)
+      for (int i = 0; i < 7; i++) begin
+        lookup(qp(s, 33, i), i % 2 == 0 ? OP_RSN_ADD : OP_READ, 24'd1, i < 3 ? -1 : 1);
+        if (i > 3)
+          update(qp(s, 33, i - 4), pattern(qp(s, 33, i - 4), 5));
+      end
+    drain();
+    for (int s = 1; s < 8; s++)
+      for (int i = 0; i < 7; i++)
+        lookup(qp(s, 33, i), OP_READ);
+    drain();
+
+    check_counters("evict");
+    info("evict: dirty and clean victims in every slice with updates and field operations in flight, writeback data checked");
+  endtask
+
+  // TRACKER FULL
+  // One slice with full sets of dirty lines takes two misses per set, each
+  // with a dirty victim, while fills come back late and in random order.
+  task automatic fill_tracker(int slice, int first_set, int sets, int others[$]);
+    int resident[$];
+
+    fill_delay_min = 8;
+    fill_delay_max = 8;
+    fill_shuffle = 0;
+    for (int set = first_set; set < first_set + sets; set++)
+      for (int w = 0; w < 4; w++)
+        resident.push_back(qp(slice, set, w));
+    warm(resident, OP_SSN_ADD);
+
+    fill_delay_min = 300;
+    fill_delay_max = 360;
+    fill_shuffle = 1;
+    for (int set = first_set; set < first_set + sets; set++) begin
+      lookup(qp(slice, set, 4), OP_SSN_ADD, 24'd1, 1);
+      lookup(qp(slice, set, 5), OP_CREDIT_ADD, 24'd1, 1);
+    end
+    for (int i = 0; i < 10; i++)
+      lookup(qp(slice, 40, 0), OP_SSN_ADD, 24'd1, 1);
+
+    // all ways of set 41 pending, two operations on each further line replay
+    for (int i = 0; i < 6; i++)
+      lookup(qp(slice, 41, i), OP_MSN_ADD, 24'd1, 1);
+    for (int i = 4; i < 6; i++)
+      lookup(qp(slice, 41, i), OP_SSN_ADD, 24'd2, 1);
+
+    // an update and a younger lookup on one QP, both replayed
+    update(qp(slice, 41, 6), pattern(qp(slice, 41, 6), 1));
+    lookup(qp(slice, 41, 6), OP_SSN_ADD, 24'd1, 1);
+    update(qp(slice, 41, 6), pattern(qp(slice, 41, 6), 2));
+    lookup(qp(slice, 41, 6), OP_READ, 0, 1);
+
+    // updates to the full sets, hits elsewhere, and snoops that find no free
+    // entry while the writeback stream is slow
+    foreach (resident[i])
+      if (i % 4 == 3)
+        update(resident[i], pattern(resident[i], 1));
+    foreach (others[i])
+      lookup(others[i], OP_SSN_ADD, 24'd1, 0);
+    tick(60);
+    wb_ready_pct = 30;
+    foreach (resident[i])
+      if (i % 4 == 1 || i % 4 == 2)
+        snoop(resident[i]);
+    tick(150);
+    wb_ready_pct = 100;
+    drain(40000);
+
+    // everything once more, now from the refilled sets
+    foreach (resident[i])
+      lookup(resident[i], OP_READ);
+    for (int set = first_set; set < first_set + sets; set++)
+      lookup(qp(slice, set, 4), OP_READ);
+    drain(40000);
+  endtask
+
+  // All ways of one set pending, then updates every cycle and lookups to
+  // further lines of that set, which all go to the replay queue.
+  task automatic replay_pressure(int slice);
+    hold_fills = 1;
+    for (int w = 0; w < 4; w++)
+      lookup(qp(slice, 50, w), OP_SSN_ADD, 24'd1, 1);
+    tick(20);
+    for (int i = 0; i < 12; i++) begin
+      update(qp(slice, 50, 4 + i % 5), pattern(qp(slice, 50, 4 + i % 5), i));
+      if (i % 2 == 0)
+        lookup(qp(slice, 50, 4 + i % 5), OP_SSN_ADD, 24'd1);
+    end
+    tick(80);
+    hold_fills = 0;
+    drain();
+    for (int t = 0; t < 9; t++)
+      lookup(qp(slice, 50, t), OP_READ);
+    drain();
+  endtask
+
+  task automatic test_tracker();
+    int others[$];
+
+    power_on();
+    set_base(20'h00011, 2'b01);
+    for (int s = 1; s < 8; s++)
+      others.push_back(qp(s, 8 + s, 0));
+    warm(others);
+
+    info("case r9_stall_replay");
+    info("case r9_replay_fill");
+    info("case r9_replay_order");
+    fill_tracker(0, 16, 16, others);
+    fill_tracker(3, 16, 8, others);
+    fill_tracker(7, 24, 8, others);
+    fill_delay_min = 20;
+    fill_delay_max = 20;
+    fill_shuffle = 0;
+    for (int s = 0; s < 8; s++)
+      replay_pressure(s);
+
+    check_counters("tracker");
+    info("tracker: tracker full with dirty victims in slices 0, 3 and 7, all ways of a set pending, a full waiting list, snoops with no free entry, replay queue pressure in every slice");
+  endtask
+
+  // FILL AND SNOOP ORDER, DRIVER WRITES
+  bit upd_traffic_on = 0;
+  int upd_traffic_qpns[$];
+
+  task automatic update_traffic();
+    int n;
+    n = 0;
+    while (upd_traffic_on) begin
+      @(negedge clk);
+      if (update_queue.size() < 2) begin
+        update(upd_traffic_qpns[n % upd_traffic_qpns.size()], pattern(upd_traffic_qpns[0], n));
+        n++;
+      end
+    end
+  endtask
+
+  task automatic test_snoop();
+    int   q;
+    int   q5;
+    line_t copy;
+
+    power_on();
+    set_base(20'h00020, 2'b00);
+    fill_delay_min = 30;
+    fill_delay_max = 30;
+
+    for (int set = 12; set < 16; set++) begin
+      upd_traffic_qpns.push_back(qp(0, set, 0));
+      upd_traffic_qpns.push_back(qp(0, set, 1));
+    end
+    q = qp(0, 12, 2);
+    q5 = qp(0, 14, 3);
+    warm(upd_traffic_qpns);
+    warm('{q, q5}, OP_SSN_ADD);
+    upd_traffic_on = 1;
+    fork
+      update_traffic();
+    join_none
+
+    // r4_fill_snoop: the refetch fill, then a snoop to the line in the next cycle
+    info("case r4_fill_snoop");
+    chase_fill_qpn = q;
+    snoop(q, 1);
+    for (int i = 0; i < 40; i++) begin
+      lookup(q, 3'(1 + i % 5), 24'd1, 0);
+      tick(3);
+    end
+    drain(20000, 1);
+
+    // a snoop while the refetch is pending, its fill after the response
+    hold_fill_qpn = q;
+    snoop(q, 1);
+    for (int i = 0; i < 40; i++) begin
+      if (i == 10)
+        snoop(q, 0);
+      if (i == 20)
+        hold_fill_qpn = -1;
+      lookup(q, OP_SSN_ADD, 24'd1, 0);
+      tick(3);
+    end
+    drain(20000, 1);
+
+    // a snoop queued in the block behind others, the fill of its line in the next cycle
+    hold_fill_qpn = q;
+    snoop(q, 1);
+    tick(40);
+    srsp_ready_pct = 0;
+    for (int i = 0; i < 4; i++)
+      snoop(qp(0, 50 + i, 7), 0);
+    tick(10);
+    lead_snoop_qpn = q;
+    hold_fill_qpn = -1;
+    tick(40);
+    srsp_ready_pct = 100;
+    drain(20000, 1);
+    for (int i = 0; i < 4; i++)
+      lookup(q, OP_SSN_ADD, 24'd1, 0);
+    drain(20000, 1);
+
+    // r5_merge_inflight: field operations every cycle while the refetched line merges
+    info("case r5_merge_inflight");
+    hold_fill_qpn = q;
+    snoop(q, 1);
+    for (int i = 0; i < 60; i++) begin
+      if (i == 30)
+        hold_fill_qpn = -1;
+      lookup(q, 3'(1 + i % 5), 24'd1, 0);
+      tick();
+    end
+    drain(20000, 1);
+
+    // two snoops back to back
+    snoop(q, 1);
+    snoop(q, 0);
+    lookup(q, OP_CREDIT_SUB, 24'd1, 0);
+    drain(20000, 1);
+
+    // a driver write, and a fill chased by a snoop that carries it back
+    chase_fill_qpn = q;
+    snoop_and_write(q, 1);
+    for (int i = 0; i < 20; i++) begin
+      lookup(q, OP_RSN_ADD, 24'd1, 0);
+      tick(4);
+    end
+    drain(20000, 1);
+
+    // r5_update_map: a driver write between a lookup and the scheduler's update
+    info("case r5_update_map");
+    lookup(q5, OP_READ, 0, 0);
+    drain(20000, 1);
+    copy = last_response[q5];
+    driver_update(q5);
+    drain(20000, 1);
+    tick(LAG + 4);
+    copy[23:0] = copy[23:0] + 24'd5;
+    copy[191:160] = ~copy[191:160];
+    update_line(q5, copy);
+    tick(LAG + 4);
+    lookup(q5, OP_READ, 0, 0);
+    drain(20000, 1);
+
+    // the same with the update arriving while the refetch is pending
+    copy = last_response[q5];
+    hold_fill_qpn = q5;
+    driver_update(q5);
+    tick(60);
+    copy[87:64] = copy[87:64] + 24'd9;
+    update_line(q5, copy);
+    lookup(q5, OP_SSN_ADD, 24'd1, 0);
+    tick(40);
+    hold_fill_qpn = -1;
+    drain(20000, 1);
+    tick(LAG + 4);
+    lookup(q5, OP_READ, 0, 0);
+    drain(20000, 1);
+
+    // driver writes on lines of slice 3
+    for (int i = 0; i < 4; i++)
+      lookup(qp(3, 20, i), OP_SSN_ADD, 24'd1, 1);
+    drain(20000, 1);
+    for (int i = 0; i < 4; i++) begin
+      driver_update(qp(3, 20, i));
+      lookup(qp(3, 20, i), OP_READ);
+    end
+    drain(20000, 1);
+    tick(LAG + 4);
+    for (int i = 0; i < 4; i++)
+      lookup(qp(3, 20, i), OP_READ, 0, 0);
+    drain(20000, 1);
+
+    upd_traffic_on = 0;
+    tick(4);
+    drain();
+    check_counters("snoop");
+    info("snoop: fill and snoop back to back both ways under update traffic, double snoop, driver writes between lookup and update");
+  endtask
+
+  // WRITEBACK STREAM STALLED
+  task automatic test_wbstall();
+    int dirty[$];
+    int hits[$];
+
+    power_on();
+    set_base(20'h00100, 2'b11);
+    fill_delay_min = 40;
+    fill_delay_max = 40;
+    for (int set = 20; set < 26; set++)
+      for (int w = 0; w < 4; w++)
+        dirty.push_back(qp(0, set, w));
+    for (int s = 0; s < 8; s++)
+      hits.push_back(qp(s, 50, 1));
+    warm(dirty, OP_SSN_ADD);
+    warm(hits);
+
+    for (int period = 0; period < 3; period++) begin
+      int set;
+      longint start;
+      set = 20 + 2 * period;
+      wb_hold = 1;
+      srsp_limit = 100;
+      start = cycle;
+
+      // snoops with data and dirty victims, while hits and other snoops go on
+      snoop(qp(0, set, 0), 1);
+      snoop(qp(0, set + 1, 1), 1);
+      lookup(qp(0, set, 4 + period), OP_SSN_ADD, 24'd1, 1);
+      lookup(qp(0, set + 1, 4 + period), OP_SSN_ADD, 24'd1, 1);
+      tick(30);
+      for (int w = 1; w < 4; w++)
+        snoop(qp(0, set, w));
+      while (cycle - start < 600) begin
+        if (lookup_queue.size() < 2)
+          lookup(hits[below(hits.size())], OP_CREDIT_ADD, 24'd1, 0, 0, 100);
+        if (snoop_queue.size() < 2 && cycle % 4 == 0)
+          snoop(qp(below(8), below(64), 60 + below(4)), 0);
+        tick();
+      end
+      while (lookup_queue.size() != 0 || snoop_queue.size() != 0)
+        tick();
+      tick(50);
+      if (agt_wb_valid !== 1'b1)
+        fail("no writeback waiting after a long stall of the writeback stream");
+      wb_hold = 0;
+      srsp_limit = 0;
+      tick(40);
+    end
+    drain();
+    foreach (dirty[i])
+      lookup(dirty[i], OP_READ);
+    drain();
+
+    // r10_snoop_parked: a snoop to an evicted line while its parked data leaves
+    info("case r10_snoop_parked");
+    for (int d = 0; d < 8; d++) begin
+      int set;
+      int victim;
+      set = 40 + d;
+      victim = qp(d, set, 0);
+      for (int w = 0; w < 4; w++)
+        lookup(qp(d, set, w), OP_SSN_ADD, 24'd1, 1);
+      drain();
+      for (int w = 1; w < 4; w++)
+        lookup(qp(d, set, w), OP_READ, 0, 0);
+      drain();
+      wb_hold = 1;
+      lookup(qp(d, set, 4), OP_READ, 0, 1);
+      while (evict_fifo[d].size() == 0)
+        tick();
+      snoop(victim);
+      tick(d);
+      wb_hold = 0;
+      drain();
+    end
+
+    // r10_evict_snoop: evicts held in the request queue while their lines are snooped
+    info("case r10_evict_snoop");
+    for (int s = 0; s < 8; s++)
+      for (int victim_dirty = 0; victim_dirty < 2; victim_dirty++) begin
+        int first;
+        first = 32 + 3 * victim_dirty;
+        for (int set = first; set < first + 3; set++)
+          for (int w = 0; w < 4; w++)
+            lookup(qp(s, set, w), victim_dirty != 0 ? OP_SSN_ADD : OP_READ, 24'd1, 1);
+        drain();
+        req_ready_pct = 0;
+        for (int set = first; set < first + 3; set++)
+          lookup(qp(s, set, 4), OP_READ, 0, 1);
+        tick(20);
+        for (int set = first; set < first + 3; set++)
+          for (int w = 0; w < 4; w++)
+            snoop(qp(s, set, w));
+        tick(100);
+        req_ready_pct = 100;
+        drain();
+        for (int set = first; set < first + 3; set++)
+          for (int w = 0; w < 5; w++)
+            lookup(qp(s, set, w), OP_READ);
+        drain();
+      end
+
+    check_counters("wbstall");
+    info("wbstall: agt_wb_ready low 600 cycles at a time while snoops, parked evictions and hits go on, snoops behind held evicts");
+  endtask
+
+  // RESETS, EACH ALONE IN MID-TRAFFIC
+  task automatic test_reset();
+    logic [31:0] value;
+    longint      taken;
+    int          dirty_q;
+    int          snooped_q;
+    axi_cmd_t    c;
+
+    power_on();
+    set_base(20'h00055, 2'b10);
+    fill_delay_min = 30;
+    fill_delay_max = 90;
+    for (int i = 0; i < 24; i++)
+      traffic_qpns.push_back(qp(i % 8 == 0 || i % 3 == 0 ? 0 : i % 8, i % 5, i / 5));
+    warm(traffic_qpns, OP_SSN_ADD);
+    for (int s = 0; s < 8; s++)
+      for (int t = 0; t < 2; t++)
+        lookup(qp(s, 61, t), OP_SSN_ADD, 24'd1, 1);
+    drain();
+
+    // CSR reset alone: the slave drops a write whose data never came
+    traffic_on = 1;
+    fork
+      background_traffic();
+    join_none
+    tick(200);
+    c.write = 1;
+    c.addr = CSR_BASE_LO;
+    c.data = 32'h4000_0000;
+    c.strb = 4'hF;
+    c.w_offset = 1000;
+    c.resp_wait = 0;
+    axi_queue.push_back(c);
+    tick(20);
+    csr_rst_n = 0;
+    csr_assert_at = cycle;
+    measuring = 1;
+    tick(16);
+    taken = lookup_taken;
+    if (taken == 0)
+      fail("no lookup accepted while only the CSR port was in reset");
+    measuring = 0;
+    while (axi_results.size() != 0)
+      void'(axi_results.pop_front());
+    c.write = 0;
+    c.addr = CSR_LKP;
+    c.resp_wait = 0;
+    axi_queue.push_back(c);
+    while (csr_clk !== 1'b1)
+      tick();
+    csr_rst_n = 1;
+    while (axi_results.size() == 0)
+      tick();
+    begin
+      axi_res_t r;
+      r = axi_results.pop_front();
+      if (r.aborted)
+        fail("CSR read offered in the first cycle after the CSR reset was dropped");
+      else if (r.data > lookup_count[0])
+        fail($sformatf("LKP_0 read %0d in mid-traffic, but only %0d lookups were accepted for slice 0", r.data, lookup_count[0]));
+    end
+
+    // CSR reset again, with a read response held by rready
+    tick(50);
+    c.write = 0;
+    c.addr = CSR_CTRL;
+    c.resp_wait = 1000;
+    axi_queue.push_back(c);
+    tick(30);
+    csr_rst_n = 0;
+    csr_assert_at = cycle;
+    tick(10);
+    csr_rst_n = 1;
+    while (axi_results.size() == 0)
+      tick();
+    void'(axi_results.pop_front());
+    csr_write(CSR_ERRINJ, 32'h0000_0060);
+    tick(200);
+    traffic_on = 0;
+    tick(4);
+    drain();
+    csr_expect(CSR_BASE_LO, 32'h8000_0000, "BASE_LO after a CSR reset that cut off a write");
+    csr_expect(CSR_BASE_HI, 32'h0000_0055, "BASE_HI after CSR resets");
+    csr_expect(CSR_CTRL, 32'h1, "CTRL after CSR resets");
+    csr_expect(CSR_ERRINJ, 32'h0000_0060, "ERRINJ written after CSR resets");
+    check_counters("after CSR resets");
+
+    // core reset alone with misses outstanding
+    dirty_q = traffic_qpns[0];
+    snooped_q = traffic_qpns[1];
+    lookup(dirty_q, OP_SSN_ADD, 24'd3, 0);
+    drain();
+    fill_delay_min = 150;
+    fill_delay_max = 150;
+    traffic_on = 1;
+    fork
+      background_traffic();
+    join_none
+    for (int i = 0; i < 6; i++)
+      lookup(qp(0, 60, i), OP_SSN_ADD, 24'd1, 1);
+    tick(120);
+    for (int s = 0; s < 8; s++)
+      for (int t = 0; t < 2; t++)
+        snoop(qp(s, 61, t));
+    while (snoop_queue.size() > 8)
+      tick();
+    traffic_on = 0;
+    rst_n = 0;
+    core_assert_at = cycle;
+    core_reset();
+    tick(12);
+
+    // offers in the first cycle after release
+    lookup(dirty_q, OP_SSN_ADD, 24'd1, 1);
+    update(qp(0, 60, 0), pattern(qp(0, 60, 0), 7));
+    snoop(snooped_q, 0);
+    c.write = 0;
+    c.addr = CSR_CTRL;
+    c.resp_wait = 0;
+    axi_queue.push_back(c);
+    while (csr_clk !== 1'b1)
+      tick();
+    rst_n = 1;
+    core_release_at = cycle;
+    wait_sweep();
+    while (axi_results.size() == 0)
+      tick();
+    begin
+      axi_res_t r;
+      r = axi_results.pop_front();
+      if (r.aborted || r.data != 32'h1)
+        fail($sformatf("CTRL read offered at core reset release returned %08h%0s", r.data, r.aborted ? " (aborted)" : ""));
+    end
+    drain();
+    check_reset_values_after_traffic();
+
+    // traffic again, with ids reused after the reset
+    fill_delay_min = 10;
+    fill_delay_max = 40;
+    for (int i = 0; i < 6; i++)
+      lookup(qp(0, 60, i), OP_SSN_ADD, 24'd1);
+    foreach (traffic_qpns[i])
+      lookup(traffic_qpns[i], OP_CREDIT_SUB, 24'd1);
+    drain();
+    set_base(20'h00077, 2'b01);
+    foreach (traffic_qpns[i])
+      lookup(traffic_qpns[i], OP_READ);
+    drain();
+    check_counters("after core reset");
+
+    // more core resets, each in a burst of lookups, updates and fills on every
+    // slice and of snoops on one slice
+    for (int round = 0; round < 8; round++) begin
+      fill_delay_min = 5;
+      fill_delay_max = 30;
+      for (int i = 0; i < 48; i++) begin
+        lookup(qp(i % 8, 62, i / 8 + round), OP_SSN_ADD, 24'd1);
+        snoop(qp(round, 62, i % 8));
+        if (i % 3 == 0)
+          update(qp(i % 8, 63, i / 8), random_dev());
+      end
+      tick(25 + 3 * round);
+      rst_n = 0;
+      core_assert_at = cycle;
+      core_reset();
+      tick(4 + round % 3);
+      while (csr_clk !== 1'b1)
+        tick();
+      rst_n = 1;
+      core_release_at = cycle;
+      wait_sweep();
+      tick(100);
+      check_counters("after a core reset in a burst");
+      for (int i = 0; i < 8; i++)
+        lookup(qp(i, 62, 0), OP_READ, 0, 1);
+      drain();
+    end
+    info("reset: CSR reset alone twice in mid-traffic, core reset alone with misses outstanding and in bursts, offers in the first cycle after each");
+  endtask
+
+  task automatic check_reset_values_after_traffic();
+    csr_expect(CSR_BASE_LO, 32'h0, "BASE_LO after core reset");
+    csr_expect(CSR_BASE_HI, 32'h0, "BASE_HI after core reset");
+    csr_expect(CSR_ERRINJ, 32'h0, "ERRINJ after core reset");
+    csr_expect(CSR_STATUS, 32'h1, "STATUS after core reset");
+    check_counters("after core reset, first accesses");
+  endtask
+
+  // REGISTERS, FLUSH AND ERRORS
+  task automatic test_csr();
+    logic [31:0] value;
+    int          lines[$];
+    int          q;
+    int          qe;
+    int          qr;
+    int          q0;
+    longint      start;
+
+    power_on();
+    check_reset_values("reset value");
+
+    // read-write registers, strobes, read-only and unmapped registers
+    csr_write(CSR_BASE_LO, 32'hFFFF_FFFF);
+    csr_expect(CSR_BASE_LO, 32'hC000_0000, "BASE_LO keeps bits 31:30 only");
+    csr_write(CSR_BASE_LO, 32'h0000_0000, 4'h7);
+    csr_expect(CSR_BASE_LO, 32'hC000_0000, "BASE_LO write without byte 3");
+    csr_write(CSR_BASE_LO, 32'h4000_0000, 4'h8, -2);
+    csr_expect(CSR_BASE_LO, 32'h4000_0000, "BASE_LO byte 3 with data ahead of the address");
+    csr_write(CSR_BASE_HI, 32'hFFFF_FFFF, 4'hF, 3, 2);
+    csr_expect(CSR_BASE_HI, 32'h000F_FFFF, "BASE_HI keeps bits 19:0");
+    csr_write(CSR_BASE_HI, 32'h0000_0000, 4'h2);
+    csr_expect(CSR_BASE_HI, 32'h000F_00FF, "BASE_HI byte 1");
+    csr_write(CSR_BASE_HI, 32'h0000_0000, 4'h4);
+    csr_expect(CSR_BASE_HI, 32'h0000_00FF, "BASE_HI byte 2");
+    csr_write(CSR_BASE_HI, 32'h0000_0012, 4'h1);
+    csr_expect(CSR_BASE_HI, 32'h0000_0012, "BASE_HI byte 0");
+    ctx_base = {20'h00012, 2'b01, 30'h0};
+    csr_write(CSR_ID, 32'h0);
+    csr_write(CSR_STATUS, 32'hFFFF_FFFF);
+    csr_write(CSR_ERRQPN, 32'hFFFF_FFFF);
+    csr_write(CSR_LKP + 12'h030, 32'hFFFF_FFFF);
+    csr_write(CSR_SNP + 12'h070, 32'hFFFF_FFFF);
+    csr_write(12'h020, 32'hFFFF_FFFF);
+    csr_write(12'hFFC, 32'hFFFF_FFFF);
+    csr_write(12'h180, 32'hFFFF_FFFF);
+    csr_expect(CSR_ID, ID_VALUE, "ID is read-only");
+    csr_expect(CSR_STATUS, 32'h1, "STATUS is read-only");
+    csr_expect(CSR_ERRQPN, 32'h0, "ERRQPN is read-only");
+    csr_expect(CSR_LKP + 12'h030, 32'h0, "LKP_3 is read-only");
+    csr_expect(CSR_SNP + 12'h070, 32'h0, "SNP_7 is read-only");
+    csr_expect(12'h020, 32'h0, "unmapped register");
+    csr_expect(12'hFFC, 32'h0, "unmapped register");
+    csr_expect(12'h180, 32'h0, "unmapped register");
+    csr_read(CSR_CTRL, value, 3);
+    if (value != 32'h1)
+      fail($sformatf("CTRL reads %08h with a late rready", value));
+
+    // enable off: lookups and updates wait, snoops go on
+    for (int s = 0; s < 8; s++)
+      lines.push_back(qp(s, 11, 0));
+    warm(lines, OP_SSN_ADD);
+    csr_write(CSR_CTRL, 32'h0);
+    while (cycle < csr_done_at + CSR_ACT_CYCLES)
+      tick();
+    hold_off = 1;
+    csr_expect(CSR_CTRL, 32'h0, "CTRL enable off");
+    foreach (lines[i]) begin
+      lookup(lines[i], OP_SSN_ADD, 24'd1, 0);
+      update(lines[i], pattern(lines[i], 3));
+      snoop(qp(i, 12, 3), 0);
+    end
+    tick(100);
+    if (snoop_queue.size() != 0 || lookup_queue.size() != lines.size() - 1)
+      fail($sformatf("with enable off: %0d snoops and %0d lookups still queued", snoop_queue.size(), lookup_queue.size()));
+    hold_off = 0;
+    csr_write(CSR_CTRL, 32'h1, 4'h1);
+    drain();
+
+    // flush with dirty, clean and pending lines in every slice
+    for (int s = 0; s < 8; s++)
+      for (int w = 0; w < 3; w++)
+        lines.push_back(qp(s, 12 + w, w));
+    warm(lines, OP_READ);
+    foreach (lines[i])
+      if (i % 2 == 0)
+        lookup(lines[i], OP_MSN_ADD, 24'd4, 0);
+    drain();
+    hold_fills = 1;
+    for (int s = 0; s < 8; s++)
+      lookup(qp(s, 20, 1), OP_SSN_ADD, 24'd1, 1);
+    tick(30);
+    csr_write(CSR_CTRL, 32'h3);
+    start = csr_done_at;
+    flush_start = start;
+    flush_ready_at = -1;
+    while (cycle < start + CSR_ACT_CYCLES)
+      tick();
+    flush_watch = 1;
+    foreach (lines[i])
+      lookup(lines[i], OP_READ, 0, 1);
+
+    // A read shows the status of at most four cycles before its response.
+    value = 32'h2;
+    while (value[1]) begin
+      csr_read(CSR_STATUS, value);
+      if (value[1] && flush_ready_at >= 0 && csr_done_at - 4 > flush_ready_at + 2)
+        fail("lookup ready rose while STATUS still shows the flush busy");
+      if (cycle - start > 5000) begin
+        fail("flush still busy after 5000 cycles");
+        break;
+      end
+    end
+    while (flush_ready_at < 0 && cycle - start < 5000)
+      tick();
+    flush_watch = 0;
+    hold_fills = 0;
+    drain();
+    csr_expect(CSR_CTRL, 32'h1, "CTRL after flush");
+    foreach (entries[k])
+      if (entries[k].held && entries[k].ok_fill_at < start)
+        fail($sformatf("QP %06h still owned by the device after the flush", k));
+    check_counters("after flush");
+
+    // tag parity error injected in each slice, the first one kept in the log
+    for (int s = 0; s < 8; s++) begin
+      q = qp(s, 30, 0);
+      lookup(q, OP_READ, 0, 1);
+      drain();
+      csr_write(CSR_ERRINJ, {25'h0, 3'(s), 4'h1});
+      csr_read(CSR_ERRINJ, value);
+      if (value[31:1] != {25'h0, 3'(s), 3'h0})
+        fail($sformatf("ERRINJ armed for slice %0d reads %08h", s, value));
+      update(q, pattern(q, 9));
+      drain();
+      csr_expect(CSR_ERRINJ, {25'h0, 3'(s), 4'h0}, "ERRINJ once used");
+      expect_parity_loss(q, 1);
+      lookup(q, OP_SSN_ADD, 24'd1, 1);
+      drain();
+      if (entry(q).parity_loss)
+        fail($sformatf("no read own after the tag parity error in slice %0d", s));
+      expect_parity_loss(q, 0);
+      for (int t = 1; t < 6; t++)
+        lookup(qp(s, 30, t), OP_SSN_ADD, 24'd1);
+      lookup(q, OP_READ);
+      drain();
+      if (s == 0) begin
+        q0 = q;
+        csr_expect(CSR_ERRLOG, 32'h0000_0003, "ERRLOG after a tag parity error in slice 0");
+        csr_expect(CSR_ERRQPN, 32'(q), "ERRQPN after a tag parity error");
+      end else if (s == 5) begin
+        csr_expect(CSR_ERRLOG, 32'h0000_0003, "ERRLOG keeps the first error");
+        csr_expect(CSR_ERRQPN, 32'(q0), "ERRQPN keeps the first error");
+        csr_write(CSR_ERRLOG, 32'h0000_0000);
+        csr_expect(CSR_ERRLOG, 32'h0000_0003, "ERRLOG written with 0");
+        clear_error_log();
+      end else if (s > 5) begin
+        csr_expect(CSR_ERRLOG, {25'h0, 3'(s), 4'h3}, $sformatf("ERRLOG after a tag parity error in slice %0d", s));
+        csr_expect(CSR_ERRQPN, 32'(q), "ERRQPN after a tag parity error");
+        clear_error_log();
+      end
+    end
+    csr_expect(CSR_ERRLOG, 32'h0000_0000, "ERRLOG cleared");
+
+    // fill with error status for a miss with lookups and an update waiting
+    qe = qp(0, 31, 0);
+    fail_next_fill(qe);
+    lookup(qe, OP_SSN_ADD, 24'd1, 3);
+    update(qe, pattern(qe, 1));
+    lookup(qe, OP_CREDIT_ADD, 24'd1, 3);
+    lookup(qe, OP_READ, 0, 3);
+    drain();
+    csr_expect(CSR_ERRLOG, 32'h0000_0005, "ERRLOG after a fill error in slice 0");
+    csr_expect(CSR_ERRQPN, 32'(qe), "ERRQPN after a fill error");
+    lookup(qe, OP_READ, 0, 1);
+    drain();
+    clear_error_log();
+
+    // fill with error status for a refetch: the copy stays and is refetched
+    qr = qp(6, 31, 0);
+    lookup(qr, OP_SSN_ADD, 24'd1, 1);
+    drain();
+    snoop(qr, 1);
+    fail_next_fill(qr);
+    for (int i = 0; i < 20; i++) begin
+      lookup(qr, OP_SSN_ADD, 24'd1, 0);
+      tick(5);
+    end
+    drain();
+    csr_expect(CSR_ERRLOG, 32'h0000_0065, "ERRLOG after a refetch fill error in slice 6");
+    csr_expect(CSR_ERRQPN, 32'(qr), "ERRQPN after a refetch fill error");
+    clear_error_log();
+    csr_expect(CSR_ERRLOG, 32'h0000_0000, "ERRLOG cleared");
+
+    check_counters("csr");
+    info("csr: every register, strobes, enable, flush, parity injection in two slices, fill errors for a miss and a refetch");
+  endtask
+
+  // RANDOM TRAFFIC
+  // Every cycle for a while, lookups and updates on a few lines of one slice,
+  // half of them misses, so that its queues and tracker fill up.
+  task automatic flood(int slice, int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      int q;
+      q = qp(slice, 5 + below(2), below(6));
+      if (lookup_queue.size() < 2)
+        lookup(q, 3'(below(6)), 24'(below(4)));
+      if (update_queue.size() < 2 && i % 2 == 0)
+        update(qp(slice, 5 + below(2), below(6)), random_dev());
+      if (snoop_queue.size() < 2 && i % 8 == 0)
+        snoop(qp(slice, 5 + below(2), below(6)));
+      tick();
+    end
+
+    // updates every cycle, most of them to lines that are not resident
+    for (int i = 0; i < cycles / 2; i++) begin
+      if (update_queue.size() < 2)
+        update(qp(slice, 7 + below(2), below(12)), random_dev());
+      if (lookup_queue.size() < 2 && i % 3 == 0)
+        lookup(qp(slice, 7 + below(2), below(12)), OP_SSN_ADD, 24'd1);
+      tick();
+    end
+  endtask
+
+  // Odd seeds spread the QPs over every slice, even seeds crowd slice 0.
+  task automatic test_random();
+    int          pool[$];
+    longint      start;
+    int          cycles;
+    logic [31:0] value;
+    int unsigned last_lkp;
+    bit          spread;
+
+    power_on();
+    set_base(20'(below(1 << 20)), 2'(below(4)));
+    if (!$value$plusargs("length=%d", cycles))
+      cycles = 6000;
+    spread = seed_value % 2 == 1;
+
+    if (spread) begin
+      for (int s = 0; s < 8; s++)
+        for (int i = 0; i < 12; i++)
+          pool.push_back(qp(s, 2 * s + i % 2, below(6)));
+    end else begin
+      for (int i = 0; i < 24; i++)
+        pool.push_back(qp(0, below(3), below(8)));
+      for (int i = 0; i < 16; i++)
+        pool.push_back(qp(1 + below(7), below(4), below(6)));
+    end
+    fill_delay_min = 5;
+    fill_delay_max = 150;
+    fill_shuffle = 1;
+    fill_error_pct = 1;
+    req_ready_pct = 70 + below(31);
+    srsp_ready_pct = 70 + below(31);
+    wb_ready_pct = 50 + below(51);
+
+    start = cycle;
+    last_lkp = 0;
+    while (cycle - start < cycles) begin
+      int q;
+      q = pool[below(pool.size())];
+      if (lookup_queue.size() < 3 && chance(60))
+        lookup(q, 3'(below(8)), chance(10) ? 24'(rand32()) : 24'(below(4)));
+      if (update_queue.size() < 2 && chance(12))
+        update(pool[below(pool.size())], chance(50) ? random_dev() : pattern(q, below(4)));
+      if (snoop_queue.size() < 2 && chance(6)) begin
+        if (chance(70))
+          snoop(pool[below(pool.size())]);
+        else if (chance(50))
+          snoop_outside(q);
+        else
+          snoop(qp(below(8), below(64), 30 + below(8)));
+      end
+      if (chance(1) && entry(q).driver_waiting == 0)
+        driver_update(q);
+      if (chance(1) && !wb_hold)
+        wb_hold = 1;
+      else if (wb_hold && chance(2))
+        wb_hold = 0;
+      if ((cycle - start) % 1500 == 700) begin
+        csr_read(CSR_LKP, value);
+        if (value > lookup_count[0] || value < last_lkp)
+          fail($sformatf("LKP_0 read %0d in mid-traffic, outside %0d to %0d", value, last_lkp, lookup_count[0]));
+        last_lkp = value;
+      end
+      if (cycle - start == cycles / 3) begin
+        csr_write(CSR_CTRL, 32'h0);
+        tick(60);
+        csr_write(CSR_CTRL, 32'h1);
+      end
+      if (cycle - start == 2 * cycles / 3)
+        csr_write(CSR_CTRL, 32'h3);
+      tick();
+    end
+    wb_hold = 0;
+    fill_delay_min = 40;
+    fill_delay_max = 200;
+    for (int s = 0; s < 8; s++)
+      flood(s, 150);
+    drain(40000);
+    check_counters("random");
+    info($sformatf("random: %0d cycles of mixed traffic on %0d QPs, backpressure, error fills, driver writes, then each slice flooded",
+                   cycles, pool.size()));
+  endtask
+
+  // RUN CONTROL
+  string       test_name;
+  int          cycle_limit;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "smoke";
+    if ($value$plusargs("seed=%d", seed_value))
+      seed(seed_value);
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("cycles=%d", cycle_limit))
+      cycle_limit = 60000;
+    knobs_default();
+
+    case (test_name)
+      "smoke":    test_smoke();
+      "latency":  test_latency();
+      "workload": test_workload();
+      "order":    test_order();
+      "evict":    test_evict();
+      "tracker":  test_tracker();
+      "snoop":    test_snoop();
+      "wbstall":  test_wbstall();
+      "reset":    test_reset();
+      "csr":      test_csr();
+      "random":   test_random();
+      default:    fail($sformatf("unknown test %0s", test_name));
+    endcase
+
+    check_error_log("end of run");
+    final_checks();
+    finish_run();
+  end
+
+  task automatic finish_run();
+    info($sformatf("%0s: %0d cycles, %0d lookups answered, hits in %0d to %0d cycles", test_name, cycle, responses,
+                   best_hit_latency, worst_hit_latency));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  always @(negedge clk) begin
+    if (cycle >= cycle_limit) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+      report_open();
+      finish_run();
+    end
+    if (errors >= max_errors) begin
+      info("too many errors, run stopped");
+      finish_run();
+    end
+  end
+
+endmodule
