@@ -48,11 +48,13 @@ set_output_delay {*}$csr_reference -max 1000 $axi_outputs
 set_output_delay {*}$csr_reference -min 0 $axi_outputs
 
 # TEST
-# The tester moves scan_en only between shift and capture, so half a period is left to
-# the outside.
-set_input_delay {*}$core_reference -max 500 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_reference -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_reference -max 500 [get_ports scan_out*]
+# scan_en feeds every scan flop of the hub and of the eight slices, which spend about half
+# the period on their own trees. The tester holds it still around capture, so the outside
+# gets only 100 ps, and so do the scan ports, which run straight into the chains.
+set test_ports [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_reference -max 100 $test_ports
+set_input_delay {*}$core_reference -min 0 $test_ports
+set_output_delay {*}$core_reference -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
 
 # test_mode stays at 0 through functional operation and only selects the reset bypass of

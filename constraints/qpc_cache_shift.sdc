@@ -28,9 +28,9 @@ set core_reference [at_mean_arrival clk]
 set csr_reference [at_mean_arrival csr_clk]
 
 # SCAN
-set_input_delay {*}$core_reference -max 500 [get_ports scan_in*]
+set_input_delay {*}$core_reference -max 100 [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_reference -max 500 [get_ports scan_out*]
+set_output_delay {*}$core_reference -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
 
 # SCHEDULER

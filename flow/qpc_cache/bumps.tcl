@@ -1,3 +1,5 @@
+source [file dirname [info script]]/../common/setup.tcl
+read_stage 2_floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

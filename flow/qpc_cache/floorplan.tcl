@@ -1,5 +1,5 @@
 source [file dirname [info script]]/../common/setup.tcl
-read_top $::env(NETLIST)
+read_netlist $::env(NETLIST)
 constrain
 
 set db [ord::get_db]
@@ -41,7 +41,9 @@ set band_height [expr {ceil(($design(band_wires) / $band_tracks_per_um + 2 * $ha
 # A row of four slices on the bottom edge, the band above it, and a 2 x 2 block of slices
 # in the upper-left quarter. The agent's notch takes the upper-right quarter.
 set column_pitch [expr {floor(($slice_width + $channel) / $x_grid) * $x_grid}]
-set bottom_row_y 0.0
+# The bottom row stands a little above the die edge. Over a slice only M7 is free, so a
+# scheduler pin whose M7 column is taken can step aside only in that margin.
+set bottom_row_y $design(pin_margin)
 set band_bottom [expr {$bottom_row_y + $slice_height}]
 set band_top [expr {$band_bottom + $band_height}]
 set near_row_y $band_top
@@ -97,9 +99,13 @@ tapcell -distance $design(tap_distance) \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo -halo_width_y $halo
 
-# PINS AND POWER
-source [file dirname [info script]]/pins.tcl
+check_macros
+
+# POWER AND PINS
+# The grid comes first, so that no pin lands under a supply strap.
 source [file dirname [info script]]/pdn.tcl
+check_supplies 1
+source [file dirname [info script]]/pins.tcl
 
 source $flow_common/reports.tcl
 report_floorplan $reports/2_floorplan

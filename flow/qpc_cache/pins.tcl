@@ -1,5 +1,7 @@
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
+set pin_length 0.2
 
 proc microns {value} { expr {$value / double($::dbu)} }
 
@@ -16,11 +18,30 @@ proc port_bits {args} {
     return $bits
 }
 
-set tech [[ord::get_db] getTech]
-set pin_length 0.2
+# Supply straps on each pin layer, as intervals across the layer's direction. Each is
+# widened by a micron, so that the router's gcell at a pin (0.57 um) never holds a strap
+# that takes its tracks.
+set strap_clearance [expr {round(1.0 * $dbu)}]
+set strap_intervals {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer_object [$box getTechLayer]
+            if {[$layer_object getDirection] eq "VERTICAL"} {
+                set interval [list [expr {[$box xMin] - $strap_clearance}] [expr {[$box xMax] + $strap_clearance}]]
+            } else {
+                set interval [list [expr {[$box yMin] - $strap_clearance}] [expr {[$box yMax] + $strap_clearance}]]
+            }
+            dict lappend strap_intervals [$layer_object getName] $interval
+        }
+    }
+}
 
-# Nearest routing track of the layer, in microns.
-proc on_track {layer position} {
+# Nearest routing track of the layer, in microns, that no strap covers and no other pin
+# has taken. A pin under a strap could only leave its edge sideways, over the slice.
+set used_tracks {}
+proc free_track {layer position} {
     set layer_object [$::tech findLayer $layer]
     set grid [$::block findTrackGrid $layer_object]
     if {[$layer_object getDirection] eq "VERTICAL"} {
@@ -28,14 +49,30 @@ proc on_track {layer position} {
     } else {
         lassign [$grid getGridPatternY 0] origin count step
     }
-    set track [expr {round(($position * $::dbu - $origin) / double($step))}]
-    microns [expr {$origin + $track * $step}]
+    set nearest [expr {round(($position * $::dbu - $origin) / double($step))}]
+    set blocked {}
+    if {[dict exists $::strap_intervals $layer]} { set blocked [dict get $::strap_intervals $layer] }
+    for {set offset 0} {$offset < $count} {incr offset} {
+        foreach track [list [expr {$nearest + $offset}] [expr {$nearest - $offset}]] {
+            set coordinate [expr {$origin + $track * $step}]
+            if {[dict exists $::used_tracks $layer,$track]} continue
+            set free 1
+            foreach interval $blocked {
+                if {$coordinate >= [lindex $interval 0] && $coordinate <= [lindex $interval 1]} { set free 0; break }
+            }
+            if {$free} {
+                dict set ::used_tracks $layer,$track 1
+                return [microns $coordinate]
+            }
+        }
+    }
+    error "pins.tcl: no free $layer track near $position"
 }
 
 # Spreads the bits evenly along one stretch of an edge, left to right or bottom to top,
 # taking the layers in turn. The side says where the die lies: above a bottom edge, below a
-# top edge and so on. Each pin is put on a track and reaches inward from the edge, which on
-# the notch is not the bounding box, so the placer's own snapping to the box is not used.
+# top edge and so on. Each pin reaches inward from its edge, which on the notch is not the
+# bounding box, so the placer's own snapping to the box is not used.
 proc spread_pins {bits layers side edge from to} {
     set step [expr {($to - $from) / double([llength $bits])}]
     set position [expr {$from + $step / 2}]
@@ -45,7 +82,7 @@ proc spread_pins {bits layers side edge from to} {
     foreach bit $bits {
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
         set width [microns [[$::tech findLayer $layer] getWidth]]
-        set along [on_track $layer $position]
+        set along [free_track $layer $position]
         if {$side in {bottom top}} {
             set location [list $along $across]
             set size [list $width $::pin_length]

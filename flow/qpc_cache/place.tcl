@@ -1,6 +1,5 @@
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_common/reports.tcl
-read_slice_liberty
 read_stage 2_floorplan
 constrain
 
@@ -15,6 +14,7 @@ detailed_placement
 estimate_parasitics -placement
 report_timing_stage $reports/3_1_gplace
 save_stage 3_1_gplace
+write_def $results/3_1_gplace.def
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

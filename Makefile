@@ -1,0 +1,45 @@
+# QP context cache: RTL, bench, layout and sign-off of qpc_slice and qpc_cache
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR := /tmp
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+include tb/tb.mk
+include model/model.mk
+
+SIGNOFF := signoff
+SLICE_CONFIG_TOML := signoff/qpc_slice.toml
+TOP_CONFIG_TOML := signoff/qpc_cache.toml
+
+# FUNCTION CHECKS
+# Lock, design, bench and mutants of each level, each in a folder of its own.
+ci-function-slice:
+	$(SIGNOFF) run $(SLICE_CONFIG_TOML) --only lock,design,bench,mutants --out build/ci/signoff_slice
+
+ci-function-top:
+	$(SIGNOFF) run $(TOP_CONFIG_TOML) --only lock,design,bench,mutants --out build/ci/signoff_top
+
+# EARLY CHECKS
+# Constraints and taps of the slice on the DEF that the CI flow placed, and
+# of the top on its synthesized netlist.
+ci-early-slice:
+	@test -f $(SLICE_CI_DEF) || $(MAKE) --no-print-directory ci-slice-place
+	$(SIGNOFF) run $(SLICE_CONFIG_TOML) --early $(SLICE_CI_DEF) --out build/ci/early_slice
+
+ci-early-top: top-synth
+	$(SIGNOFF) run $(TOP_CONFIG_TOML) --early $(TOP_NETLIST) --out build/ci/early_top
+
+CI_STEPS := ci-function-slice ci-function-top ci-slice-place ci-slice-equiv ci-early-slice ci-early-top
+
+ci:
+	checks/ci.sh $(CI_STEPS)
+
+help:
+	@echo "make ci            what CI runs: function checks, slice flow through global placement, equivalence, early checks"
+	@echo "make slice-groute  slice through global route; make top-groute likewise for the top"
+	@echo "make bench         every bench run in the bench simulator outside sign-off"
+	@echo "make model         the protocol models (needs the Debian package rumur)"
+
+.PHONY: ci ci-function-slice ci-function-top ci-early-slice ci-early-top help
