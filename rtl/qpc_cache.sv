@@ -82,7 +82,10 @@ module qpc_cache (
   logic       csr_core_reset;
   logic       csr_reset;
   logic [7:0] slice_rst_n;
-  logic       core_port_enable;
+  logic       lookup_port_enable;
+  logic       return_port_enable;
+  logic       agent_in_port_enable;
+  logic       agent_out_port_enable;
   logic       csr_port_enable;
 
   reset_sync u_core_reset_sync (
@@ -113,9 +116,15 @@ module qpc_cache (
     csr_reset <= csr_reset_raw | core_reset;
   end
 
-  // Ports drop ready and valid as soon as a reset is asserted
-  assign core_port_enable = ~core_reset;
-  assign csr_port_enable = ~core_reset & ~csr_reset_raw;
+  // Ports drop ready and valid as soon as a reset pin falls, and rise again with
+  // the reset register of the unit behind them. Each unit has its own copy so
+  // that the gate sits by its pins, and the AXI4-Lite port takes only csr_clk
+  // registers, because a clk register there leaves no time inside its budget.
+  assign lookup_port_enable = rst_n & ~lookup_reset;
+  assign return_port_enable = rst_n & ~return_reset;
+  assign agent_in_port_enable = rst_n & ~agent_in_reset;
+  assign agent_out_port_enable = rst_n & ~agent_out_reset;
+  assign csr_port_enable = rst_n & csr_rst_n & ~csr_reset;
 
   // CONFIGURATION
   logic         core_ready;
@@ -192,7 +201,7 @@ module qpc_cache (
     .clk           (clk),
     .reset         (lookup_reset),
     .scan_en       (scan_en),
-    .port_enable   (core_port_enable),
+    .port_enable   (lookup_port_enable),
     .accept_enable (accept_enable),
     .sch_lkp_valid (sch_lkp_valid),
     .sch_lkp_ready (sch_lkp_ready),
@@ -221,7 +230,7 @@ module qpc_cache (
     .clk            (clk),
     .reset          (return_reset),
     .scan_en        (scan_en),
-    .port_enable    (core_port_enable),
+    .port_enable    (return_port_enable),
     .ret_req        (ret_req),
     .wb_claim       (wb_claim),
     .ret_grant      (ret_grant),
@@ -242,7 +251,7 @@ module qpc_cache (
     .clk             (clk),
     .reset           (agent_in_reset),
     .scan_en         (scan_en),
-    .port_enable     (core_port_enable),
+    .port_enable     (agent_in_port_enable),
     .core_ready      (core_ready),
     .ctx_base        (ctx_base),
     .agt_snp_valid   (agt_snp_valid),
@@ -279,7 +288,7 @@ module qpc_cache (
     .clk            (clk),
     .reset          (agent_out_reset),
     .scan_en        (scan_en),
-    .port_enable    (core_port_enable),
+    .port_enable    (agent_out_port_enable),
     .ctx_base       (ctx_base),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
