@@ -98,7 +98,7 @@ module qpc_axi (
 
       // SAMPLE, second half of the CSR cycle
       if (quiet && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
-        fail($sformatf("AXI4-Lite port active during reset or sweep (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
+        fail($sformatf("AXI4-Lite port active during reset, sweep or reset release (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
                        axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
       if (active) begin
         if (last_bvalid && !last_bready && !axi_bvalid)

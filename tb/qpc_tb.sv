@@ -121,10 +121,12 @@ module qpc_tb;
   localparam int SWEEP_CYCLES = 67;   // synchronizer, distribution register, 64 sets
   localparam int READY_LIMIT = 100;
   localparam int CSR_ACT_CYCLES = 6;  // a write acts within four cycles, ready follows through a register
+  localparam int CSR_RELEASE_CYCLES = 4;  // csr_clk cycles: synchronizer, distribution register, ready register
 
   longint core_assert_at = 0;
   longint core_release_at = -1;
   longint csr_assert_at = 0;
+  longint csr_release_at = -1;
   bit     hold_off = 0;
   bit     flush_watch = 0;
   longint flush_start = 0;
@@ -147,7 +149,8 @@ module qpc_tb;
 
   always @(negedge clk) begin
     #(2 * eps_ns);
-    axi_quiet = core_quiet() || (!csr_rst_n && cycle - csr_assert_at >= 2 * ASSERT_GRACE);
+    axi_quiet = core_quiet() || (!csr_rst_n && cycle - csr_assert_at >= 2 * ASSERT_GRACE) ||
+                (csr_rst_n && csr_release_at >= 0 && cycle - csr_release_at < 2 * CSR_RELEASE_CYCLES);
     if (core_quiet() && !quiet_reported &&
         (sch_lkp_ready || sch_upd_ready || agt_snp_ready || agt_fill_ready ||
          sch_rsp_valid || agt_req_valid || agt_srsp_valid || agt_wb_valid)) begin
@@ -228,6 +231,7 @@ module qpc_tb;
     rst_n = 1;
     csr_rst_n = 1;
     core_release_at = cycle;
+    csr_release_at = cycle;
     wait_sweep();
   endtask
 
@@ -777,6 +781,23 @@ module qpc_tb;
     drain();
     wb_ready_pct = 100;
 
+    // the line used last is never the victim, whichever way it is in
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < 8; s++)
+        for (int w = 0; w < 4; w++)
+          lookup(qp(s, 52 + k, w), OP_READ, 0, 1);
+      drain();
+      for (int s = 0; s < 8; s++)
+        lookup(qp(s, 52 + k, k), OP_READ, 0, 0);
+      drain();
+      for (int s = 0; s < 8; s++)
+        lookup(qp(s, 52 + k, 4), OP_READ, 0, 1);
+      drain();
+      for (int s = 0; s < 8; s++)
+        lookup(qp(s, 52 + k, k), OP_READ, 0, 0);
+      drain();
+    end
+
     // clean victims in set 10
     for (int i = 0; i < 8; i++)
       lookup(qp(0, 10, i), OP_READ, 0, 1);
@@ -1222,6 +1243,7 @@ module qpc_tb;
     while (csr_clk !== 1'b1)
       tick();
     csr_rst_n = 1;
+    csr_release_at = cycle;
     while (axi_results.size() == 0)
       tick();
     begin
@@ -1243,7 +1265,10 @@ module qpc_tb;
     csr_rst_n = 0;
     csr_assert_at = cycle;
     tick(10);
+    while (csr_clk !== 1'b1)
+      tick();
     csr_rst_n = 1;
+    csr_release_at = cycle;
     while (axi_results.size() == 0)
       tick();
     void'(axi_results.pop_front());
