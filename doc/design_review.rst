@@ -6,10 +6,15 @@ each given only the requirements and the plan. One pass worked through
 ordinary operation, one through limits, errors and mode changes, and one
 through the budgets. Each pass worked concrete cases step by step and
 reported only faults it could show. The plan was then fixed for every
-finding below, and *Architecture plan* carries the fixes.
+finding in R1 to R16, and *Architecture plan* carries the fixes. Later
+findings follow under their own heading.
 
-The bench runs named here are those of the top-level testbench. The pipeline
-model and the message model are described in *Coherence and ordering*.
+Coverage names the runs of the top-level testbench by their test (smoke,
+latency, workload, order, evict, tracker, snoop, wbstall, reset, csr, and
+random with seeds 1 and 2) and the cases by the label that the bench prints
+when it starts them (``r1_same_qp``). Every run checks each response and
+each writeback against the reference model. The pipeline model and the
+message model are described in *Coherence and ordering*.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +33,8 @@ model and the message model are described in *Coherence and ordering*.
      - A read is skipped only when the older write will be in S5 or the write
        buffer at the younger operation's S4. The buffer holds that entry
        until the younger one has passed S4.
-     - pipeline model (data), ``r1_same_qp`` (same-QP updates 1 to 6 cycles
-       apart, checked against the reference model)
+     - pipeline model (data), order run with ``r1_same_qp`` (same-QP updates
+       and field operations 1 to 6 cycles apart)
    * - R2
      - Two lookups to non-resident QP 0x123 reach S1 a cycle apart. The second
        reads the tags before the first one's allocation is written, takes a
@@ -37,7 +42,8 @@ model and the message model are described in *Coherence and ordering*.
      - serious (also found as minor under limits)
      - S1 bypasses tag state, entry and way from S2 to S5 and from pending
        tag writes on the same set.
-     - pipeline model, ``r2_miss_burst`` (one request per line)
+     - pipeline model, order run with ``r2_miss_burst`` (one read own per
+       line)
    * - R3
      - An update (41 to 42) waits in the write buffer when a miss picks its
        way as the victim. Forwarding matched on QP, so the miss writes back 41
@@ -45,8 +51,8 @@ model and the message model are described in *Coherence and ordering*.
      - serious
      - Forwarding matches the array address ``{set, way}``. A way with a write
        in S3 to S5 or in the buffer is never a victim.
-     - pipeline model, ``r3_evict_inflight`` (writeback data against the
-       reference model)
+     - pipeline model, evict run with ``r3_victim_forward`` (writeback data
+       checked), order run with ``r3_victim_fill``
    * - R4
      - A refetch fill for QP 0x43 arrives one cycle before a snoop to it, but
        waits behind an update while the snoop reaches S0 first. The line is
@@ -54,7 +60,7 @@ model and the message model are described in *Coherence and ordering*.
      - serious
      - ``hub_agent_in`` keeps one ordered queue per slice for fills and
        snoops. Fills go ahead of updates on the write stream.
-     - message model, ``r4_fill_snoop``
+     - message model, snoop run with ``r4_fill_snoop``
    * - R5
      - The scheduler holds a copy with driver field 7. The driver writes 8 and
        the refetch merges it, then the scheduler's update writes its old line
@@ -62,14 +68,17 @@ model and the message model are described in *Coherence and ordering*.
      - serious
      - Every scheduler update goes through the ownership map in S5, with
        driver-owned words taken from the array copy.
-     - ``r5_driver_write``
+     - message model, snoop run with ``r5_update_map`` and
+       ``r5_merge_inflight``
    * - R6
      - The hit latency count left out S0 and the output grant.
      - minor
-     - Latency is counted register by register (9). The empty queue is
+     - Latency is counted register by register. The empty queue is
        bypassed, and the slice requests its output with S4 so that the
-       registered grant is back by S6.
-     - ``latency`` run, ``hit_latency_cycles``
+       registered grant is back by S6. The count is 10 since the hub gained a
+       lookup register for each slice.
+     - latency run, which fails unless every hit takes exactly 10 cycles
+       (``hit_latency_cycles``)
    * - R7
      - ``rst_n`` pulses while a miss on QP 0x128 is open (entry 0). The tag
        still says fill pending, a new miss reuses id 0x00 and the old fill is
@@ -78,8 +87,8 @@ model and the message model are described in *Coherence and ordering*.
      - After release each slice writes I to all 64 sets with every ready low.
        A core reset drops lines and open transactions, and the agent's cache
        side and the scheduler take the same reset.
-     - ``r7_core_reset`` (reset in mid-traffic with misses open, access in
-       the first cycle after release)
+     - reset run (core reset in mid-traffic with misses open and in bursts,
+       offers in the first cycle after release, ids reused after it)
    * - R8
      - A CSR reset returns ``CTX_BASE`` to 0 while dirty lines are held, so
        snoops in the table are answered invalid. Core event pulses are lost
@@ -87,8 +96,9 @@ model and the message model are described in *Coherence and ordering*.
      - serious
      - Registers, counters and error capture live on ``clk``. A CSR reset
        touches only the AXI4-Lite slave. Strobes cross as toggles.
-     - ``r8_csr_reset`` (access in the first cycle after release, counters
-       checked exactly against the reference model)
+     - reset run (CSR reset alone twice in mid-traffic, one cutting off a
+       write, access in the first cycle after release, counters checked
+       exactly)
    * - R9
      - With 8 entries and 7 waiting on fills, a miss with a dirty victim
        holds S2, and the merge it depends on waits behind it at S0. Every
@@ -97,8 +107,9 @@ model and the message model are described in *Coherence and ordering*.
      - An operation that cannot proceed at S2 becomes a bubble and enters the
        replay queue. Merges, fills and snoops win S0. A miss with a dirty
        victim takes two entries or none.
-     - pipeline model (deadlock), ``r9_tracker_full``, also at 8 and 24
-       entries through our own make target, since the bench cannot override
+     - pipeline model (deadlock), tracker run with ``r9_stall_replay``,
+       ``r9_replay_fill`` and ``r9_replay_order``, and the tracker run at 8 and
+       24 entries (``make bench-tracker``), since the bench cannot override
        parameters
    * - R10
      - A dirty evict's data waits in S6 while ``agt_wb_ready`` is low. A snoop
@@ -108,7 +119,8 @@ model and the message model are described in *Coherence and ordering*.
      - Writeback lines are parked in the line buffer (row 32 + entry) and
        sent when the stream has room. A snoop to a line in evict pending is
        answered from the parked copy.
-     - message model, ``r10_wb_stall``
+     - message model, wbstall run (``agt_wb_ready`` low for 600 cycles at a
+       time) with ``r10_snoop_parked`` and ``r10_evict_snoop``
    * - R11
      - Tracker valid bits behind a clock gate whose enable decodes an unknown
        register never see a reset edge. They stay unknown in simulation and
@@ -116,47 +128,132 @@ model and the message model are described in *Coherence and ordering*.
      - serious
      - The ``clock_gate`` wrapper is enabled by its enable or by its domain's
        reset.
-     - four-state reset check, gate-level simulation from random starts in
-       sign-off
+     - reset run in the four-state simulator (``make bench-sim``), whose X
+       check fails when a control output is unknown after release,
+       gate-level simulation from random starts in sign-off
    * - R12
      - Every SRAM has its pins on its left edge (M4). A row along one slice
        edge needs R90 (429.6 um of edge) or squeezes 2,110 pin escapes into
        23.6 um.
      - serious
-     - The SRAMs stand in columns with pin edges inward. The slice becomes
-       140.4 x 183.6 um, and its macro layout is proved at global route
-       before the top is drawn.
-     - slice floorplan run record with its congestion map, CI floorplan
-       check (orientation, pin sides)
+     - The SRAMs stand in columns with pin edges inward, and the line-buffer
+       halves are stacked in the middle, because side by side they left two
+       17 um channels over capacity. The outline follows the netlist until
+       RTL freeze and is 136.728 x 184.41 um at 14 entries.
+     - runs 002 and 003 (global route, congestion maps), run 011 (routed and
+       through sign-off), CI floorplan check (orientation, pin sides)
    * - R13
      - About 2,600 wires cross the band east of slices 0, 4 and 6, against
        about 1,980 usable tracks in 45 um.
      - serious
      - Fills and updates share one write stream, AXI4-Lite and scan end at
-       the band's left end, and the band is the top's placement region. It is
-       59.4 um after a recount (*Architecture plan*, Floorplan). The margin
-       beside slice 5 is 12 um.
-     - top global-route run record (overflow, congestion map)
+       the band's left end, and the band is the top's placement region. The
+       placed top showed the band as first drawn (52.4 um) to be far too
+       narrow, so the streams are merged by column and the band grew to
+       76.68 um, with a 2.16 um pin margin under the bottom row
+       (*Architecture plan*, Floorplan).
+     - runs 103 to 105 (overflow, congestion maps), no overflow at 76.7 um in
+       run 105
    * - R14
      - The planned top needs 23,000 to 28,000 cells, not 15,000.
      - minor
-     - Merged write stream. The planned size is corrected after the first
-       synthesis, not padded or cut.
-     - cell count of the first synthesis in the run table
+     - Merged write stream. Cell counts are taken from synthesis, not padded
+       or cut. The top gave 24,629 cells at first (run 102) and 30,858 with
+       its per-slice and per-column registers (run 105).
+     - cell counts in the run table (runs 102 and 105)
    * - R15
      - The IR-drop split favoured the wrong level. A slice's own drop is a few
        tenths of a percent, while bump spacing puts the top near 2%.
      - minor (estimate)
      - 0.5% for the slice and 2.0% for the top, with bumps modelled under
        their pads.
-     - sign-off drop check at each level
+     - open. The slice's first whole sign-off with a workload gave 1.08%
+       against 0.5%, set by the tag SRAMs. Their own M5 grid gives 0.32% in
+       the solver on the same placement, not yet in a whole sign-off. The
+       top's drop has not been analysed.
    * - R16
      - Request, grant and data over 550 um take about 1,250 ps, more than one
        cycle.
      - minor
      - As R6. The request and grant budgets are in *Architecture plan*,
        Partition port budgets.
-     - placed timing of the top, ``latency`` run
+     - placed top of run 105, where the request and grant paths meet with
+       ideal clocks (an estimate only), latency run
+
+Later findings
+--------------
+
+These were found after the review, by the protocol models, by the testbench
+and by the placed top. Each fix is in *Architecture plan* or in *Coherence
+and ordering*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - With the tracker full, a snoop to a line in V waits for a refetch
+       entry. The fill that would free one is queued in the hub behind that
+       snoop, and since the hub has one fill register, the fills of every
+       slice stop.
+     - serious
+     - A snoop that finds no free entry takes one of eight snoop slots
+       (entries 24 to 31, line buffer rows 56 to 63), answers with data and
+       gives the line up without a read own.
+     - tracker run (snoops that find no free entry while the writeback
+       stream is slow). The models do not contain the slots yet.
+   * - R18
+     - Two operations waiting on one line replay in turn. One of them is back
+       in the replay queue at every S0, so with replay ahead of fills the fill
+       they wait for is never taken.
+     - serious
+     - Fill installs win S0 ahead of the replay queue. A snoop is held at S0
+       while an arrived fill waits to be installed.
+     - pipeline model, tracker run with ``r9_replay_fill``
+   * - R19
+     - Fills to ways 0 and 1 of one set leave S5 in consecutive cycles while
+       the one-entry write buffer still holds way 0 for a skipped read. The
+       buffer has no room for way 1.
+     - serious
+     - A write replays at S2 while a write to another way is in S3 to S5 or
+       in the write buffer.
+     - pipeline model with two ways, order run with ``r1_two_ways``
+   * - R20
+     - An update waits in the slice for a fill to the same line. A hub that
+       offered that fill only against ``wr_ready`` would wait for a ready
+       that the waiting update keeps low.
+     - serious
+     - The slice takes a fill in every cycle in which ``wr_valid`` and
+       ``wr_fill`` are high, and the hub counts a fill as transferred in the
+       cycle it offers it.
+     - tracker run (updates to pending lines in every slice), which would
+       stop. The rule is not checked at the slice pins.
+   * - R21
+     - A slice hands a dirty evict to the hub and then answers a snoop to the
+       same line. The response could leave on ``agt_srsp`` while the evict
+       still waited in the hub, so the host saw the response first. A new
+       request could also reuse an id whose writeback data was still in the
+       hub.
+     - serious
+     - The hub holds a slice's snoop response behind every request that
+       slice handed over before it, and holds a request whose id still has
+       writeback data in the hub.
+     - order, evict, wbstall and csr runs, which failed before the fix
+   * - R22
+     - At random seeds 30 and 38, which are not among the bench runs, a
+       lookup and an update on one QP are in flight together. The reference
+       model guesses their order from a response that cannot tell them apart
+       (the device-word match at line 584 of ``tb/qpc_ref.sv``) and then
+       fails a later response. The RTL keeps one order throughout.
+     - minor (testbench only)
+     - open. The model must keep both orders until a response decides
+       between them.
+     - open. Seeds 30 and 38 fail until the model is fixed.
 
 Not reached
 -----------

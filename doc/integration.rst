@@ -33,9 +33,11 @@ Each corner's Liberty view is written on its own, from an SDC without
 driving cells, to keep one corner's delays out of another corner's view. The SRAMs have a typical timing view only, so every view's
 timing through them rests on that view with a 10% derate and is an estimate.
 
-The outline by the plan is a 609.6 x 621.0 um bounding box with a
-304.8 x 310.5 um notch. It is fixed at RTL freeze, and these figures are
-estimates until then.
+The outline is a bounding box of 582.768 x 643.68 um with a notch of
+285.12 x 321.84 um, from (297.648, 321.84) um to the upper-right corner.
+It follows the slice outline, 136.728 x 184.41 um at 14 tracker entries
+(run 011), and a 76.68 um band (*Architecture plan*, Floorplan). Both
+outlines are fixed at RTL freeze and may change until then.
 
 Clocks
 ------
@@ -68,7 +70,9 @@ response for a forgotten transaction can arrive after release. After
 ``rst_n`` rises the block sweeps its tags for 64 cycles behind a two-stage
 synchronizer, and every ready stays low until the sweep ends.
 
-A CSR reset alone leaves the cache and its registers untouched. Both cases are
+Every ready and valid output drops as soon as its reset pin falls, without
+waiting for a clock. A CSR reset alone leaves the cache and its registers
+untouched. Both cases are
 specified in *Interface of the QP context cache, Clocks and resets*.
 
 Agent
@@ -90,39 +94,48 @@ delays counted from the mean clock arrival at the block's port registers,
 with a minimum of 0. The block is timed with a ``BUFx4_ASAP7_75t_L`` driving
 each input and a 5 fF load on each output.
 
-============================================  =====  ===================================  ============  ===========
-Ports                                         Pins   Side                                 Budget        Clock
-============================================  =====  ===================================  ============  ===========
-``sch_lkp_*``, ``sch_upd_*``, ``sch_rsp_*``   1,122  bottom, under slices 1 and 2, on M7  400 ps        ``clk``
-``agt_fill_*``, ``agt_wb_*``                  1,046  notch, bottom edge                   350 ps        ``clk``
-``agt_req_*``, ``agt_snp_*``, ``agt_srsp_*``  125    notch, low end of the left edge      350 ps        ``clk``
-``axi_*``                                     106    left, at the band                    1.0 ns        ``csr_clk``
-``scan_in``, ``scan_out``                     216    left, at the band                    shift only
-``rst_n``, ``csr_rst_n``                      2      left, at the band                    asynchronous
-``scan_en``, ``test_mode``                    2      left, at the band                    static
-``clk``, ``csr_clk``                          2      bottom centre
-============================================  =====  ===================================  ============  ===========
+============================================  =====  ==========================================  =================  ===========
+Ports                                         Pins   Side and layers                             Budget             Clock
+============================================  =====  ==========================================  =================  ===========
+``sch_lkp_*``, ``sch_upd_*``                  599    bottom, over slice 1, M7                    400 ps             ``clk``
+``sch_rsp_*``                                 523    bottom, over slice 2, M7                    400 ps             ``clk``
+``agt_fill_*``, ``agt_wb_*``                  1,046  notch, bottom edge, M5 and M7               350 ps             ``clk``
+``agt_req_*``, ``agt_snp_*``, ``agt_srsp_*``  125    notch, left edge from its foot, M4 and M6   350 ps             ``clk``
+``axi_*``                                     106    left, across the band, M4 and M6            1.0 ns             ``csr_clk``
+``scan_in``, ``scan_out``                     304    left, across the band, M4 and M6            100 ps, shift      ``clk``
+``scan_en``                                   1      left, across the band, M4 and M6            100 ps             ``clk``
+``rst_n``, ``csr_rst_n``                      2      left, across the band, M4 and M6            asynchronous
+``test_mode``                                 1      left, across the band, M4 and M6            static
+``clk``, ``csr_clk``                          2      bottom, channel of slices 1 and 2, M5
+============================================  =====  ==========================================  =================  ===========
 
 The scheduler pins run lookup, update and return from left to right, bit 0
 first, so that the scheduler's own pin order meets them without crossing.
-``scan_en`` and ``test_mode`` are held at 0 in functional mode.
+``scan_en`` and ``test_mode`` are held at 0 in functional mode. The scan
+ports get only 100 ps from outside, because the eight slices spend about half
+the period on their own ``scan_en`` trees. Reset assertion is bounded at
+2.0 ns, one ``csr_clk`` period.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its power mesh
-is on M8 (horizontal straps) and M9 (vertical straps, 1.6 um wide and 5 um
-apart for each rail). It expects a bump for each rail on a 50 um grid, the
-two rails offset by 25 um, with 16 um pads. The block's drop analysis takes
-each bump as the M9 straps of its rail under its pad and treats the bump as
-an ideal source.
+is on M8 (horizontal) and M9 (vertical), with straps 1.6 um wide, each net
+every 10 um. It expects a bump for each net on a 50 um grid, VDD at
+(25 + 50i, 25 + 50j) um and VSS offset by 25 um in both directions, with
+16 um pads. The block's drop analysis takes each bump as an ideal source at
+the two M9 straps of its net under its pad. ``flow/qpc_cache/bumps.tcl``
+(``make top-bumps``) writes these source points from the floorplan: 216 for
+VDD and 192 for VSS, from the pads that lie wholly inside the L.
 
 The static IR-drop limit is 2.5% of the supply, shared as 0.5% inside each
 slice and 2.0% in the top from the bumps down. Drop above the bumps, in the
 package and bump network, is outside this share and belongs to the chip. We
 estimate the block at about 145 mW and 207 mA. The estimate rests on the
-SRAM powers that the specification gives and on an assumed logic activity,
-until the workload run gives the real one.
+SRAM powers that the specification gives and on an assumed logic activity.
+The slice's sign-off power analysis puts each tag SRAM at about 3.1 mW
+rather than 0.3 mW, so this estimate is low and will be replaced by the
+sign-off figures.
 
 Scan
 ----
@@ -131,16 +144,39 @@ The block is full scan with clock gating throughout. In ``shift`` mode
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
 ``test_mode`` also hands the resets to the ``rst_n`` and ``csr_rst_n`` pins.
 
-There are 108 chains of at most 600 flops, each on one clock. Bits ``12s`` to
-``12s + 11`` of ``scan_in`` and ``scan_out`` belong to slice ``s``, and bits
-96 to 107 to the top. The kit's scan flop has only an inverting output, so a
-chain may invert. Each chain's length and polarity will be listed once the
-chains are stitched. By the plan's estimate the top needs about 15 chains
-rather than 12, so the top's share of the scan ports may still change
-(*Architecture plan*, Scan).
+``scan_in`` and ``scan_out`` are 152 bits wide, one chain per bit, each
+chain on one clock and at most 600 flops long. Bits ``16s`` to ``16s + 15``
+belong to slice ``s`` and bits 128 to 151 to the top.
+
+=====  ======  ===============  ==========================================
+Level  Chains  Bits             Flops per chain
+=====  ======  ===============  ==========================================
+slice  16      16s to 16s + 15  356 or 357, stitched (run 011 layout)
+top    24      128 to 151       about 456 (estimate, not stitched yet)
+=====  ======  ===============  ==========================================
+
+The kit's scan flop has only an inverting output, so every stage of a chain
+inverts, and a chain's polarity follows from its length. The top's chains
+will be listed once they are stitched.
 
 Status
 ------
 
-Nothing is signed off yet, at either level. Every figure in these notes is a
-plan figure or an estimate.
+Nothing is signed off, at either level.
+
+* The slice's whole sign-off (run 011) ended OPEN, with every layout,
+  timing and deck check passed and the checks that need a testbench open,
+  because the testbench did not build at the time. The testbench has since
+  been fixed. What remains open at the slice is the mutant score and the
+  static IR drop, 1.08% against 0.5% (*Design review*, R15).
+* The top is placed and globally routed only (run 105), with ideal clocks.
+  Its global route ends with no overflow. Its placed timing failed only on
+  paths from the core reset synchronizer, by 189 ps to the AXI4-Lite
+  outputs and by 0.6 ps to ``sch_rsp_valid``. The RTL now gates each
+  interface with its own reset register, and the AXI4-Lite outputs with
+  ``csr_clk`` registers and the reset pins. No top run with that RTL is recorded yet.
+  Clock tree, hold repair, scan, detailed routing and drop analysis have
+  not been run at the top.
+
+Every figure in these notes that rests on the SRAMs' typical-only views, on
+the slice's abstract or on ideal clocks is an estimate.

@@ -32,10 +32,11 @@ estimate of 22,000 cells (22,097 cells, against 23,203 at 16; run 010). Only
 the default is hardened. Modes are ``func`` and ``shift``. Clocks are ``clk``
 (1.0 GHz) and ``csr_clk`` (500 MHz).
 
-Our estimates are about 22,000 cells for a slice and about 24,000 for the
-top. The specification plans 44,000 and 30,000 cells, and synthesis may
-reach one and a half times the planned figure. Cell counts are corrected
-after the first synthesis and are neither padded nor cut to meet a figure.
+Synthesis gives 22,097 cells for the slice (run 010) and 30,858 for the top
+with the slices as black boxes (run 105). The specification plans 44,000 and
+30,000 cells, and synthesis may reach one and a half times the planned
+figure. Cell counts are taken from synthesis as they come and are neither
+padded nor cut to meet a figure.
 
 Addressing
 ----------
@@ -68,8 +69,9 @@ The macros are ``fakeram_256x128``, ``fakeram7_64x28`` and
 ``fakeram7_64x256``. A tag word holds tag[14:0], state[2:0], tracker
 entry[4:0], dirty and parity[3:0], one parity bit for each six bits. In the
 line buffer, row ``entry`` holds the incoming line of a tracker entry and row
-``32 + entry`` the outgoing line of an evict or refetch entry. The other rows
-are unused. Replacement state is a 3-bit tree pseudo-LRU per set, kept in
+``32 + entry`` the outgoing line of an evict or refetch entry. Rows 56 to 63
+park the data of the eight snoop slots (see Coherence behaviour). The other
+rows are unused. Replacement state is a 3-bit tree pseudo-LRU per set, kept in
 flip-flops.
 
 The macros have a typical Liberty view only. Read data comes 218 ps after
@@ -95,8 +97,8 @@ Each stage takes one cycle and ends in the register named below.
 =====  ============================================================================  ==========================
 Stage  Work                                                                          Ends in
 =====  ============================================================================  ==========================
-S0     arbitration in the order replay and merges, snoops and fills, updates,        slice input register
-       lookups
+S0     arbitration in the order fill installs, released waiting operations,          slice input register
+       replay, writeback sends, snoops, updates, lookups, flush
 S1     tag read at ``set``, tracker match on ``qpn``, bypass of tag state, entry     tag SRAM
        and way from S2 to S5 and from pending tag writes on the same set
 S2     parity, way compare, hit way                                                  S2 register
@@ -121,9 +123,15 @@ until the operation has passed S4.
 
 An operation that cannot proceed at S2 (tracker full, all four ways
 pending, waiting list full) leaves the pipeline as a bubble and enters the
-slice's replay queue. The fill it waits for can still pass, because replay
-and merges win S0 ahead of new work. A miss with a dirty victim takes two
-tracker entries or none.
+slice's replay queue. The fill it waits for can still pass, because fills
+win S0 ahead of the replay queue. With replay first, two operations waiting
+on one line replay in turn and the fill is never taken. A miss with a dirty
+victim takes two tracker entries or none.
+
+The write buffer holds one line. A write (lookup, update, fill or merge)
+therefore replays at S2 while a write to another way is in S3 to S5 or in
+the buffer, since two ways written in consecutive cycles would need a
+second entry while the first is held for a skipped read.
 
 The merge takes one cycle in S5. The QP match that decides which copy takes
 the refetched driver fields is computed in S4 and registered in replicated
@@ -194,7 +202,15 @@ bit), fill pending, refetch pending or evict pending.
   on a slice's write stream.
 * A snoop response never overtakes an evict request for the same line from
   the same slice. A snoop that finds such an evict still queued is set aside
-  for replay.
+  for replay. The hub keeps the same order on its side: a slice's snoop
+  response waits for every request that slice handed over before it, and a
+  request never reuses an id whose writeback data is still in the hub.
+* A snoop to a line in V that finds no free tracker entry takes one of eight
+  snoop slots (entries 24 to 31, line buffer rows 56 to 63). It answers with
+  data, parks the line in its slot and gives the line up, with no read own.
+  Waiting for an entry instead deadlocks, because the fill that would free
+  one can sit in the hub behind that very snoop. The next operation on the
+  line misses.
 
 These rules, and every case where a snoop, a fill, an eviction and a lookup
 meet on one line or one tracker entry, are model-checked before
@@ -206,15 +222,17 @@ cache, Ordering and outcomes*.
 Top units
 ---------
 
-==============================  ==================  ===========================================================
-Unit                            Module              Job
-==============================  ==================  ===========================================================
-lookup distribution             ``hub_lookup``      accepts lookups and updates, one queue per slice, routes by ``qpn[2:0]``
-return                          ``hub_return``      arbiter and 8-to-1 AND-OR return stream with two register stages
-fill and snoop dispatch         ``hub_agent_in``    fills by ``id[7:5]``, snoops by ``qpn[2:0]``, one ordered queue per slice
-writeback arbitration           ``hub_agent_out``   round robin over slices for requests, snoop responses and writebacks
-CSRs                            ``hub_csr``         AXI4-Lite slave on ``csr_clk``, registers and counters on ``clk``
-==============================  ==================  ===========================================================
+==============================  ====================  ===========================================================
+Unit                            Module                Job
+==============================  ====================  ===========================================================
+lookup distribution             ``hub_lookup``        accepts lookups and updates, one queue and one lookup register per slice, routes by ``qpn[2:0]``
+return                          ``hub_return``        return grants and the column-merged return stream, band and output registers
+fill and snoop dispatch         ``hub_agent_in``      fills by ``id[7:5]``, snoops by ``qpn[2:0]``, one ordered queue per slice, write stream copy per column
+writeback arbitration           ``hub_agent_out``     requests, snoop responses and writebacks in slice order, id reuse held off
+arbiter                         ``hub_arbiter``       round robin with a registered priority pointer, one per stream or channel
+column merge                    ``hub_column_merge``  AND-OR merge of one column's lines into the stream from upstream
+CSRs                            ``hub_csr``           AXI4-Lite slave on ``csr_clk``, registers and counters on ``clk``
+==============================  ====================  ===========================================================
 
 Each slice has one write port, so fills and updates share one 512-bit write
 stream, at most one line per cycle between them and fills first. The top
@@ -232,10 +250,12 @@ stream register has one copy for each column, all loaded in the same cycle,
 and each grant bit has one flop for the slice pin and one for the merge
 select.
 
-Counting the registers that *Interface of the QP context cache, Slice
-partition ports* requires, the queues and the CSRs, we expect the top at about
-8,700 flip-flops and 24,000 cells (estimate). This is above the 15,000 cells
-first estimated for the top and within the specification's planned size.
+Synthesis of this hub gives 30,858 cells and 10,951 registers (run 105).
+The first hub, with one lookup path and one write stream register for all
+slices and flat merges, gave 24,629 cells and 8,849 registers (run 102).
+The per-slice and per-column registers account for the difference. Both
+counts are above the 15,000 cells first estimated for the top, and the later
+one is within the specification's allowance for synthesis.
 
 Clocks, resets and modes
 ------------------------
@@ -250,9 +270,15 @@ Clocks, resets and modes
   asynchronously, released through a two-stage synchronizer and then
   distributed as a registered synchronous reset, since the kit's scan flops
   have no reset pin.
-* The core reset synchronizer sits at the band's left end. Its distribution
-  register drives the slices and the hub logic alike, so hub and slices leave
-  reset in the same cycle.
+* The core reset synchronizer sits at the band's left end. It loads one
+  distribution register for each hub unit and one for each slice, all in the
+  same cycle, so hub and slices leave reset together.
+* Each interface gates its readies and valids with the reset pin and with the
+  distribution register of the hub unit behind it, which is placed by its
+  pins. The ports drop as soon as the pin falls and rise with their unit.
+  The AXI4-Lite outputs take only ``csr_clk`` registers and the raw reset
+  pins, because a ``clk`` register launched between two ``csr_clk`` edges
+  leaves no time in their budget (189 ps short at placement, run 105).
 * The ``clock_gate`` wrapper is enabled by its enable or by its domain's
   reset, so gated registers still see the reset.
 * After release each slice writes state I to all 64 sets, one set per cycle,
@@ -273,21 +299,22 @@ pins in place of the synchronizer outputs, so the reset is controlled from
 the pins in test. The synchronizer flops stay out of the chains, and no chain
 ends on a synchronizer's first stage.
 
-Each slice has 12 chains and the top 12, as *Interface of the QP context
-cache, Clocks and resets* lists them. Slice chains come out to top ports.
+The scan ports are 152 bits wide. Each slice has 16 chains, on bits 16s to
+16s + 15 for slice s (``scan_in[15:0]`` for ``u_slice0``), and the top has
+24 chains of its own on bits 128 to 151. Slice chains come out to top ports.
 
-======  ===============  ================  ======  ===============  ==========
-Level   Tracker entries  Flops (estimate)  Chains  Flops per chain  Chain room
-======  ===============  ================  ======  ===============  ==========
-slice   16               6,500             12      about 540        7,200
-slice   24               7,800             12      about 650        7,200
-top                      8,700             12      about 725        7,200
-======  ===============  ================  ======  ===============  ==========
+======  ===============  =======================  ======  ===========================
+Level   Tracker entries  Flops                    Chains  Flops per chain
+======  ===============  =======================  ======  ===========================
+slice   14               5,700 (run 010)          16      356 or 357, stitched (run 011)
+slice   24               6,937 (run 001)          16      about 434 (estimate)
+top                      10,951 (run 105)         24      about 456 (estimate)
+======  ===============  =======================  ======  ===========================
 
-The hardened slice fits with about 10% to spare. A 24-entry slice would need
-a thirteenth chain, which matters only if that size is ever hardened. The
-top, by this estimate, needs 15 chains and not 12. We settle this at the first
-synthesis, either by more top chains in the interface or by fewer flops.
+The 24-entry count comes from an earlier revision of the RTL and serves only
+to show that the largest tracker still fits 16 chains. The top chains are
+not stitched yet. The reset synchronizer flops will stay out of them, which
+shortens the top chains slightly.
 
 Floorplan
 ---------
@@ -299,149 +326,150 @@ top-level wire runs outside the partitions. M8 and M9 carry power.
 Slice
 ~~~~~
 
-The outline follows from 53% utilisation, counted as cells, taps and macros
-over the core. Macro areas come from the kit's LEF sizes. Cell areas are
-estimates until the first synthesis.
+Every SRAM has its signal pins on its left edge, on M4. The SRAMs therefore
+stand in columns with their pin edges toward the logic.
 
-=================================================  =============
+======================  =====  ===========  ================================================================
+Macro                   Count  Orientation  Place
+======================  =====  ===========  ================================================================
+``fakeram_256x128``     2      MY           column on the left edge from the bottom (quarters 0 and 1), pins facing right
+``fakeram_256x128``     2      R0           column on the right edge from the bottom (quarters 2 and 3), pins facing left
+``fakeram7_64x256``     1      R0           low half, bottom of the middle column, pins facing left
+``fakeram7_64x256``     1      MY           high half, stacked on the low half, pins facing right
+``fakeram7_64x28``      4      R0, MY       two back-to-back pairs above the line buffer, R0 left and MY right
+======================  =====  ===========  ================================================================
+
+The line-buffer halves first stood side by side as a back-to-back pair. That
+left a 17 um channel on each side for about 1,050 SRAM wires against some
+680 vertical tracks, and the first routes overflowed by 16,581 tracks
+(run 002). Stacked, the middle column is 33.25 um wide, the channels beside
+it are about 34 um, and the first routes overflow by 1,355 tracks (run 003).
+Both reach zero overflow at the end.
+
+The outline follows from 53% utilisation, counted as cells, taps and SRAMs
+over the core. Until RTL freeze it is derived again from each netlist, and
+at freeze the flow settings hold it. At 14 tracker entries:
+
+=================================================  ==========
 Item                                               Area (um2)
-=================================================  =============
+=================================================  ==========
+cells after the scan swap                          3,727.6
+port buffers, one ``BUFx2`` per port except clk    94.1
+taps and end caps                                  89.0
 4 x ``fakeram_256x128``, 16.72 x 84.0              5,617.9
 4 x ``fakeram7_64x28``, 14.63 x 6.0                351.1
 2 x ``fakeram7_64x256``, 33.25 x 46.8              3,112.2
-logic with scan, about 6,500 flops (estimate)      4,000
-hold buffers, 5 on each of 1,224 SRAM inputs       450
-taps, 7 or 8 in each of 680 rows                   150
-total                                              13,681
-core at 53%, 13,681 / 0.53                         25,813
-=================================================  =============
+total                                              12,992
+core at 53%                                        24,513
+=================================================  ==========
 
-We take a core of 140.4 x 183.6 um (25,777 um2, 53.1%). The height is 680
-rows and a multiple of the 5.4 um strap pitch, and the width is a whole
-number of sites. Every 1,000 um2 of cells beyond the estimate adds about 13 um
-of height. The outline is fixed at RTL freeze from the synthesized area, with
-hold buffers and taps counted as estimated here.
+The data columns start 2.16 um above the die edge and reach 172.56 um, and
+a strip of 10.8 um is left above them for the logic next to the pins. The
+core is therefore 182.25 um (675 rows) high and 134.568 um wide
+(24,525 um2), and the die adds 1.08 um on every side, so the slice is
+136.728 x 184.41 um (run 011). Macros sit on a 2.16 um grid in y, which is a
+multiple of the M4 pitch and of the row height, so every SRAM pin lands on an
+M4 track. The placed slice holds 53.77% of the core with its port buffers,
+and 55.22% after routing, with the clock tree and hold buffers (run 011).
 
-Every macro has its signal pins on its left edge, on M4. The SRAMs therefore
-stand in columns with their pin edges toward the logic, and the four 256x128
-macros need 336 um of pin edge.
+Rows stop 1.08 um from every macro edge. Along each pin edge a soft blockage
+of 1.08 + 3.24 um keeps placement out and leaves room for about five hold
+buffers on each SRAM input, since the SRAMs need 50 ps of hold.
 
-======================  =====  ===========  ===============================================================
-Macro                   Count  Orientation  Place
-======================  =====  ===========  ===============================================================
-``fakeram_256x128``     2      MY           column on the left edge from the bottom, pins facing right
-``fakeram_256x128``     2      R0           column on the right edge from the bottom, pins facing left
-``fakeram7_64x256``     2      R0, MY       back-to-back pair at the bottom centre, pins facing out
-``fakeram7_64x28``      4      R0, MY       two back-to-back pairs above the line buffer pair
-======================  =====  ===========  ===============================================================
-
-The columns are 168 um tall, which leaves 15.6 um above them for the port
-logic. Beside the line buffer pair each logic channel is 20.2 um wide, above
-the 14 um that a row needs beside a macro to get taps. About five hold
-buffers must fit near each SRAM input pin. The macro layout is proved at
-global route before the top is drawn.
-
-All 1,284 slice pins, the clock included, are on the top edge (in R0) on M3
-and M5. That edge offers about 6,800 pin positions on the two layers.
+All 1,292 signal pins of the slice, the clock included, are on the top edge
+(in R0), alternating M3 and M5 over the core width. Bits 0 to 255 of
+``wr_data`` and ``out_data`` come first, each write bit beside the same
+output bit, then the controls in pipeline order, then bits 256 to 511.
 
 Top
 ~~~
 
-A row of four slices (0 to 3, R0) sits on the bottom edge. Above it a
-horizontal band crosses the full width. The band is the top's placement
-region and carries the three streams and their control. Above the band a
-2 x 2 block of slices stands in the left half, slices 4 and 5 near the band
-and 6 and 7 beyond them, all MX so their pins face down. The far slices'
-wires cross the near slices on M7. The agent's notch takes the upper-right
-quarter, and the hub logic that talks to the agent sits under it.
+The top is an L, and the agent's notch takes its upper-right quarter. Four
+slices stand in a row along the bottom edge (0 to 3, R0, pins up), 2.16 um
+above it. Above them the band crosses the whole width. The band is the top's
+placement region and carries the write, return and writeback streams. Above
+the band, in the upper-left quarter, stand the near slices 4 and 5 and over
+them the far slices 6 and 7, all MX so that their pins face down. The far
+slices' wires cross the near slices on M7. The hub logic that serves the
+agent sits under the notch, right of the band's middle. The floorplan script
+takes every size from the slice's LEF, so the outline follows the slice.
 
-The band's width follows from the wires that cross its busiest section, just
-east of the column of slices 0, 4 and 6. Each slice's queue and port logic is
-placed in its own column of the band, so only shared buses run along it.
+The band's width follows from the wires that cross its busiest section, in
+the middle of the die. The horizontal layers are M2, M4 and M6. Rails and
+cell pins take most of M2, and grid vias take some of M4 and M6.
 
-==========================================================  =======
-Group                                                       Wires
-==========================================================  =======
-write stream: data 512, qpn 24, entry 5, fill, status       543
-return merge: data 512, tag 8, status 2, valid              523
-writeback merge: data 512, id 8, snoop flag, valid          522
-lookup payload: qpn, op, arg, tag                           59
-snoop payload: qpn, sid                                     32
-request and snoop response merge                            40
-handshakes of slices 0, 4 and 6 with central logic          39
-counters, status, errors and settings to the CSRs           92
-scan chains of slices 1, 2, 3, 5, 7 and of the top          144
-reset, scan enable, test mode                               6
-total                                                       2,000
-==========================================================  =======
+=====  ==========  =============  ============  =============
+Layer  Pitch (um)  Tracks per um  Usable share  Usable per um
+=====  ==========  =============  ============  =============
+M2     0.036       27.8           30%           8.3
+M4     0.048       20.8           80%           16.7
+M6     0.064       15.6           80%           12.5
+total                                           37.5
+=====  ==========  =============  ============  =============
 
-The horizontal layers are M2, M4 and M6. M2 has six signal tracks per
-0.27 um row after the rail, and cell pins and short hops take most of them.
-M4 and M6 lose some tracks to via stacks and local wiring.
+A count that takes each stream across the middle once gave a band of
+52.4 um (runs 101 and 103). The router found it far over capacity: the
+timing-driven placer buffers the write stream and the merges into trees that
+cross the middle two or three times, and the flat merges grouped the slices
+by index (runs 103 and 104). With the merges run by column, 52.4 um still
+left 97,000 tracks short and 64.8 um left 1,375 (run 105). The band is
+therefore sized for 2,700 wires: 2,700 / 37.5 = 72.0 um, plus a 2.16 um halo
+on each side, rounded up to 0.54 um, gives 76.68 um. At that height global
+routing ends with no overflow (runs 104 and 105).
 
-=====  ==========  ==============  ============  =============
-Layer  Pitch (um)  Tracks per um   Usable share  Usable per um
-=====  ==========  ==============  ============  =============
-M2     0.036       22.2            40%           8.9
-M4     0.048       20.8            80%           16.7
-M6     0.064       15.6            80%           12.5
-total                                                        38.1
-=====  ==========  ==============  ============  =============
+=====================================  ======================================  ==================
+Size                                   Rule                                    Value (um)
+=====================================  ======================================  ==================
+slice                                  from its LEF                            136.728 x 184.41
+column pitch                           slice width + 12, down to 0.432         148.608
+channel between columns                pitch - slice width                     11.88
+band                                   as above                                76.68
+channel between near and far slices    slice height + 12, down to 0.54         11.61
+pin margin under the bottom row        four rows                               2.16
+die width                              3 pitches + slice, up to 0.432          582.768
+die height                             margin, three slices, band, channel     643.68
+notch corner                           slice 5 + 12 up to 0.432, half height   (297.648, 321.84)
+=====================================  ======================================  ==================
 
-2,000 wires need 52.5 um at the usable share. With 10% left to the router and
-the width rounded up to the 5.4 um strap pitch, the band is 59.4 um, which
-gives 2,260 usable tracks. In the band the top's rails rise to M8 through M5
-straps and via stacks, and M6 carries no straps there, to keep its tracks for
-the streams.
+The bounding box is 582.768 x 643.68 um and the notch 285.12 x 321.84 um, so
+the L covers 283,353 um2.
 
-The outline follows from the slice outline, the band and the channels.
+==============================  ==================================  ================  ===========
+Object                          x (um)                              y (um)            Orientation
+==============================  ==================================  ================  ===========
+``u_slice0`` .. ``u_slice3``    0, 148.608, 297.216, 445.824        2.16              R0
+band                            0 to 582.768                        186.57 to 263.25
+``u_slice4``, ``u_slice5``      0, 148.608                          263.25            MX
+``u_slice6``, ``u_slice7``      0, 148.608                          459.27            MX
+hub area under the notch        297.648 to 582.768                  263.25 to 321.84
+notch                           297.648 to 582.768                  321.84 to 643.68
+==============================  ==================================  ================  ===========
 
-* Width. The 2 x 2 block and the 12 um margin beside slices 5 and 7 fill the
-  left half, so half the width is 2 x 140.4 + 12 + 12 = 304.8 um and the
-  width is 609.6 um. The bottom row takes 4 x 140.4 + 3 x 12 = 597.6 um.
-* Height. 183.6 (bottom row) + 59.4 (band) + 183.6 (near pair) + 10.8
-  (channel) + 183.6 (far pair) = 621.0 um.
-* The bounding box is 609.6 x 621.0 um. The notch is 304.8 x 310.5 um, so
-  the L covers 283,900 um2.
+Slice corners sit on 0.432 um in x, a common multiple of the site and of the
+M3 and M5 pitches, so the pins of every copy fall on tracks, and on two rows
+(0.54 um) in y. Rows exist only in the band and under the notch. The
+channels and the 12.31 um margin beside slices 5 and 7 hold no rows, because
+rows under 14 um beside a macro get no taps. The hub rows stop one row pair
+below the notch, where the grid would clip the rail on the die edge.
 
-==============================  ==========================  ================  ===========
-Object                          x (um)                      y (um)            Orientation
-==============================  ==========================  ================  ===========
-``u_slice0`` .. ``u_slice3``    0, 152.4, 304.8, 457.2      0                 R0
-band                            0 to 609.6                  183.6 to 243.0
-``u_slice4``, ``u_slice5``      0, 152.4                    243.0             MX
-``u_slice6``, ``u_slice7``      0, 152.4                    437.4             MX
-hub area under the notch        304.8 to 609.6              243.0 to 310.5
-notch                           304.8 to 609.6              310.5 to 621.0
-==============================  ==========================  ================  ===========
+Over a slice only M7 is free, so a scheduler pin whose M7 column is taken
+can step aside only in the margin under the bottom row. Without that margin
+138 gcell edges there stayed over capacity (run 104).
 
-The floorplan script snaps these positions to the pin and row grids. Slice
-origins in y stay on multiples of the 5.4 um strap pitch. The tools take the
-outline as a polygon, or as the bounding box with the notch blocked on every
-layer where only a rectangle is taken.
+==================================  ==============================  ===========  ==========================
+Ports                               Edge                            Layers       Order
+==================================  ==============================  ===========  ==========================
+``sch_lkp_*``, ``sch_upd_*``        bottom, over slice 1            M7           lookup, update, bit 0 first
+``sch_rsp_*``                       bottom, over slice 2            M7           bit 0 first
+``clk``, ``csr_clk``                bottom, channel of slices 1, 2  M5
+``agt_fill_*``, ``agt_wb_*``        notch bottom, over the hub      M5, M7       fill, then writeback
+``agt_req_*``, ``agt_snp_*``,       notch left, from its foot       M4, M6
+``agt_srsp_*``
+``axi_*``, scan, resets, test       left, across the band           M4, M6
+==================================  ==============================  ===========  ==========================
 
-Channels between slices are 12 um wide, and 10.8 um between a near and a far
-slice, against the specification's 12 um. They carry wires and the far
-slices' via stacks from M3 and M5 up to M7, and hold no rows, because rows
-under 14 um beside a macro get no taps.
-
-Pins are placed as follows.
-
-* Scheduler pins sit on the bottom edge under slices 1 and 2, on M7 because
-  the slices own M1 to M6 beneath them, in the order lookup, update, return
-  from left to right, bit 0 first. The 1,122 pins take a quarter of the
-  4,575 M7 tracks there, and their wires rise to the band over the slices.
-* ``agt_fill`` and ``agt_wb`` enter on the notch's bottom edge, straight above
-  the hub. ``agt_req``, ``agt_snp`` and ``agt_srsp`` (125 pins) enter at the
-  low end of the notch's left edge and reach the hub through the margin
-  beside slice 5.
-* ``axi_*``, scan, resets and ``test_mode`` are on the left edge within the
-  band's height and end in CSR and scan logic at the band's left end.
-* ``clk`` and ``csr_clk`` enter at the bottom centre, in the channel between
-  slices 1 and 2, and their trunk rises to the band there.
-
-The far slices' 1,284 wires use about 60% of the M7 tracks over slices 4
-and 5.
+Each pin is put on a free track of its layer, at least 1 um from any supply
+strap, since the router avoids M7 in a gcell that holds a strap.
 
 Power plan
 ----------
@@ -451,14 +479,17 @@ Power plan
   straps are the slice's supply pins. VDD and VSS straps on M6 are 2.7 um
   apart, in a pattern symmetric about the slice's horizontal centre line, so
   MX copies present their straps at the same places.
-* Top. An M8 and M9 mesh. M8 straps, 1.6 um wide and 10.8 um apart for each
-  rail, lie over slice M6 straps of their own net, and M7 serves only as via
-  landings between them. The landings are spaced along the straps to leave
-  most M7 tracks over the slices free. M9 straps, 1.6 um wide, run 5 um apart
-  for each rail with VDD and VSS interleaved.
-* Bumps. Each rail has a bump on a 50 um grid, the two rails offset by 25 um,
-  with a 16 um pad. A bump is modelled as the source points where M9 straps
-  of its rail cross under its pad, two or three for each pad.
+* Top. In the band and under the notch, M1 and M2 rails feed M5 straps
+  (0.12 um, a pair every 10.8 um), which rise through via stacks landing on
+  M6 and M7 to an M8 and M9 mesh. The mesh straps are 1.6 um wide, each net
+  every 10 um, VDD on multiples of 10 um and VSS halfway. The slices' M6
+  supply pins reach M8 through M7 straps over each slice (0.544 um, each net
+  every 20 um).
+* Bumps. Each net has a bump on a 50 um grid, VDD at (25 + 50i, 25 + 50j) um
+  and VSS offset by 25 um in both directions, with a 16 um pad. Each pad
+  covers two M9 straps of its net, and each becomes a source point at the
+  pad's centre line. Pads that would leave the L are dropped, which gives
+  216 VDD and 192 VSS source points.
 
 The static drop limit of 2.5% is shared between the levels, since their drops
 add. The top carries every slice's current from the bumps, so it takes the
@@ -468,7 +499,7 @@ larger share.
 Level  Share  At 0.7 V       Current (estimate)
 =====  =====  =============  ===================================================
 slice  0.5%   3.5 mV         25 mA from its own M6 straps
-top    2.0%   14 mV          207 mA from about 114 bumps per rail
+top    2.0%   14 mV          207 mA from 108 VDD and 96 VSS bumps
 =====  =====  =============  ===================================================
 
 The SRAMs draw 4 x 2.0 + 2 x 1.0 + 4 x 0.3 = 11.2 mW in a slice. With about
@@ -477,6 +508,15 @@ takes about 17 mW and the block about 145 mW. A 256x128 macro alone draws
 2.9 mA, so within its share the path from the slice's M6 straps to that
 macro's pins must stay under 1.2 ohm. These power figures rest on the
 typical-only SRAM data and are estimates.
+
+Sign-off's power analysis puts each tag SRAM at about 3.1 mW (4.5 mA), ten
+times the figure above. In the slice's first whole sign-off with a workload
+the static drop reached 1.08% against its 0.5% share, almost all of it
+between a tag SRAM and the nearest M6 strap. The tag SRAMs therefore get an
+M5 grid of their own (0.216 um straps every 1.08 um), which brings the
+solver's figure to 0.32% on the same placement (*Physical flow, Power
+grid*). A whole sign-off with that grid is still to be run (*Design review*,
+R15).
 
 Timing plan
 -----------
@@ -520,33 +560,45 @@ a near slice takes about 100 ps from its input to the far end.
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A slice input is driven from a hub register through at most one gate, and a
-slice output ends in at most one gate and the AND-OR merge, or the arbiter,
-before a hub register. One hardened view serves all eight copies, so the
-budgets come from the worst copy. That is a far slice, whose pins are 196 um
-of unrepeated M7 and up to 330 um of band away from the hub's central logic.
+Every slice port is registered in the hub, so a port path outside the slice
+is one hub register, the wire between the hub and the slice pin, and the
+slice's port buffer. One hardened view serves all eight copies, so the
+budgets come from the longest route. That runs to a far slice (6 or 7),
+whose pins face the back of a near slice: 184 um across the near slice on
+M7, 12 um of channel, 25 um into the band and about 30 um along it to the
+register, about 250 um in all.
 
-======================  =====================================================  =============  =======
-Ports                   Outside path, far slice (estimate)                     Estimate (ps)  Budget
-======================  =====================================================  =============  =======
-every input             clock to output 58, gate 40, band 205, M7 105,         430            500 ps
-                        derate 22
-every output            M7 105, band 205, merge or arbiter 150, setup 10,      490            600 ps
-                        derate 23
-======================  =====================================================  =============  =======
+We timed that route at SS with the 5% derate, from a ``DFFHQNx2`` through a
+``BUFx4`` and 250 um of M7 to the slice's port buffer.
 
-The budgets are output delays and input delays against the mean clock
-arrival at the slice's port registers, with a minimum of 0 ps. Inside the
-slice this leaves 470 ps from an input pin to its register, which covers S0
-arbitration and the grant's fan-out to the S5 stall and the S6 load enable.
-It leaves 370 ps from a register to an output pin, which a register that
-drives its pin through a buffer meets with room. ``scan_in`` and
-``scan_out`` are timed in ``shift`` mode only.
+=================================================  =====
+Part                                               ps
+=================================================  =====
+hub register, clock to output                      60
+driver and 250 um of M7 to the slice pin           130
+skew between hub and slice registers (allowance)   30
+margin                                             30
+input budget                                       250
+=================================================  =====
 
-The request and grant loop (*Design review*, R16) fits in one cycle on this
-split. A far slice's ``ret_req`` leaves its register, crosses 530 um to the
-arbiter in the band's middle and is registered there as a grant in about
-620 ps (estimate).
+The output budget is also 250 ps. It covers the same wire, the hub's setup
+time (10 ps) and the skew allowance, with more margin. The same 250 um on M4
+would cost about 70 ps more, so the top keeps these routes on M7 or adds a
+repeater. For hold, the hub register's clock to output at FF is 28 ps with
+no wire, so inputs have a minimum of 20 ps and outputs of 0 ps.
+
+The budgets count from the mean clock arrival at the slice's port registers,
+with a ``BUFx4_ASAP7_75t_L`` driving each input and a 5 fF load on each
+output. The slice keeps 720 ps of each port path (1,000 ps less 30 ps of
+uncertainty and the budget), so no port path is near critical inside it.
+``scan_in`` and ``scan_out`` are timed in ``shift`` mode only.
+
+The request and grant loop (*Design review*, R16) is split by the registers
+on both sides. The slice raises ``ret_req`` from a register, and the grant
+comes back from a hub register one cycle later, so each leg is one port
+path within these budgets. In the placed top every endpoint on these paths
+meets with ideal clocks (run 105), which remains an estimate until the top
+has a clock tree.
 
 Known long paths
 ~~~~~~~~~~~~~~~~
@@ -557,8 +609,9 @@ Path                                       Treatment
 tag read, way compare, data address        S2 register between compare and address (S2 about 500 ps, estimate)
 merge select over 512 bits                 QP match in S4, replicated select flops per 32 bits
 streams along the band                     band register in the middle, column copies, one spare latency cycle
-hub to the farthest slice                  one gate after a hub register, within the slice input budget
+hub to the farthest slice                  per-slice and per-column hub registers, 250 ps port budgets
 slice request to grant                     registered grant, request raised with the S4 register
+AXI4-Lite ready and valid after reset      gated by ``csr_clk`` registers and the raw reset pins only
 =========================================  =================================================================
 
 Stage margins and layer RC are measured by our own scripts, against the
