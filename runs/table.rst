@@ -32,3 +32,30 @@ revision of the RTL (21,968 cells after synthesis), runs 006 to 009 a later
 one (23,203 cells) with the floorplan of run 003, and run 011 the tracker
 at 14 entries (22,097 cells). The worst path of run 006 at placement was
 +52.2 ps.
+
+Top (qpc_cache)
+---------------
+
+The top's runs are numbered from 101. Slack is at SS with 5% OCV and 30 ps
+of setup uncertainty, with ideal clocks and the slices' own Liberty views,
+and hold is at FF before any hold repair. Overflow is the router's total
+over the layers, with that of its first routes in brackets. Area is cell
+area without taps.
+
+===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
+Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   Overflow            DRC    Cells   Area (um2)
+===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
+101  top-floorplan-standin     floorplan      not run     not run   not run     not run             --     --      --
+102  top-synth                 synthesis      -209 (est.) -1,502    not run     not run             --     24,629  4,204
+103  top-band-52               global route   -357.5      -107,004  -5.1        286,861 (512,914)   --     57,244  7,471
+104  top-band-77               global route   -182.1      -1,348    -5.4        0                   --     46,663  6,358
+105  top-column-merges         global route   -189.0      -942      -5.4        0 (29,897)          --     48,798  6,873
+106  top-reset-gating          global route   +7.5        0         -5.5        0 (27,505)          --     49,213  6,867
+===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
+
+Runs 102 to 104 used the hub as it stood before commit e6d5b8a, and run
+105 the hub of that commit. Run 102's slack is the synthesis estimate. The
+band was 52.4 um in run 103 and 76.7 um in runs 104 and 105. In runs 104
+and 105 every failing endpoint is an AXI4-Lite output released by a
+core-clock register. Run 106 used the port gating of commit 58a5632; its
+placement meets, and its global-route figure is -154.6 ps (TNS -3,389 ps).
