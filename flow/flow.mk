@@ -211,6 +211,32 @@ slice-check: $(SLICE_CHECK_DEF)
 		CHECK_DEF=$(SLICE_CHECK_DEF) $(PNR_RUN) checks/floorplan_check.tcl)
 	@grep -E '^(PASS|FAIL|floorplan check)' $(SLICE_LOGS)/floorplan_check.log
 
+# OWN CHECKS
+# Targets that sign-off does not measure. Each script fails when an input is
+# missing or does not parse. The stage margins and the insertion delay are
+# held against a whole sign-off run, whose report must name the same final
+# DEF. slice-own-checks runs all three and keeps their lines in the log.
+SLICE_SIGNOFF_REPORT ?= build/signoff/qpc_slice/report.json
+SLICE_SLVT_NETLIST ?= $(SLICE_FINAL)/$(SLICE_TOP).v
+SLICE_CHECK_REPORTS ?= $(SLICE_PNR)/reports
+SLICE_OWN_LOG = $(SLICE_OUT)/checks/own_checks.log
+
+slice-slvt:
+	@python3 checks/slvt_share.py $(SLICE_SLVT_NETLIST) 28
+
+slice-stage-margin:
+	@python3 checks/stage_margin.py $(SLICE_CHECK_REPORTS) $(SLICE_SIGNOFF_REPORT) $(SLICE_FINAL)/$(SLICE_TOP).def 50
+
+slice-clock-check:
+	@python3 checks/clock_tree.py --reports $(SLICE_CHECK_REPORTS) --signoff-report $(SLICE_SIGNOFF_REPORT) \
+		--final-def $(SLICE_FINAL)/$(SLICE_TOP).def --max-skew 40 --max-port-offset 30 --max-insertion-error 10
+
+slice-own-checks:
+	@mkdir -p $(dir $(SLICE_OWN_LOG))
+	@{ status=0; for check in slice-slvt slice-stage-margin slice-clock-check; do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; exit $$status; } 2>&1 | tee $(SLICE_OWN_LOG); exit $${PIPESTATUS[0]}
+
 # EQUIVALENCE
 # The placed netlist, scan chains and port buffers included, against the
 # RTL. Scan is held off and the scan outputs leave both designs. The check
@@ -268,4 +294,5 @@ ci-slice-equiv:
 
 .PHONY: FORCE slice-synth slice-floorplan slice-gplace slice-place slice-cts slice-groute slice-route slice-final \
 	slice-gds slice-views slice-pictures slice-abstract slice-signoff slice-signoff-only slice-check slice-equiv \
+	slice-slvt slice-stage-margin slice-clock-check slice-own-checks \
 	ci-slice-place ci-slice-equiv

@@ -22,16 +22,17 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 009  slice-signoff             sign-off       +52.9       0         +7.9        0 (1,856)     0      30,408  4,512 (55.09%)
 010  tracker-entries           synthesis      --          --        not run     not run       --     22,097  3,070.4
 011  slice-14-entries          sign-off       +50.9       0         +8.8        0 (1,129)     0      29,504  4,371 (55.21%)
+012  slice-grid-ir             sign-off       +62.7       0         +8.9        0 (1,900)     0      30,117  4,402 (55.34%)
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 
 Overflow is the router's final figure, with that of its first routes in
 brackets. DRC is the router's count after detailed routing, and at
-sign-off the deck's count beyond the stock markers. Runs 009 and 011 give
+sign-off the deck's count beyond the stock markers. Runs 009, 011 and 012 give
 the sign-off command's own extracted figures. Runs 001 to 005 used one
 revision of the RTL (21,968 cells after synthesis), runs 006 to 009 a later
 one (23,203 cells) with the floorplan of run 003, and run 011 the tracker
-at 14 entries (22,097 cells). The worst path of run 006 at placement was
-+52.2 ps.
+at 14 entries (22,097 cells), as does run 012. The worst path of run 006
+at placement was +52.2 ps.
 
 Top (qpc_cache)
 ---------------

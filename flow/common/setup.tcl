@@ -77,6 +77,8 @@ proc constrain {{clock_tree 0}} {
     if {$clock_tree} {
         set_propagated_clock [all_clocks]
         if {[info exists design(clock_rc_layer)]} { set_wire_rc -clock -layer $design(clock_rc_layer) }
+    } elseif {[info exists design(ideal_setup_uncertainty)]} {
+        set_clock_uncertainty -setup $design(ideal_setup_uncertainty) [all_clocks]
     }
     if {[llength [[ord::get_db_block] getTrackGrids]]} { set_layers }
 

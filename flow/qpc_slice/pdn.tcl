@@ -16,18 +16,29 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM GRID
-# The SRAM supply rails run across each macro on M4. The core's M5 straps
-# pass over the macros and drop onto those rails.
+# SRAM GRIDS
+# Each SRAM carries its supply on M4 rails across the macro. Over the data
+# SRAMs and the line buffers the core's M5 straps drop onto those rails.
+set tag_masters {fakeram7_64x28}
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] ni $sram_masters} {
+    if {[$master isBlock] && [$master getName] ni [concat $sram_masters $tag_masters]} {
         lappend sram_masters [$master getName]
     }
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
     -halo [lrepeat 4 $design(macro_halo)]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The tag SRAMs draw about 3 mW each on 88 um2, and the static solver feeds
+# a macro at the middle of its rails. Fed by the core straps alone they
+# dropped 7.5 mV, so they get M5 straps of their own every 1.08 um, tied
+# down to the rails and up to the M6 pins.
+define_pdn_grid -name tag -voltage_domains CORE -macro -cells $tag_masters \
+    -halo [lrepeat 4 $design(macro_halo)]
+add_pdn_stripe -grid tag -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid tag -layers {M4 M5}
+add_pdn_connect -grid tag -layers {M5 M6}
 
 pdngen

@@ -30,6 +30,7 @@ set design(synchronizer_pattern) {*u_sync*}
 
 # PLACEMENT
 set design(place_density) 0.55
+set design(ideal_setup_uncertainty) 70  ;# ps, the constraints' 30 and the tree's skew bound, until the tree stands
 set design(port_buffer) BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
