@@ -259,6 +259,95 @@ package qpc_ref;
     longint snooped;    // -1 until a snoop takes the data; the copy may stay for the refetch
   } fill_rec_t;
 
+  // Every commit takes the next stamp. A history entry keeps the stamp that
+  // replaced it, so a floor is the stamp current when it was taken.
+  longint commit_clock = 0;
+
+  typedef struct {
+    dev_t   words;
+    longint replaced;   // stamp of the commit that replaced it
+  } hist_t;
+
+  localparam longint STILL_CURRENT = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam int     MAX_VIEWS = 32;
+
+  // One order of the updates and lookups on a QP that the responses so far allow.
+  class qp_view;
+    dev_t    state;
+    hist_t   history[$];
+    update_t floating[$];
+
+    function new(dev_t words);
+      hist_t h;
+      state = words;
+      h.words = words;
+      h.replaced = STILL_CURRENT;
+      history.push_back(h);
+    endfunction
+
+    function qp_view copy();
+      qp_view other;
+      other = new(state);
+      other.history = history;
+      other.floating = floating;
+      return other;
+    endfunction
+
+    function void commit(dev_t words);
+      hist_t h;
+      commit_clock++;
+      history[history.size() - 1].replaced = commit_clock;
+      state = words;
+      h.words = words;
+      h.replaced = STILL_CURRENT;
+      history.push_back(h);
+      if (history.size() > HISTORY_KEEP)
+        void'(history.pop_front());
+    endfunction
+
+    // Lookup seq saw base after the first found floating updates were applied.
+    function void advance(int found, dev_t base, longint seq, logic [2:0] op, logic [23:0] arg);
+      for (int j = 0; j < found; j++)
+        commit(floating.pop_front().data);
+      for (int j = floating.size() - 1; j >= 0; j--)
+        if (floating[j].drop_ok && floating[j].deadline <= seq)
+          floating.delete(j);
+      commit(apply_op(base, op, arg));
+    endfunction
+
+    function bit same_future(qp_view other);
+      if (state != other.state || floating.size() != other.floating.size())
+        return 0;
+      foreach (floating[j])
+        if (floating[j].data != other.floating[j].data || floating[j].deadline != other.floating[j].deadline ||
+            floating[j].drop_ok != other.floating[j].drop_ok)
+          return 0;
+      return 1;
+    endfunction
+
+    // Both histories stay allowed, in the order in which they were replaced.
+    function void absorb(qp_view other);
+      hist_t joined[$];
+      int    i;
+      int    k;
+      i = 0;
+      k = 0;
+      while (i < history.size() || k < other.history.size()) begin
+        if (k >= other.history.size() || (i < history.size() && history[i].replaced <= other.history[k].replaced)) begin
+          if (k < other.history.size() && history[i].replaced == other.history[k].replaced &&
+              history[i].words == other.history[k].words)
+            k++;
+          joined.push_back(history[i++]);
+        end else begin
+          joined.push_back(other.history[k++]);
+        end
+      end
+      while (joined.size() > HISTORY_KEEP)
+        void'(joined.pop_front());
+      history = joined;
+    endfunction
+  endclass
+
   class qp_entry;
     int qpn;
 
@@ -284,11 +373,8 @@ package qpc_ref;
     fill_rec_t fills[$];
 
     // logical device state
-    dev_t      state;
-    dev_t      history[$];
-    longint    history_base;
+    qp_view    views[$];
     lookup_t   inflight[$];
-    update_t   floating[$];
     longint    next_seq;
     int        last_version;
 
@@ -300,6 +386,7 @@ package qpc_ref;
     endfunction
 
     function void device_reset();
+      qp_view start;
       held = 0;
       held_version = version;
       read_own_open = 0;
@@ -315,27 +402,38 @@ package qpc_ref;
       ok_fill_at = -1_000_000;
       error_fill_at = -1_000_000;
       fills.delete();
-      state = dev_mem;
-      history.delete();
-      history.push_back(dev_mem);
-      history_base = 0;
+      start = new(dev_mem);
+      views.delete();
+      views.push_back(start);
       inflight.delete();
-      floating.delete();
       next_seq = 0;
       last_version = 0;
     endfunction
 
     function longint floor_now();
-      return history_base + history.size() - 1;
+      return commit_clock;
     endfunction
 
     function void commit(dev_t words);
-      state = words;
-      history.push_back(words);
-      if (history.size() > HISTORY_KEEP) begin
-        void'(history.pop_front());
-        history_base++;
-      end
+      foreach (views[v])
+        views[v].commit(words);
+      merge_views();
+    endfunction
+
+    function void drop_pending_updates();
+      foreach (views[v])
+        foreach (views[v].floating[j])
+          views[v].floating[j].drop_ok = 1;
+      merge_views();
+    endfunction
+
+    function void merge_views();
+      for (int a = 0; a < views.size(); a++)
+        for (int b = views.size() - 1; b > a; b--)
+          if (views[a].same_future(views[b])) begin
+            views[a].absorb(views[b]);
+            views.delete(b);
+          end
     endfunction
 
     function line_t line();
@@ -345,11 +443,18 @@ package qpc_ref;
     // Device words that a writeback may carry: any committed state since the
     // floor, or any state that the updates and lookups still in flight can make.
     function bit may_hold(longint floor_seq, dev_t got);
-      dev_t candidate;
-      for (int i = 0; i < history.size(); i++)
-        if (history_base + i >= floor_seq && history[i] == got)
+      foreach (views[v])
+        if (view_may_hold(views[v], floor_seq, got))
           return 1;
-      candidate = state;
+      return 0;
+    endfunction
+
+    function bit view_may_hold(qp_view view, longint floor_seq, dev_t got);
+      dev_t candidate;
+      foreach (view.history[i])
+        if (view.history[i].replaced > floor_seq && view.history[i].words == got)
+          return 1;
+      candidate = view.state;
       if (candidate == got)
         return 1;
       foreach (inflight[k]) begin
@@ -357,9 +462,9 @@ package qpc_ref;
         if (candidate == got)
           return 1;
       end
-      foreach (floating[j])
+      foreach (view.floating[j])
         for (int p = 0; p <= inflight.size(); p++) begin
-          candidate = floating[j].data;
+          candidate = view.floating[j].data;
           if (candidate == got)
             return 1;
           for (int k = p; k < inflight.size(); k++) begin
@@ -471,7 +576,8 @@ package qpc_ref;
     upd.deadline = ctx.next_seq;
     upd.accepted = cycle;
     upd.drop_ok = 0;
-    ctx.floating.push_back(upd);
+    foreach (ctx.views[v])
+      ctx.views[v].floating.push_back(upd);
   endfunction
 
   function automatic void check_driver_words(qp_entry ctx, lookup_t lkp, drv_t got);
@@ -516,6 +622,10 @@ package qpc_ref;
     int      slice;
     dev_t    base;
     dev_t    got;
+    qp_view  view;
+    qp_view  kept[$];
+    int      fits[$];
+    int      fit_found[$];
 
     if (trace)
       info($sformatf("response tag %02h status %0d", tag, status));
@@ -575,37 +685,59 @@ package qpc_ref;
     end
 
     // device-owned words
+    // A response equal to the state and to an update still in flight cannot tell
+    // whether the update came first, so every order that fits stays open until a
+    // later response rules it out.
     got = data[255:0];
-    first = 0;
-    foreach (ctx.floating[j])
-      if (ctx.floating[j].deadline <= lkp.seq && !ctx.floating[j].drop_ok)
-        first = j + 1;
-    found = -1;
-    if (first == 0 && got == ctx.state)
-      found = 0;
-    for (int j = (first > 0 ? first : 1); found < 0 && j <= ctx.floating.size(); j++)
-      if (got == ctx.floating[j-1].data)
-        found = j;
-    if (found < 0) begin
-      base = first == 0 ? ctx.state : ctx.floating[first-1].data;
+    foreach (ctx.views[v]) begin
+      view = ctx.views[v];
+      first = 0;
+      foreach (view.floating[j])
+        if (view.floating[j].deadline <= lkp.seq && !view.floating[j].drop_ok)
+          first = j + 1;
+      for (int j = first; j <= view.floating.size(); j++) begin
+        base = j == 0 ? view.state : view.floating[j-1].data;
+        if (base == got) begin
+          fits.push_back(v);
+          fit_found.push_back(j);
+        end
+      end
+    end
+
+    if (fits.size() == 0) begin
+      view = ctx.views[0];
+      first = 0;
+      foreach (view.floating[j])
+        if (view.floating[j].deadline <= lkp.seq && !view.floating[j].drop_ok)
+          first = j + 1;
+      base = first == 0 ? view.state : view.floating[first-1].data;
       fail($sformatf("QP %06h tag %02h op %0d: device-owned words differ from the model\n  got      %064h\n  expected %064h",
                      ctx.qpn, tag, lkp.op, got, base));
-      base = got;
-      found = ctx.floating.size();
-      for (int j = 0; j < ctx.floating.size(); j++)
-        if (ctx.floating[j].deadline > lkp.seq) begin
+      found = view.floating.size();
+      for (int j = 0; j < view.floating.size(); j++)
+        if (view.floating[j].deadline > lkp.seq) begin
           found = j;
           break;
         end
+      view.advance(found, got, lkp.seq, lkp.op, lkp.arg);
+      ctx.views.delete();
+      ctx.views.push_back(view);
+    end else if (fits.size() == 1) begin
+      view = ctx.views[fits[0]];
+      view.advance(fit_found[0], got, lkp.seq, lkp.op, lkp.arg);
+      ctx.views.delete();
+      ctx.views.push_back(view);
     end else begin
-      base = found == 0 ? ctx.state : ctx.floating[found-1].data;
+      foreach (fits[i]) begin
+        view = ctx.views[fits[i]].copy();
+        view.advance(fit_found[i], got, lkp.seq, lkp.op, lkp.arg);
+        kept.push_back(view);
+      end
+      ctx.views = kept;
+      ctx.merge_views();
+      if (ctx.views.size() > MAX_VIEWS)
+        fail($sformatf("QP %06h: the model holds %0d orders open", ctx.qpn, ctx.views.size()));
     end
-    for (int j = 0; j < found; j++)
-      ctx.commit(ctx.floating.pop_front().data);
-    for (int j = ctx.floating.size() - 1; j >= 0; j--)
-      if (ctx.floating[j].drop_ok && ctx.floating[j].deadline <= lkp.seq)
-        ctx.floating.delete(j);
-    ctx.commit(apply_op(base, lkp.op, lkp.arg));
 
     check_driver_words(ctx, lkp, data[511:256]);
   endfunction
@@ -639,8 +771,7 @@ package qpc_ref;
           ctx.held = 0;
           ctx.parity_loss = 0;
           ctx.commit(ctx.dev_mem);
-          foreach (ctx.floating[j])
-            ctx.floating[j].drop_ok = 1;
+          ctx.drop_pending_updates();
           foreach (ctx.fills[i])
             if (ctx.fills[i].evicted < 0)
               ctx.fills[i].evicted = cycle;
@@ -675,7 +806,7 @@ package qpc_ref;
         end else begin
           fail($sformatf("dirty evict for QP %06h, which the device does not own%0s", qpn,
                          ctx.snooped_data ? " (a snoop response for the line overtook it)" : ""));
-          wb.floor_seq = ctx.history_base;
+          wb.floor_seq = 0;
           foreach (ctx.fills[i])
             if (ctx.fills[i].evicted < 0)
               ctx.fills[i].evicted = cycle;
@@ -725,8 +856,7 @@ package qpc_ref;
     if (status) begin
       ctx.error_fill_at = cycle;
       error_qpns.push_back(qpn);
-      foreach (ctx.floating[j])
-        ctx.floating[j].drop_ok = 1;
+      ctx.drop_pending_updates();
     end else begin
       ctx.held = 1;
       ctx.held_version = ctx.version;
@@ -847,7 +977,7 @@ package qpc_ref;
                      snp ? "snoop" : "evict", wb.qpn, wb.version, data[287:256]));
     if (!ctx.may_hold(wb.floor_seq, data[255:0]))
       fail($sformatf("%0s writeback of QP %06h: device-owned words are no state the model allows\n  got    %064h\n  latest %064h",
-                     snp ? "snoop" : "evict", wb.qpn, data[255:0], ctx.state));
+                     snp ? "snoop" : "evict", wb.qpn, data[255:0], ctx.views[0].state));
     ctx.dev_mem = data[255:0];
   endfunction
 

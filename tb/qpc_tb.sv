@@ -201,6 +201,43 @@ module qpc_tb;
     last_wb = {agt_wb_id, agt_wb_snp, agt_wb_data};
   end
 
+  // RETURN STREAM SHARING
+  // Round robin lets each other slice through once per turn. A slice with
+  // lookups due may still be passed over up to FAIR_LIMIT times, because it
+  // answers waiting lookups with gaps and yields to its own writebacks.
+  localparam int FAIR_LIMIT = 40;
+
+  bit fair_watch = 0;
+  int ret_passed[8];
+  int worst_ret_passed = 0;
+
+  function automatic bit lookups_due(int slice);
+    for (int t = 0; t < 256; t++)
+      if (tag_busy[t] && slice_of(tag_qpn[t]) == slice)
+        return 1;
+    return 0;
+  endfunction
+
+  always @(negedge clk) begin
+    #(3 * eps_ns);
+    if (fair_watch && rst_n && sch_rsp_valid) begin
+      int from;
+      from = slice_of(tag_qpn[sch_rsp_tag]);
+      for (int s = 0; s < 8; s++) begin
+        if (s == from) begin
+          ret_passed[s] = 0;
+        end else if (lookups_due(s)) begin
+          ret_passed[s]++;
+          if (ret_passed[s] > worst_ret_passed)
+            worst_ret_passed = ret_passed[s];
+          if (ret_passed[s] == FAIR_LIMIT + 1)
+            fail($sformatf("return stream: slice %0d passed over by %0d responses of other slices while its lookups wait",
+                           s, ret_passed[s]));
+        end
+      end
+    end
+  end
+
   // HELPERS
   int unsigned seed_value = 0;
 
@@ -474,6 +511,16 @@ module qpc_tb;
   endtask
 
   // HIT LATENCY
+  bit used_set[8][64];
+
+  // The same line of every set that holds no other line, tags 20 and up.
+  function automatic void plru_step(int line, int expect_status);
+    for (int set = 0; set < 64; set++)
+      for (int s = 0; s < 8; s++)
+        if (!used_set[s][set])
+          lookup(qp(s, set, 20 + line), OP_READ, 0, expect_status);
+  endfunction
+
   task automatic test_latency();
     int qpns[$];
     power_on();
@@ -499,6 +546,32 @@ module qpc_tb;
     if (worst_hit_latency != 10 || best_hit_latency != 10 || hit_responses != 3 * qpns.size())
       fail($sformatf("hit latency without contention %0d to %0d cycles over %0d hits, the specification gives 10",
                      best_hit_latency, worst_hit_latency, hit_responses));
+
+    // plru_order: in every empty set, fill the four ways, use the lines in ways 0 and 2,
+    // then miss. Free ways are taken in way order, so the tree must then give up way 1.
+    info("case plru_order");
+    for (int s = 0; s < 8; s++)
+      for (int set = 0; set < 64; set++)
+        used_set[s][set] = 0;
+    foreach (qpns[i])
+      used_set[slice_of(qpns[i])][(qpns[i] >> 3) & 63] = 1;
+    for (int w = 0; w < 4; w++) begin
+      plru_step(w, 1);
+      drain();
+    end
+    plru_step(0, 0);
+    drain();
+    plru_step(2, 0);
+    drain();
+    plru_step(4, 1);
+    drain();
+    plru_step(0, 0);
+    plru_step(2, 0);
+    plru_step(3, 0);
+    drain();
+    plru_step(1, 1);
+    drain();
+
     check_counters("latency");
     $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
     info($sformatf("latency: %0d single hits over all slices and all ways of one set", hit_responses));
@@ -717,6 +790,40 @@ module qpc_tb;
       lookup(qp(3, 10, i), OP_CREDIT_ADD, 24'd2, 1);
     drain();
 
+    // stream_share: every slice returns a burst of answers and writes back dirty victims at once
+    info("case stream_share");
+    for (int s = 0; s < 8; s++)
+      for (int w = 0; w < 4; w++)
+        lookup(qp(s, 40, w), OP_SSN_ADD, 24'd1, 1);
+    drain();
+    hold_fills = 1;
+    wb_hold = 1;
+    for (int i = 0; i < 12; i++)
+      for (int s = 0; s < 8; s++)
+        lookup(qp(s, 41, 0), OP_SSN_ADD, 24'd1, 1);
+    for (int s = 0; s < 8; s++)
+      for (int w = 4; w < 6; w++)
+        lookup(qp(s, 40, w), OP_MSN_ADD, 24'd1, 1);
+    t = cycle;
+    while ((lookup_queue.size() != 0 || fills_waiting < 24) && cycle - t < 2000)
+      tick();
+    tick(20);
+    hold_fills = 0;
+    t = cycle;
+    while ((fills_waiting != 0 || fill_offer) && cycle - t < 2000)
+      tick();
+    tick(16);
+    for (int s = 0; s < 8; s++)
+      ret_passed[s] = 0;
+    worst_ret_passed = 0;
+    fair_watch = 1;
+    wb_hold = 0;
+    for (int i = 0; i < 32; i++)
+      lookup(qp(i % 8, 41, 0), OP_CREDIT_ADD, 24'd1, 0);
+    drain();
+    fair_watch = 0;
+    info($sformatf("stream_share: a slice with lookups due was passed over by at most %0d responses", worst_ret_passed));
+
     check_counters("order");
     info("order: same-QP updates and field operations 1 to 6 cycles apart, miss bursts to one QP and one set");
   endtask
@@ -781,7 +888,10 @@ module qpc_tb;
     drain();
     wb_ready_pct = 100;
 
-    // the line used last is never the victim, whichever way it is in
+    // the line used last is never the victim, whichever way it is in, and a
+    // hit in another set in between leaves the order of this one alone
+    for (int s = 0; s < 8; s++)
+      lookup(qp(s, 57, 0), OP_READ, 0, 1);
     for (int k = 0; k < 4; k++) begin
       for (int s = 0; s < 8; s++)
         for (int w = 0; w < 4; w++)
@@ -789,6 +899,9 @@ module qpc_tb;
       drain();
       for (int s = 0; s < 8; s++)
         lookup(qp(s, 52 + k, k), OP_READ, 0, 0);
+      drain();
+      for (int s = 0; s < 8; s++)
+        lookup(qp(s, 57, 0), OP_READ, 0, 0);
       drain();
       for (int s = 0; s < 8; s++)
         lookup(qp(s, 52 + k, 4), OP_READ, 0, 1);
@@ -900,6 +1013,20 @@ module qpc_tb;
     drain();
     for (int t = 0; t < 9; t++)
       lookup(qp(slice, 50, t), OP_READ);
+    drain();
+
+    // updates alone, back to back, so that only updates hold the replay room
+    hold_fills = 1;
+    for (int w = 0; w < 4; w++)
+      lookup(qp(slice, 51, w), OP_SSN_ADD, 24'd1, 1);
+    tick(20);
+    for (int i = 0; i < 10; i++)
+      update(qp(slice, 51, 4 + i % 4), pattern(qp(slice, 51, 4 + i % 4), i));
+    tick(60);
+    hold_fills = 0;
+    drain();
+    for (int t = 0; t < 8; t++)
+      lookup(qp(slice, 51, t), OP_READ);
     drain();
   endtask
 
@@ -1538,6 +1665,24 @@ module qpc_tb;
       end
     end
     csr_expect(CSR_ERRLOG, 32'h0000_0000, "ERRLOG cleared");
+
+    // one entry in the log for each parity error, none while the slice is idle after it
+    for (int s = 0; s < 8; s++) begin
+      q = qp(s, 32, 0);
+      lookup(q, OP_READ, 0, 1);
+      drain();
+      csr_write(CSR_ERRINJ, {25'h0, 3'(s), 4'h1});
+      update(q, pattern(q, 11));
+      drain();
+      expect_parity_loss(q, 1);
+      lookup(q, OP_CREDIT_ADD, 24'd1, 1);
+      drain();
+      expect_parity_loss(q, 0);
+      csr_expect(CSR_ERRLOG, {25'h0, 3'(s), 4'h3}, $sformatf("ERRLOG after a tag parity error in slice %0d", s));
+      clear_error_log();
+      tick(CSR_ACT_CYCLES + 10);
+      csr_expect(CSR_ERRLOG, 32'h0000_0000, $sformatf("ERRLOG cleared while slice %0d is idle after its parity error", s));
+    end
 
     // fill with error status for a miss with lookups and an update waiting
     qe = qp(0, 31, 0);
