@@ -248,12 +248,13 @@ and ordering*.
      - At random seeds 30 and 38, which are not among the bench runs, a
        lookup and an update on one QP are in flight together. The reference
        model guesses their order from a response that cannot tell them apart
-       (the device-word match at line 584 of ``tb/qpc_ref.sv``) and then
-       fails a later response. The RTL keeps one order throughout.
+       (a device-word match in its response check) and then fails a later
+       response. The RTL keeps one order throughout.
      - minor (testbench only)
-     - open. The model must keep both orders until a response decides
-       between them.
-     - open. Seeds 30 and 38 fail until the model is fixed.
+     - The model keeps every order that the responses so far allow, one
+       state per order, and drops an order when a response does not fit it.
+     - random run at seeds 1 to 80 outside the bench runs, all passing
+       (seed 38 failed before the fix)
 
 Not reached
 -----------
