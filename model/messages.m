@@ -126,7 +126,7 @@ var
   driver_last: array [qp_t] of drv_t;
   scheduler_drv: array [qp_t] of drv_t;
 
--- QUEUE HELPERS
+-- QUEUE FUNCTIONS
 procedure push_request(op: req_op_t; qpn: qp_t; entry: entry_t);
 begin
   assert requests.count < QUEUE_DEPTH "request queue overflow";

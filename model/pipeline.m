@@ -159,7 +159,7 @@ var
   device_writes: array [qp_t] of dev_t;
   driver_last: array [qp_t] of drv_t;
 
--- QUEUE HELPERS
+-- QUEUE FUNCTIONS
 procedure push_request(op: req_op_t; qpn: qp_t; entry: entry_t);
 begin
   assert requests.count < QUEUE_DEPTH "request queue overflow";
@@ -401,7 +401,7 @@ begin
   endexists;
 end;
 
--- PIPELINE HELPERS
+-- PIPELINE FUNCTIONS
 function writes_array(stage: op_t): boolean;
 begin
   return stage.valid & (stage.action = ACT_HIT | stage.action = ACT_FILL | stage.action = ACT_MERGE);

@@ -238,7 +238,7 @@ module qpc_tb;
     end
   end
 
-  // HELPERS
+  // COMMON TASKS
   int unsigned seed_value = 0;
 
   task automatic tick(int n = 1);
