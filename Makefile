@@ -8,6 +8,8 @@ include flow/flow.mk
 include flow/top.mk
 include tb/tb.mk
 include model/model.mk
+include checks/checks.mk
+include checks/timing.mk
 
 SIGNOFF := signoff
 SLICE_CONFIG_TOML := signoff/qpc_slice.toml
