@@ -49,11 +49,15 @@ set_output_delay {*}$csr_reference -min 0 $axi_outputs
 
 # TEST
 # scan_en feeds every scan flop of the hub and of the eight slices, which spend about half
-# the period on their own trees. The tester holds it still around capture, so the outside
-# gets only 100 ps, and so do the scan ports, which run straight into the chains.
-set test_ports [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_reference -max 100 $test_ports
-set_input_delay {*}$core_reference -min 0 $test_ports
+# the period on their own trees, and its tree crosses the whole die to reach the far pair.
+# It changes only between shift and capture, when the tester holds it at the clock edge,
+# so it gets the whole period and the outside none. The scan inputs run straight into the
+# chains and leave the outside 100 ps.
+set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$core_reference -max 100 $scan_inputs
+set_input_delay {*}$core_reference -min 0 $scan_inputs
 set_output_delay {*}$core_reference -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
 

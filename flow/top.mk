@@ -19,10 +19,12 @@ TOP_NETLIST = $(TOP_SYNTH)/$(TOP_TOP).v
 # into the stamps but are no prerequisites, so that asking for a top stage never starts
 # the slice flow.
 TOP_SLICE_VIEWS ?= build/slice/abstract
+TOP_SLICE_GDS ?= build/slice/final/qpc_slice.gds
 TOP_SLICE_FILES = $(TOP_SLICE_VIEWS)/qpc_slice.lef $(foreach corner,SS TT FF,$(TOP_SLICE_VIEWS)/qpc_slice_$(corner).lib)
 
 TOP_PNR_ENV = KIT_TCL=$(abspath $(KIT_TCL)) CELLS_DIR=$(TOP_FLOW_DIR)/cells DESIGN_CONFIG=$(TOP_CONFIG) \
-	RESULTS=$(TOP_PNR) REPORTS=$(TOP_PNR)/reports NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+	RESULTS=$(TOP_PNR) REPORTS=$(TOP_PNR)/reports NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+	SLICE_GDS=$(TOP_SLICE_GDS)
 
 define top_views_present
 	@for file in $(TOP_SLICE_FILES); do \
@@ -45,8 +47,8 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha
 		$(SYNTH) $(TOP_SYNTH_SCRIPT))
 	@grep -E '^(cells|registers|area|worst slack)' $(TOP_SYNTH)/results.txt
 
-# FLOORPLAN, PINS AND POWER GRID
-TOP_FLOORPLAN_TCL := $(addprefix $(TOP_FLOW_DIR)/qpc_cache/,floorplan.tcl pins.tcl pdn.tcl)
+# FLOORPLAN, PINS, POWER GRID AND SCAN SWAP
+TOP_FLOORPLAN_TCL := $(addprefix $(TOP_FLOW_DIR)/qpc_cache/,floorplan.tcl pins.tcl pdn.tcl) $(TOP_FLOW_DIR)/common/scan_swap.tcl
 
 $(TOP_PNR)/2_floorplan.sha: $(TOP_NETLIST) FORCE
 	$(top_views_present)
@@ -63,9 +65,9 @@ $(TOP_PNR)/bumps.toml: $(TOP_PNR)/2_floorplan.odb $(TOP_FLOW_DIR)/qpc_cache/bump
 	$(call run_logged,$(TOP_LOGS)/bumps.log,$(TOP_PNR_ENV) TOP_BUMPS=$@ $(PNR_RUN) $(TOP_FLOW_DIR)/qpc_cache/bumps.tcl)
 	@grep '^bumps:' $(TOP_LOGS)/bumps.log
 
-# PLACEMENT AND TIMING REPAIR
+# PLACEMENT, SCAN STITCHING AND TIMING REPAIR
 $(TOP_PNR)/3_place.sha: $(TOP_PNR)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/qpc_cache/place.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/qpc_cache/place.tcl $(TOP_FLOW_DIR)/common/scan_stitch.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
 
 $(TOP_PNR)/3_place.odb: $(TOP_PNR)/3_place.sha
 	$(call run_logged,$(TOP_LOGS)/3_place.log,$(TOP_PNR_ENV) $(PNR_RUN) $(TOP_FLOW_DIR)/qpc_cache/place.tcl)
@@ -79,6 +81,104 @@ $(TOP_PNR)/3_2_groute.odb: $(TOP_PNR)/3_2_groute.sha
 	$(call run_logged,$(TOP_LOGS)/3_2_groute.log,$(TOP_PNR_ENV) $(PNR_RUN) $(TOP_FLOW_DIR)/qpc_cache/groute.tcl)
 	@grep -E 'GRT-(9038|9011|9012)|Total wirelength' $(TOP_LOGS)/3_2_groute.log | tail -n 3
 	@cat $(TOP_PNR)/reports/3_2_groute.slack
+
+# CLOCK TREE
+# Built against the slices' insertion delay, which their timing views give.
+$(TOP_PNR)/4_cts.sha: $(TOP_PNR)/3_place.odb FORCE
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/qpc_cache/cts.tcl $(TOP_FLOW_DIR)/common/clock_report.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+
+$(TOP_PNR)/4_cts.odb: $(TOP_PNR)/4_cts.sha
+	$(call run_logged,$(TOP_LOGS)/4_cts.log,$(TOP_PNR_ENV) $(PNR_RUN) $(TOP_FLOW_DIR)/qpc_cache/cts.tcl)
+	@head -n 3 $(TOP_PNR)/reports/4_cts_clock.clock
+	@cat $(TOP_PNR)/reports/4_cts.slack
+
+# GLOBAL ROUTE AFTER THE TREE
+$(TOP_PNR)/5_1_groute.sha: $(TOP_PNR)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(addprefix $(TOP_FLOW_DIR)/common/,groute.tcl clock_report.tcl) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+
+$(TOP_PNR)/5_1_groute.odb: $(TOP_PNR)/5_1_groute.sha
+	$(call run_logged,$(TOP_LOGS)/5_1_groute.log,$(TOP_PNR_ENV) $(PNR_RUN) $(TOP_FLOW_DIR)/common/groute.tcl)
+	@grep -E 'GRT-(9038|9011|9012)|Total wirelength' $(TOP_LOGS)/5_1_groute.log | tail -n 3
+	@cat $(TOP_PNR)/reports/5_1_groute.slack
+
+# DETAILED ROUTE
+$(TOP_PNR)/5_2_route.sha: $(TOP_PNR)/5_1_groute.odb FORCE
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/common/route.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+
+$(TOP_PNR)/5_2_route.odb: private override THREADS = $(ROUTE_THREADS)
+$(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/5_2_route.sha
+	$(call run_logged,$(TOP_LOGS)/5_2_route.log,$(TOP_PNR_ENV) $(PNR_RUN) $(TOP_FLOW_DIR)/common/route.tcl)
+	@echo "router violations: $$(grep -c -i '^ *violation' $(TOP_PNR)/reports/5_2_route.drc)"
+	@cat $(TOP_PNR)/reports/5_2_route.slack
+
+# FILL AND FINAL DATABASE
+$(TOP_PNR)/6_final.sha: $(TOP_PNR)/5_2_route.odb FORCE
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(addprefix $(TOP_FLOW_DIR)/common/,final.tcl clock_report.tcl) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+
+$(TOP_PNR)/6_final.odb: $(TOP_PNR)/6_final.sha
+	$(call run_logged,$(TOP_LOGS)/6_final.log,$(TOP_PNR_ENV) $(PNR_RUN) $(TOP_FLOW_DIR)/common/final.tcl)
+	@cat $(TOP_PNR)/reports/6_final.slack
+
+# GDS
+# The slices' GDS fills their cells. Their SRAMs have no layout and stay empty.
+TOP_FINAL = $(TOP_OUT)/final
+
+$(TOP_FINAL)/$(TOP_TOP).gds: $(TOP_PNR)/6_final.odb $(SLICE_GDS_TOOLS) $(TOP_CONFIG) $(KIT_TCL)
+	@mkdir -p $(TOP_FINAL)
+	@test -f $(TOP_SLICE_GDS) || { echo "missing $(TOP_SLICE_GDS): run make slice-gds first"; exit 1; }
+	$(call run_logged,$(TOP_LOGS)/6_gds.log,SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_GDS=$(TOP_SLICE_GDS) \
+		tclsh $(TOP_FLOW_DIR)/common/gds.tcl $(KIT_TCL) $(TOP_CONFIG) $(TOP_PNR)/6_final.def $@)
+	@grep '^gds_merge' $(TOP_LOGS)/6_gds.log
+
+# HAND-OFF VIEWS
+# As for the slice: the final DEF, netlist, SPEF and SDC, and an abstract with one
+# timing view a corner, each written in a session of its own.
+TOP_ABSTRACT = $(TOP_OUT)/abstract
+TOP_FINAL_VIEWS := $(foreach suffix,def v spef sdc,$(TOP_FINAL)/$(TOP_TOP).$(suffix))
+
+$(TOP_FINAL)/$(TOP_TOP).%: $(TOP_PNR)/6_final.odb
+	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_PNR)/6_final.$* $@
+
+$(TOP_ABSTRACT)/$(TOP_TOP).lef: $(TOP_PNR)/6_final.odb $(TOP_FLOW_DIR)/common/abstract.tcl
+	$(call run_logged,$(TOP_LOGS)/abstract_lef.log,$(TOP_PNR_ENV) CORNERS=SS ABSTRACT_STAGE=6_final \
+		ABSTRACT_DIR=$(TOP_ABSTRACT) ABSTRACT_LEF=1 $(PNR_RUN) $(TOP_FLOW_DIR)/common/abstract.tcl)
+
+$(TOP_ABSTRACT)/$(TOP_TOP)_%.lib: $(TOP_PNR)/6_final.odb $(TOP_FLOW_DIR)/common/abstract.tcl
+	$(call run_logged,$(TOP_LOGS)/abstract_$*.log,$(TOP_PNR_ENV) CORNERS=$* ABSTRACT_STAGE=6_final \
+		ABSTRACT_SPEF=$(TOP_PNR)/6_final.spef ABSTRACT_DIR=$(TOP_ABSTRACT) $(PNR_RUN) $(TOP_FLOW_DIR)/common/abstract.tcl)
+
+# SIGN-OFF
+TOP_SIGNOFF_CONFIG := signoff/qpc_cache.toml
+
+top-signoff: $(TOP_FINAL)/$(TOP_TOP).gds $(TOP_FINAL_VIEWS)
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+top-signoff-only: $(TOP_FINAL)/$(TOP_TOP).gds $(TOP_FINAL_VIEWS)
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --only $(SIGNOFF_ONLY) \
+		--out build/signoff/qpc_cache_only
+
+# OWN CHECKS
+# The same scripts as the slice's, on the top's stage reports and its whole sign-off run.
+TOP_SIGNOFF_REPORT ?= build/signoff/qpc_cache/report.json
+TOP_CHECK_REPORTS ?= $(TOP_PNR)/reports
+TOP_OWN_LOG = $(TOP_OUT)/checks/own_checks.log
+
+top-slvt:
+	@python3 checks/slvt_share.py $(TOP_FINAL)/$(TOP_TOP).v 28
+
+top-stage-margin:
+	@python3 checks/stage_margin.py $(TOP_CHECK_REPORTS) $(TOP_SIGNOFF_REPORT) $(TOP_FINAL)/$(TOP_TOP).def 50
+
+top-clock-check:
+	@python3 checks/clock_tree.py --reports $(TOP_CHECK_REPORTS) --signoff-report $(TOP_SIGNOFF_REPORT) \
+		--final-def $(TOP_FINAL)/$(TOP_TOP).def --max-skew 40 --max-port-offset 30 --max-insertion-error 10
+
+top-own-checks:
+	@mkdir -p $(dir $(TOP_OWN_LOG))
+	@{ status=0; for check in top-slvt top-stage-margin top-clock-check; do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; exit $$status; } 2>&1 | tee $(TOP_OWN_LOG); exit $${PIPESTATUS[0]}
 
 # PICTURES
 # The layout comes from openroad on the placed DEF, the congestion map from the router's own
@@ -102,6 +202,17 @@ $(TOP_PNR)/3_2_groute_congestion.png: $(TOP_PNR)/3_2_groute.segments $(TOP_FLOW_
 		$(TOP_PNR)/3_2_groute.geometry $(TOP_PNR)/3_2_groute.segments $@)
 	@cat $(TOP_LOGS)/3_2_groute_congestion.log
 
+TOP_ROUTED_PICTURES := $(TOP_PNR)/5_2_route_layout.png $(TOP_PNR)/5_1_groute_congestion.png
+
+$(TOP_PNR)/5_2_route_layout.png: $(TOP_PNR)/5_2_route.odb $(TOP_OUT)/kit.tcl $(TOP_FLOW_DIR)/common/layout_image.tcl
+	$(call run_logged,$(TOP_LOGS)/5_2_route_layout.log,QT_QPA_PLATFORM=offscreen KIT_TCL=$(TOP_OUT)/kit.tcl \
+		IMAGE_DEF=$(TOP_PNR)/5_2_route.def IMAGE_PNG=$@ openroad -exit -no_splash $(TOP_FLOW_DIR)/common/layout_image.tcl)
+
+$(TOP_PNR)/5_1_groute_congestion.png: $(TOP_PNR)/5_1_groute.odb $(TOP_FLOW_DIR)/common/congestion_map.tcl
+	$(call run_logged,$(TOP_LOGS)/5_1_groute_congestion.log,tclsh $(TOP_FLOW_DIR)/common/congestion_map.tcl \
+		$(TOP_PNR)/5_1_groute.geometry $(TOP_PNR)/5_1_groute.segments $@)
+	@cat $(TOP_LOGS)/5_1_groute_congestion.log
+
 # EARLY SIGN-OFF
 # Constraints of both modes judged on the synthesized netlist.
 top-early: $(TOP_NETLIST)
@@ -114,5 +225,15 @@ top-bumps: $(TOP_PNR)/bumps.toml
 top-place: $(TOP_PNR)/3_place.odb
 top-groute: $(TOP_PNR)/3_2_groute.odb
 top-pictures: $(TOP_PICTURES)
+top-routed-pictures: $(TOP_ROUTED_PICTURES)
+top-cts: $(TOP_PNR)/4_cts.odb
+top-route-global: $(TOP_PNR)/5_1_groute.odb
+top-route: $(TOP_PNR)/5_2_route.odb
+top-final: $(TOP_PNR)/6_final.odb
+top-gds: $(TOP_FINAL)/$(TOP_TOP).gds
+top-abstract: $(TOP_ABSTRACT)/$(TOP_TOP).lef $(foreach corner,SS TT FF,$(TOP_ABSTRACT)/$(TOP_TOP)_$(corner).lib)
+top-views: top-gds $(TOP_FINAL_VIEWS) top-abstract
 
-.PHONY: top-synth top-floorplan top-bumps top-place top-groute top-pictures top-early
+.PHONY: top-synth top-floorplan top-bumps top-place top-groute top-pictures top-early top-cts top-route-global \
+	top-route top-final top-gds top-abstract top-views top-signoff top-signoff-only \
+	top-slvt top-stage-margin top-clock-check top-own-checks top-routed-pictures

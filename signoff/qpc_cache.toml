@@ -55,6 +55,11 @@ modes = ["func"]
 reason = "held at 0 through functional operation; bounded by a 2 ns maximum delay"
 
 [[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
 name = "scan_*"
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]

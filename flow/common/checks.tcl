@@ -30,8 +30,27 @@ proc check_constraints {file} {
     set handle [open $file w]
     puts -nonewline $handle $text
     close $handle
-    if {[regexp -line {^Warning: .*$} $text line]} {
-        flow_error "check_setup: $line (see $file)"
+
+    # Items that match design(unconstrained_ok) are expected and named
+    # there with their reason. Every other item fails the stage.
+    global design
+    set allowed {}
+    if {[info exists design(unconstrained_ok)]} { set allowed $design(unconstrained_ok) }
+    set warning ""
+    set faults {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^Warning: (.*)$} $line -> warning]} {
+            if {![regexp {^There are \d+ } $warning]} { lappend faults $warning }
+            continue
+        }
+        set item [string trim $line]
+        if {$item eq "" || $warning eq ""} continue
+        if {![llength [lmap pattern $allowed { if {[string match $pattern $item]} { set pattern } else continue }]]} {
+            lappend faults "$warning: $item"
+        }
+    }
+    if {[llength $faults]} {
+        flow_error "check_setup: [llength $faults] faults, first [lindex $faults 0] (see $file)"
     }
 }
 

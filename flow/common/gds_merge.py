@@ -30,9 +30,13 @@ design = layout.cell(top)
 if design is None:
     sys.exit(f"gds_merge.py: {def_file} has no cell {top}")
 
-# KIT CELLS
+# KIT CELLS AND BLOCKS
+# A hardened block's GDS holds the kit's cells again. A cell that already
+# has layout keeps it, so that no shape is drawn twice.
+merge_options = pya.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in gds_files.split():
-    layout.read(path)
+    layout.read(path, merge_options)
 
 used = set(design.called_cells())
 missing = []

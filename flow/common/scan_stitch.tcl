@@ -41,9 +41,13 @@ foreach inst [$block getInsts] {
 # There is one chain for each bit of the scan input port. Chains are
 # shared out over the clocks by their flop counts, with one chain at
 # least for each, and no chain mixes two clocks.
+# A level whose lower bits belong to hardened blocks starts at
+# design(scan_first_chain).
+if {![info exists design(scan_first_chain)]} { set design(scan_first_chain) 0 }
+set first_chain $design(scan_first_chain)
 set chain_count 0
-while {[$block findBTerm "$design(scan_in)\[$chain_count\]"] ne "NULL"} { incr chain_count }
-if {$chain_count == 0} { error "scan_stitch.tcl: no $design(scan_in) ports" }
+while {[$block findBTerm "$design(scan_in)\[[expr {$first_chain + $chain_count}]\]"] ne "NULL"} { incr chain_count }
+if {$chain_count == 0} { error "scan_stitch.tcl: no $design(scan_in) ports from bit $first_chain" }
 if {[dict size $flops] > $chain_count} {
     error "scan_stitch.tcl: [dict size $flops] clocks for $chain_count chains"
 }
@@ -128,7 +132,7 @@ proc output_net {iterm name} {
     return $net
 }
 
-set index 0
+set index $first_chain
 set order [open $reports/scan_chains.txt w]
 foreach chain $chains {
     set previous [port_net "$design(scan_in)\[$index\]"]
@@ -158,5 +162,7 @@ foreach chain $chains {
     incr index
 }
 close $order
-if {$index != $chain_count} { error "scan_stitch.tcl: $index chains stitched, $chain_count wanted" }
+if {$index - $first_chain != $chain_count} {
+    error "scan_stitch.tcl: [expr {$index - $first_chain}] chains stitched, $chain_count wanted"
+}
 puts "scan stitch: [llength $chains] chains, [join [lmap chain $chains { llength $chain }] { }] flops"

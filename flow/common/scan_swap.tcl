@@ -11,13 +11,21 @@ set scan_enable_net [$scan_enable getNet]
 # twins share D, CLK and QN, so the new instance takes over those nets and
 # the old name. SE goes to the scan enable, and SI stays open until the
 # chains are stitched by location after global placement.
+# Flops listed in design(scan_exempt) have no scan twin and stay out of
+# the chains. They are the reset synchronizers, which test mode bypasses.
 set swapped 0
 set refused {}
+set exempt {}
+if {![info exists design(scan_exempt)]} { set design(scan_exempt) {} }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[regexp {^SDFH} $name]} continue
     if {![regexp {^DFFHQN(x\d+)_(ASAP7_75t_\w+)$} $name -> size suffix]} {
+        if {[llength [lmap pattern $design(scan_exempt) { if {[string match $pattern $name]} { set pattern } else continue }]]} {
+            lappend exempt [$inst getName]
+            continue
+        }
         if {![$master isBlock] && [$master isSequential] && ![regexp {^ICG} $name]} { lappend refused "[$inst getName] ($name)" }
         continue
     }
@@ -52,4 +60,4 @@ if {[llength $refused]} {
     error "scan_swap.tcl: flops without a scan twin: [lrange $refused 0 9]"
 }
 global_connect
-puts "scan swap: $swapped flops now SDFH"
+puts "scan swap: $swapped flops now SDFH, [llength $exempt] left out: [lsort $exempt]"

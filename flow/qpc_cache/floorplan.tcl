@@ -80,9 +80,11 @@ foreach inst [$block getInsts] {
 }
 
 # ROWS
-# Cells go only in the band and in the hub area under the notch. Rows in the channels and
-# in the margin beside slices 5 and 7 are dropped, because rows under 14 um next to a macro
-# get no tap cells. The hub rows stop one row pair below the notch, because the grid clips
+# Cells go in the band, in the hub area under the notch and in the channel between the
+# near and far pairs, where the far slices' pins face down. Without that channel their
+# clock and data pins would be driven across 180 um of wire from the band. The vertical
+# channels and the margin beside slices 5 and 7 keep no rows, because rows under 14 um
+# next to a macro get no tap cells. The hub rows stop one row pair below the notch, because the grid clips
 # a rail that lies on the die edge and leaves the cells of that row unconnected.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 set hub_left [expr {$column_pitch + $slice_width + $halo}]
@@ -92,8 +94,16 @@ foreach row [$block getRows] {
     set x [microns [$box xMin]]
     set in_band [expr {$y >= $band_bottom && $y < $band_top}]
     set under_notch [expr {$y >= $band_top && $y < $notch_y - $y_grid && $x >= $hub_left - $site_width}]
-    if {!$in_band && !$under_notch} { odb::dbRow_destroy $row }
+    set far_channel [expr {$y >= $near_row_y + $slice_height && $y < $far_row_y}]
+    if {!$in_band && !$under_notch && !$far_channel} { odb::dbRow_destroy $row }
 }
+
+# The channel's rows are for the tree and for repair buffers at the far pins. A soft
+# blockage keeps global placement out, which otherwise filled them with logic that
+# then crowded the vertical channel down to the band.
+set channel_box [list 0 [expr {$near_row_y + $slice_height}] [expr {$column_pitch + $slice_width}] $far_row_y]
+set blockage [odb::dbBlockage_create $block {*}[lmap value $channel_box { expr {round($value * $dbu)} }]]
+$blockage setSoft
 
 tapcell -distance $design(tap_distance) \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
@@ -106,6 +116,9 @@ check_macros
 source [file dirname [info script]]/pdn.tcl
 check_supplies 1
 source [file dirname [info script]]/pins.tcl
+
+# SCAN FLOPS
+source $flow_common/scan_swap.tcl
 
 source $flow_common/reports.tcl
 report_floorplan $reports/2_floorplan

@@ -6,6 +6,9 @@ constrain
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $design(place_density)
 
+# SCAN CHAINS
+source $flow_common/scan_stitch.tcl
+
 # PORT BUFFERS
 buffer_ports -buffer_cell $design(port_buffer)
 global_placement -incremental -timing_driven -density $design(place_density)
@@ -15,6 +18,7 @@ estimate_parasitics -placement
 report_timing_stage $reports/3_1_gplace
 save_stage 3_1_gplace
 write_def $results/3_1_gplace.def
+write_verilog $results/3_1_gplace.v
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

@@ -16,9 +16,36 @@ set design(min_layer) M2
 set design(max_layer) M7
 set design(min_clock_layer) M4
 
+# CONSTRAINT CHECK
+# The resets and test_mode are bounded by maximum delays, not port delays. The low
+# address bits and the upper write-data bits of the AXI4-Lite port are not read.
+set design(unconstrained_ok) {rst_n csr_rst_n test_mode {axi_araddr\[[01]\]} {axi_awaddr\[[01]\]} {axi_wdata\[2?\]}}
+
+# SCAN
+# The slices' chains take scan_in and scan_out bits 0 to 127, straight through the top.
+set design(scan_max_length) 600
+set design(scan_enable) scan_en
+set design(scan_in) scan_in
+set design(scan_out) scan_out
+set design(scan_first_chain) 128
+set design(scan_exempt) {DFFASRHQN*}   ;# the reset synchronizers, bypassed in test mode
+set design(synchronizer_pattern) {*u_sync*}
+
 # PLACEMENT
 set design(place_density) 0.45
 set design(port_buffer) BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+set design(clock_port) clk
+set design(clock_rc_layer) M5
+set design(clock_max_skew) 40           ;# ps among the top's own registers
+set design(clock_sink_slew) 50          ;# ps at SS
+set design(hold_margin) 10              ;# ps at FF
+set design(sram_clock_pin) clk          ;# the slices' clock pin, reported with the tree
+
+# ROUTING AND FILL
+set design(route_time_limit) 5400       ;# s
+set design(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # SLICE VIEWS
 # At this level the slices are the macros, and their SRAMs stay inside them. The views are
@@ -29,3 +56,5 @@ set kit(macro_lef,qpc_slice) $slice_views/qpc_slice.lef
 foreach corner {SS TT FF} {
     set kit(macro_lib,qpc_slice,$corner) $slice_views/qpc_slice_$corner.lib
 }
+if {[info exists ::env(SLICE_GDS)]} { set kit(macro_gds,qpc_slice) $::env(SLICE_GDS) }
+set design(gds_empty) {fakeram*}        ;# the slices' SRAMs have no layout
