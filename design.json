@@ -65,15 +65,19 @@
       "+test=smoke",
       "+test=latency",
       "+test=workload",
-      "+test=order",
-      "+test=evict",
-      "+test=tracker",
+      "+test=order +order=open",
+      "+test=evict +order=open",
+      "+test=tracker +order=open",
       "+test=snoop",
       "+test=wbstall",
-      "+test=reset",
+      "+test=reset +order=open",
       "+test=csr",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +order=open",
+      "+test=random +seed=2 +order=open",
+      "+test=snoop_hold",
+      "+test=s4_stall",
+      "+test=upd_order",
+      "+test=replay_fill"
     ]
   },
   "spec": "doc/interface.rst",

@@ -10,9 +10,10 @@ finding in R1 to R16, and *Architecture plan* carries the fixes. Later
 findings follow under their own heading.
 
 Coverage names the runs of the top-level testbench by their test (smoke,
-latency, workload, order, evict, tracker, snoop, wbstall, reset, csr, and
-random with seeds 1 and 2) and the cases by the label that the bench prints
-when it starts them (``r1_same_qp``). Every run checks each response and
+latency, workload, order, evict, tracker, snoop, wbstall, reset, csr,
+random with seeds 1 and 2, snoop_hold, s4_stall, upd_order, replay_fill,
+and the open runs lkp_order and evict_cross) and the cases by the label that
+the bench prints when it starts them (``r1_same_qp``). Every run checks each response and
 each writeback against the reference model. The pipeline model and the
 message model are described in *Coherence and ordering*.
 
@@ -255,6 +256,130 @@ and ordering*.
        state per order, and drops an order when a response does not fit it.
      - random run at seeds 1 to 80 outside the bench runs, all passing
        (seed 38 failed before the fix)
+
+Second review
+-------------
+
+A second review read the plan and the requirements again and reported six
+cases without running anything. Each held for the plan as it was written.
+We wrote a directed run for each and ran it on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - Every tracker entry of slice 0 holds a miss, and the host withholds
+       all fills until its snoop to resident line A is answered. A snoop
+       that waited at S2 for a tracker entry would wait for those fills, and
+       the host would wait for the snoop.
+     - serious
+     - Already in place (R17). A snoop that finds no free entry takes a
+       snoop slot, and one that finds every slot busy waits only for slot
+       data to leave on ``agt_wb``.
+     - snoop_hold run, which passes: 18 misses, then 10 to 14 snoops with
+       every fill withheld while any snoop is open, once with the writeback
+       stream at 30%. With 14 fills withheld, 10 snoops were answered in 55
+       cycles, and 14 in 95 cycles at 30%.
+   * - R24
+     - A dirty victim's evict is accepted and a snoop to its line follows
+       before the data leaves. The case held that the late evict data would
+       overwrite a later driver write, that dropping it would hang the agent,
+       and that the end of an evict is not defined.
+     - minor
+     - The data case does not hold. ``agt_wb_snp`` tells snoop data from
+       evict data, the agent drops evict data once a snoop response with data
+       has returned the line, and an evict ends when its data is accepted on
+       ``agt_wb``. These rules are now stated in *Interface of the QP context
+       cache, Agent ports*. Open: the slice frees its evict entry at the
+       writeback grant, while the line can still wait in the top's band and
+       output registers. A snoop in that window is answered without data,
+       which the agent rules make safe but the interface does not allow.
+     - evict_cross run, an open miss. It fails in every slice when the
+       evict was accepted before the snoop (snoop 00 answered with op 0 in
+       cycle 201, with no data yet on ``agt_wb``), and passes when the evict
+       still waits in the request queue.
+   * - R25
+     - Writes W and X to one line pass S4 to S6 back to back, with another
+       operation Y between. W's return grant is refused while X waits in S4
+       on the copy forwarded from W. Had the write buffer drained W during the
+       stall, X would have used its old read data and one increment would be
+       lost.
+     - serious
+     - Already avoided. A refused grant stops the whole pipeline, and the
+       buffer loads and drains only while the pipeline advances, so X still
+       finds W in S5 when it moves on. The plan's statement that the buffer
+       drains into any cycle that no read claims holds only while the
+       pipeline advances.
+     - s4_stall run, which passes: 100 rounds in which slices 1 to 7 answer
+       bursts of waiting lookups while W, Y and X enter slice 0 at offsets of
+       up to 39 cycles, with Y a read, an update or a write to another way.
+       Slice 0 was refused a return grant in 891 cycles (a probe outside the
+       bench), and its hits took 10 to 33 cycles.
+   * - R26
+     - QP 8 holds send sequence number 100. An update to 200 is accepted,
+       and a lookup that adds 1 is accepted in the next cycle. If the lookup
+       overtook the update, 200 would be stored instead of 201. The
+       interface left the order of a lookup in flight and a later update
+       open.
+     - serious
+     - The interface now states acceptance order per QP for lookups and
+       updates, update first when both are accepted in one cycle, and the
+       reference model checks it unless a run gives ``+order=open``. An
+       update ahead of a later lookup holds, because ``hub_lookup`` holds a
+       slice's lookups while an update to that slice waits. Open: that hold
+       also lets an update overtake lookups still queued in ``hub_lookup``,
+       and a replayed lookup can fall behind a later update.
+     - upd_order run, which passes (update and lookups with 14 fills on the
+       write stream, in one cycle, and on a full tracker). lkp_order run, an
+       open miss: lookup tag 1a accepted in cycle 375, the update in cycle
+       376, and the response in cycle 389 already carries the update. The
+       order, evict, tracker, reset and random runs fail the new rule as well
+       and run in CI with ``+order=open``.
+   * - R27
+     - With the tracker full, lookups to other absent lines replay. With
+       replay first at S0 they could take S0 in every cycle and keep out the
+       fill they wait for. An update waiting at the write port could also
+       hold back the fill behind it.
+     - serious
+     - Already in place (R18, R20). Fills and snoops win S0 ahead of
+       replay, scheduler operations enter S0 only while the replay queue
+       has room for them, and a fill is taken whatever ``wr_ready`` shows.
+     - replay_fill run, which passes: six rounds in slices 0, 3, 4, 6 and 7
+       with 14 misses, 6 further lookups and 8 updates to absent lines, fills
+       held back or not, then 400 cycles of updates to absent lines.
+   * - R28
+     - After an odd number of CSR writes the toggle and its core copy are
+       both 1. A reset of one domain alone returns one of them to 0, the core
+       sees an edge and repeats the last write.
+     - serious
+     - Already avoided. The core does not act on a toggle edge while either
+       reset is asserted, and its copy follows the toggle through both.
+     - reset run with ``reset_write``: a CSR reset alone after a used
+       parity injection and after a flush, a core reset alone after an armed
+       injection and after a table base write, each after an odd number of
+       writes. No register changed, no evict was sent and no parity error
+       followed.
+
+Open misses
+~~~~~~~~~~~
+
+The following runs fail on the design as it stands. They are kept out of
+``design.json`` and run with ``make bench-cases``, which fails until the
+design keeps them.
+
+==========================================  ====  ==========================================================
+Run                                         Row   Seen
+==========================================  ====  ==========================================================
+``+test=lkp_order``                         R26   an update overtakes lookups on its QP accepted before it
+``+test=evict_cross``                       R24   a snoop to a line whose evict data waits in the top is answered without data
+the six runs given ``+order=open``          R26   order, evict, tracker, reset and random at seeds 1 and 2 without it, as lkp_order
+==========================================  ====  ==========================================================
 
 Not reached
 -----------

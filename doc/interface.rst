@@ -110,6 +110,15 @@ Port                   Dir    Width  Description
   return fills in any order.
 * A dirty evict is followed by exactly one ``agt_wb`` transfer with the same
   id, in request order per slice. A clean evict has no data.
+* A dirty evict ends when its data is accepted on ``agt_wb``, and there is no
+  completion message. Until then its line is in evict pending, wherever the
+  data waits inside the block.
+* A snoop that meets a dirty evict of its line is answered with data (see
+  *Ordering and outcomes*), and the evict's data still follows. The agent
+  drops that evict data, because the host has already taken the line back
+  through the snoop response. After a snoop response without data the agent
+  writes the evict data to memory. Both transfers carry the same words, and
+  ``agt_wb_snp`` tells them apart.
 * A snoop is answered by exactly one ``agt_srsp``. With op 1, exactly one
   ``agt_wb`` transfer with ``agt_wb_snp`` = 1 and ``agt_wb_id`` = sid follows.
   A snoop outside the table is answered with op 0 and goes to no slice.
@@ -169,15 +178,14 @@ QP that is not resident allocates the line first, as a lookup miss does.
 Ordering and outcomes
 ---------------------
 
-* Lookups on one QP take effect in the order they were accepted, across
-  misses, snoops and refetches, and each response carries every earlier
-  lookup's operation on its QP. Responses to different QPs may return in any
-  order; the tag tells them apart.
-* An update is ordered before every lookup on its QP accepted in the same
-  cycle or later, and after every lookup on its QP whose response was
-  returned before the update was accepted. Between a lookup still in flight
-  and an update to the same QP the order is free. Updates on one QP take
-  effect in the order they were accepted.
+* Lookups and updates on one QP take effect in the order they were
+  accepted, across misses, snoops, refetches, replays and the write stream.
+  Each response carries every earlier lookup's operation and every earlier
+  update on its QP. An update and a lookup on one QP accepted in the same
+  cycle are taken update first. The scheduler may therefore send an update
+  while lookups on its QP are still in flight, although an update has no
+  response. Responses to different QPs may return in any order; the tag
+  tells them apart.
 * A hit returns within 11 cycles (10 without contention), counted from the
   accept cycle to the cycle in which ``sch_rsp_valid`` is high.
 * A miss allocates a tracker entry and a way, sends at most one read own per

@@ -43,6 +43,7 @@ package qpc_ref;
   int     max_errors = 20;
   logic [51:0] ctx_base = '0;
   bit     trace = 0;
+  bit     accept_order = 1;   // lookups and updates on a QP in acceptance order
 
   function automatic void fail(string msg);
     errors++;
@@ -207,6 +208,7 @@ package qpc_ref;
   int  lead_snoop_qpn = -1;       // snoop the line, then offer its fill in the next cycle
   int  hold_fill_qpn = -1;        // keep the fill of this line back
   bit  hold_fills = 0;            // keep every fill back
+  bit  fills_wait_snoops = 0;     // no fill while any snoop is unanswered
 
   // OFFERS ON THE PORTS
   bit  lookup_offer = 0;
@@ -617,6 +619,8 @@ package qpc_ref;
     lookup_t lkp;
     int      found;
     int      first;
+    int      due;
+    int      last;
     int      idx;
     int      latency;
     int      slice;
@@ -685,17 +689,24 @@ package qpc_ref;
     end
 
     // device-owned words
-    // A response equal to the state and to an update still in flight cannot tell
-    // whether the update came first, so every order that fits stays open until a
-    // later response rules it out.
+    // Every update accepted before the lookup, or in its cycle, is applied
+    // unless an error fill dropped it, and none accepted later. With the order
+    // left open, a response equal to the state and to an update still in
+    // flight cannot tell whether the update came first, so every order that
+    // fits stays open until a later response rules it out.
     got = data[255:0];
     foreach (ctx.views[v]) begin
       view = ctx.views[v];
       first = 0;
-      foreach (view.floating[j])
+      due = 0;
+      foreach (view.floating[j]) begin
         if (view.floating[j].deadline <= lkp.seq && !view.floating[j].drop_ok)
           first = j + 1;
-      for (int j = first; j <= view.floating.size(); j++) begin
+        if (view.floating[j].deadline <= lkp.seq)
+          due = j + 1;
+      end
+      last = accept_order ? due : view.floating.size();
+      for (int j = first; j <= last; j++) begin
         base = j == 0 ? view.state : view.floating[j-1].data;
         if (base == got) begin
           fits.push_back(v);
@@ -841,7 +852,15 @@ package qpc_ref;
   function automatic bit fill_allowed(int qpn);
     qp_entry ctx;
     ctx = entry(qpn);
-    return ctx.wb_due == 0 && ctx.snoops_open == 0 && ctx.driver_waiting == 0 && qpn != hold_fill_qpn && !hold_fills;
+    return ctx.wb_due == 0 && ctx.snoops_open == 0 && ctx.driver_waiting == 0 && qpn != hold_fill_qpn && !hold_fills
+           && !(fills_wait_snoops && snoop_unanswered());
+  endfunction
+
+  function automatic bit snoop_unanswered();
+    for (int sid = 0; sid < 256; sid++)
+      if (sid_busy[sid])
+        return 1;
+    return 0;
   endfunction
 
   function automatic void fill_delivered(int qpn, logic [7:0] id, bit status);

@@ -238,6 +238,30 @@ module qpc_tb;
     end
   end
 
+  // AGENT TRAFFIC FOR THE REVIEW CASES
+  typedef struct {
+    int           qpn;
+    bit           snp;
+    logic [511:0] data;
+  } wb_seen_t;
+
+  int       evict_requests = 0;
+  bit       wb_log = 0;
+  wb_seen_t wb_seen[$];
+
+  always @(negedge clk) begin
+    #(3 * eps_ns);
+    if (rst_n && agt_req_valid && agt_req_ready && agt_req_op != REQ_READ_OWN)
+      evict_requests++;
+    if (rst_n && wb_log && agt_wb_valid && agt_wb_ready) begin
+      wb_seen_t w;
+      w.qpn = agt_wb_snp ? sid_qpn[agt_wb_id] : id_qpn[agt_wb_id];
+      w.snp = agt_wb_snp;
+      w.data = agt_wb_data;
+      wb_seen.push_back(w);
+    end
+  end
+
   // COMMON TASKS
   int unsigned seed_value = 0;
 
@@ -404,6 +428,7 @@ module qpc_tb;
     lead_snoop_qpn = -1;
     hold_fill_qpn = -1;
     hold_fills = 0;
+    fills_wait_snoops = 0;
   endtask
 
   function automatic dev_t pattern(int qpn, int n);
@@ -1500,7 +1525,10 @@ module qpc_tb;
         lookup(qp(i, 62, 0), OP_READ, 0, 1);
       drain();
     end
-    info("reset: CSR reset alone twice in mid-traffic, core reset alone with misses outstanding and in bursts, offers in the first cycle after each");
+
+    info("case reset_write");
+    reset_write();
+    info("reset: CSR reset alone twice in mid-traffic, core reset alone with misses outstanding and in bursts, offers in the first cycle after each, each reset alone after an odd number of writes");
   endtask
 
   task automatic check_reset_values_after_traffic();
@@ -1826,8 +1854,524 @@ module qpc_tb;
                    cycles, pool.size()));
   endtask
 
+  // SECOND REVIEW CASES
+  task automatic wait_lookups_taken(int limit = 2000);
+    longint start;
+    start = cycle;
+    while (lookup_queue.size() != 0 || update_queue.size() != 0 || lookup_offer || update_offer) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("lookups and updates not accepted within %0d cycles", limit));
+        report_open();
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_fills_queued(int count, int limit = 2000);
+    longint start;
+    start = cycle;
+    while (fills_waiting < count) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("only %0d of %0d read owns sent within %0d cycles", fills_waiting, count, limit));
+        report_open();
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic csr_reset_alone();
+    csr_rst_n = 0;
+    csr_assert_at = cycle;
+    tick(10);
+    while (csr_clk !== 1'b1)
+      tick();
+    csr_rst_n = 1;
+    csr_release_at = cycle;
+    tick(2 * CSR_RELEASE_CYCLES + 4);
+  endtask
+
+  task automatic core_reset_alone();
+    rst_n = 0;
+    core_assert_at = cycle;
+    core_reset();
+    tick(12);
+    while (csr_clk !== 1'b1)
+      tick();
+    rst_n = 1;
+    core_release_at = cycle;
+    wait_sweep();
+  endtask
+
+  // SNOOPS WHILE THE HOST WITHHOLDS FILLS
+  // The host holds back every fill until its snoops are answered, with the
+  // tracker of slice 0 full of misses. Refetch entries, then snoop slots,
+  // then slots freed by their data must answer every snoop.
+  task automatic test_snoop_hold();
+    int     resident[$];
+    longint start;
+
+    power_on();
+    set_base(20'h00031, 2'b10);
+    fill_delay_min = 20;
+    fill_delay_max = 20;
+    for (int set = 16; set < 20; set++)
+      for (int w = 0; w < 4; w++)
+        resident.push_back(qp(0, set, w));
+    warm(resident, OP_SSN_ADD);
+
+    for (int round = 0; round < 3; round++) begin
+      hold_fills = 1;
+      fills_wait_snoops = 1;
+      for (int i = 0; i < 18; i++)
+        lookup(qp(0, 24 + i, 8 + round), OP_SSN_ADD, 24'd1, 1);
+      wait_fills_queued(12);
+      tick(40);
+
+      srsp_limit = 300;
+      wb_ready_pct = round == 2 ? 30 : 100;
+      foreach (resident[i])
+        if (i < 10 + 2 * round)
+          snoop(resident[i], 1);
+      start = cycle;
+      while ((snoop_queue.size() != 0 || snoop_offer || snoop_unanswered()) && cycle - start < 1500)
+        tick();
+      if (snoop_queue.size() != 0 || snoop_offer || snoop_unanswered())
+        fail($sformatf("snoops to lines of slice 0 unanswered after %0d cycles with every fill withheld", cycle - start));
+      else
+        info($sformatf("snoop_hold: %0d snoops answered in %0d cycles with %0d fills withheld",
+                       10 + 2 * round, cycle - start, fills_waiting));
+
+      hold_fills = 0;
+      wb_ready_pct = 100;
+      drain(6000);
+      srsp_limit = 0;
+      fills_wait_snoops = 0;
+      foreach (resident[i])
+        lookup(resident[i], OP_SSN_ADD, 24'd1);
+      drain();
+    end
+    check_counters("snoop_hold");
+  endtask
+
+  // EVICT AND SNOOP CROSSING
+  // A dirty victim's evict meets a snoop to its line, either accepted by the
+  // agent or still in the request queue, while its data is held. The driver
+  // writes once the host owns the line, and the next fill carries that write.
+  task automatic test_evict_cross();
+    power_on();
+    set_base(20'h00045, 2'b01);
+    fill_delay_min = 16;
+    fill_delay_max = 16;
+    wb_log = 1;
+
+    for (int k = 0; k < 16; k++) begin
+      int       slice;
+      int       set;
+      int       victim;
+      int       version;
+      bit       in_queue;
+      longint   start;
+      wb_seen_t snoop_data[$];
+      wb_seen_t evict_data[$];
+
+      slice = k % 8;
+      set = 44 + k / 8;
+      victim = qp(slice, set, 0);
+      in_queue = k >= 8;
+      for (int w = 0; w < 4; w++)
+        lookup(qp(slice, set, w), OP_SSN_ADD, 24'(k + 1), 1);
+      drain();
+      for (int w = 1; w < 4; w++)
+        lookup(qp(slice, set, w), OP_READ, 0, 0);
+      drain();
+
+      wb_seen.delete();
+      wb_hold = 1;
+      if (in_queue)
+        req_ready_pct = 0;
+      lookup(qp(slice, set, 4), OP_READ, 0, 1);
+      start = cycle;
+      if (in_queue)
+        tick(30);
+      else
+        while (evict_fifo[slice].size() == 0 && cycle - start < 200)
+          tick();
+      if (!in_queue && evict_fifo[slice].size() == 0)
+        fail($sformatf("no dirty evict for QP %06h", victim));
+
+      version = entry(victim).version;
+      srsp_limit = 200;
+      snoop_and_write(victim, 1);
+      tick(40);
+      req_ready_pct = 100;
+      start = cycle;
+      while ((snoop_queue.size() != 0 || snoop_offer || snoop_unanswered()) && cycle - start < 200)
+        tick();
+      if (snoop_unanswered())
+        fail($sformatf("snoop to QP %06h in evict pending unanswered while the writeback stream is held", victim));
+      if (evict_fifo[slice].size() == 0 || wb_seen.size() != 0)
+        fail($sformatf("writeback data of QP %06h left while the writeback stream was held", victim));
+
+      wb_hold = 0;
+      drain();
+      srsp_limit = 0;
+      foreach (wb_seen[i])
+        if (wb_seen[i].qpn == victim) begin
+          if (wb_seen[i].snp)
+            snoop_data.push_back(wb_seen[i]);
+          else
+            evict_data.push_back(wb_seen[i]);
+        end
+      if (snoop_data.size() != 1 || evict_data.size() != 1)
+        fail($sformatf("QP %06h: %0d snoop and %0d evict writebacks, expected one of each",
+                       victim, snoop_data.size(), evict_data.size()));
+      else if (snoop_data[0].data != evict_data[0].data)
+        fail($sformatf("QP %06h: snoop data and evict data of the parked line differ", victim));
+      if (entry(victim).version != version + 1)
+        fail($sformatf("QP %06h: the driver write did not happen", victim));
+
+      // the line comes back with the driver's write, and the next snoop takes it again
+      tick(2);
+      lookup(victim, OP_SSN_ADD, 24'd1, 1);
+      drain();
+      snoop(victim, 1);
+      lookup(victim, OP_READ);
+      drain();
+    end
+    wb_log = 0;
+    check_counters("evict_cross");
+  endtask
+
+  // RETURN GRANTS REFUSED AROUND SAME-QP WRITES
+  // Slices 1 to 7 answer bursts of waiting lookups when their fills are let
+  // go, so slice 0 is refused return grants while two writes to one line and
+  // another operation pass S4 to S6 back to back.
+  task automatic test_s4_stall();
+    int qa;
+    int qb;
+    int qc;
+    int iter;
+
+    power_on();
+    set_base(20'h00052, 2'b00);
+    fill_delay_min = 10;
+    fill_delay_max = 10;
+    qa = qp(0, 1, 0);
+    qb = qp(0, 2, 0);
+    qc = qp(0, 1, 1);
+    warm('{qa, qb, qc}, OP_SSN_ADD);
+    worst_hit_latency = 0;
+    best_hit_latency = 1_000_000;
+
+    iter = 0;
+    for (int shape = 0; shape < 4; shape++)
+      for (int off = 0; off < 40; off += shape == 0 ? 1 : 2) begin
+        longint t0;
+        hold_fills = 1;
+        for (int s = 1; s < 8; s++)
+          for (int i = 0; i < 4; i++)
+            lookup(qp(s, 8 + iter % 48, 4 + iter / 48), i % 2 == 0 ? OP_CREDIT_ADD : OP_READ, 24'd1, 1);
+        wait_lookups_taken();
+        wait_fills_queued(7);
+        t0 = cycle + 2;
+        case (shape)
+          0: begin
+            lookup(qa, OP_SSN_ADD, 24'd1, 0, t0 + off);
+            lookup(qb, OP_READ, 0, 0, t0 + off + 1);
+            lookup(qa, OP_SSN_ADD, 24'd1, 0, t0 + off + 2);
+          end
+          1: begin
+            lookup(qa, OP_SSN_ADD, 24'd1, 0, t0 + off);
+            lookup(qa, OP_SSN_ADD, 24'd2, 0, t0 + off + 1);
+            lookup(qb, OP_MSN_ADD, 24'd1, 0, t0 + off + 2);
+          end
+          2: begin
+            lookup(qa, OP_SSN_ADD, 24'd1, 0, t0 + off);
+            update(qb, pattern(qb, iter), t0 + off + 1);
+            lookup(qa, OP_SSN_ADD, 24'd1, 0, t0 + off + 2);
+          end
+          default: begin
+            update(qa, pattern(qa, iter), t0 + off);
+            lookup(qc, OP_RSN_ADD, 24'd1, 0, t0 + off + 1);
+            lookup(qa, OP_SSN_ADD, 24'd1, 0, t0 + off + 2);
+          end
+        endcase
+        lookup(qa, OP_READ, 0, 0, t0 + off + 3);
+        while (cycle < t0)
+          tick();
+        hold_fills = 0;
+        drain();
+        iter++;
+      end
+    info($sformatf("s4_stall: %0d rounds, hits in slice 0 answered in %0d to %0d cycles", iter, best_hit_latency, worst_hit_latency));
+    if (worst_hit_latency <= 10)
+      fail("no hit was held up by the return stream, so the case was not reached");
+    check_counters("s4_stall");
+  endtask
+
+  // UPDATE, THEN LOOKUP ON ONE QP
+  // The later lookup sees the update, with the write stream busy with fills,
+  // in the same cycle, and with the update replayed on a full tracker.
+  task automatic test_upd_order();
+    int q;
+    int iter;
+
+    power_on();
+    set_base(20'h00061, 2'b11);
+    fill_delay_min = 10;
+    fill_delay_max = 10;
+    q = qp(0, 1, 0);
+    warm('{q}, OP_SSN_ADD);
+
+    iter = 0;
+    for (int same = 0; same < 2; same++)
+      for (int off = 0; off < 16; off++) begin
+        longint t0;
+        hold_fills = 1;
+        for (int i = 0; i < 14; i++)
+          lookup(qp(i % 8, 10 + iter % 40, 4 + iter / 40 + (i / 8) * 8), OP_READ, 0, 1);
+        wait_lookups_taken();
+        wait_fills_queued(14);
+        t0 = cycle + 2;
+        update(q, pattern(q, iter), t0 + off);
+        lookup(q, OP_SSN_ADD, 24'd1, 0, t0 + off + 1 - same);
+        lookup(q, OP_SSN_ADD, 24'd1, 0, t0 + off + 2);
+        lookup(q, OP_READ, 0, 0, t0 + off + 6);
+        while (cycle < t0)
+          tick();
+        hold_fills = 0;
+        drain();
+        iter++;
+      end
+
+    for (int d = 0; d < 4; d++) begin
+      int qn;
+      longint t;
+      hold_fills = 1;
+      for (int i = 0; i < 16; i++)
+        lookup(qp(0, 20 + i, 8 + d), OP_READ, 0, 1);
+      tick(40);
+      qn = qp(0, 50 + d, 9);
+      t = cycle + 2;
+      update(qn, pattern(qn, d), t);
+      lookup(qn, OP_SSN_ADD, 24'd1, -1, t + d);
+      lookup(qn, OP_READ, 0, -1, t + d + 1);
+      tick(60);
+      hold_fills = 0;
+      drain();
+      lookup(qn, OP_READ, 0, 0);
+      drain();
+    end
+    check_counters("upd_order");
+  endtask
+
+  // LOOKUP, THEN UPDATE ON ONE QP
+  // The earlier lookup does not see the later update: alone, behind lookups
+  // queued for a busy slice, with the write stream busy, and on a full tracker.
+  task automatic test_lkp_order();
+    int q;
+    int iter;
+    longint t;
+
+    power_on();
+    set_base(20'h00066, 2'b10);
+    fill_delay_min = 10;
+    fill_delay_max = 10;
+    q = qp(0, 1, 0);
+    warm('{q}, OP_SSN_ADD);
+
+    info("case lkp_then_upd");
+    for (int d = 1; d <= 6; d++) begin
+      t = cycle + 4;
+      lookup(q, OP_SSN_ADD, 24'(d), 0, t);
+      update(q, pattern(q, d), t + d);
+      lookup(q, OP_READ, 0, 0, t + d + 6);
+      drain();
+    end
+
+    info("case lkp_queue");
+    for (int d = 0; d < 6; d++) begin
+      t = cycle + 4;
+      for (int i = 0; i < 10; i++)
+        lookup(q, OP_SSN_ADD, 24'd1, 0, t + i);
+      update(q, pattern(q, 10 + d), t + 2 + d);
+      lookup(q, OP_READ, 0, 0, t + 12);
+      drain();
+    end
+
+    info("case lkp_stream");
+    iter = 0;
+    for (int off = 0; off < 12; off++) begin
+      longint t0;
+      hold_fills = 1;
+      for (int i = 0; i < 14; i++)
+        lookup(qp(i % 8, 10 + iter % 40, 4 + iter / 40 + (i / 8) * 8), OP_READ, 0, 1);
+      wait_lookups_taken();
+      wait_fills_queued(14);
+      t0 = cycle + 2;
+      lookup(q, OP_SSN_ADD, 24'd1, 0, t0 + off);
+      update(q, pattern(q, 20 + iter), t0 + off + 1);
+      lookup(q, OP_READ, 0, 0, t0 + off + 6);
+      while (cycle < t0)
+        tick();
+      hold_fills = 0;
+      drain();
+      iter++;
+    end
+
+    info("case lkp_replay");
+    for (int d = 1; d <= 3; d++) begin
+      int qn;
+      hold_fills = 1;
+      for (int i = 0; i < 16; i++)
+        lookup(qp(0, 20 + i, 8 + d), OP_READ, 0, 1);
+      tick(40);
+      qn = qp(0, 50 + d, 9);
+      t = cycle + 2;
+      lookup(qn, OP_SSN_ADD, 24'd1, -1, t);
+      update(qn, pattern(qn, d), t + d);
+      lookup(qn, OP_READ, 0, -1, t + d + 1);
+      tick(60);
+      hold_fills = 0;
+      drain();
+      lookup(qn, OP_READ, 0, 0);
+      drain();
+    end
+    check_counters("lkp_order");
+  endtask
+
+  // REPLAY AND FILLS
+  // With the tracker full, lookups to further absent lines replay and updates
+  // to absent lines wait at the write port. Each fill must still be taken.
+  task automatic test_replay_fill();
+    power_on();
+    set_base(20'h00073, 2'b01);
+    fill_delay_min = 30;
+    fill_delay_max = 30;
+
+    for (int round = 0; round < 6; round++) begin
+      int slice;
+      slice = round % 3 == 0 ? 0 : 3 * round % 8;
+      hold_fills = round % 2 == 0;
+      for (int i = 0; i < 14; i++)
+        lookup(qp(slice, 2 + i, 10 + round), OP_SSN_ADD, 24'd1, 1);
+      for (int i = 0; i < 6; i++)
+        lookup(qp(slice, 20 + i, 10 + round), OP_READ, 0, 1);
+      for (int i = 0; i < 8; i++)
+        update(qp(slice, 30 + i, 10 + round), random_dev());
+      for (int i = 0; i < 6; i++)
+        lookup(qp(slice, 20 + i, 10 + round), OP_CREDIT_ADD, 24'd1);
+      tick(150);
+      hold_fills = 0;
+      drain(3000);
+    end
+
+    // updates to absent lines in every cycle while fills come back
+    fill_delay_min = 40;
+    fill_delay_max = 60;
+    for (int i = 0; i < 400; i++) begin
+      if (update_queue.size() < 2)
+        update(qp(0, 40 + below(16), 20 + below(12)), random_dev());
+      if (lookup_queue.size() < 2 && i % 2 == 0)
+        lookup(qp(0, 40 + below(16), 20 + below(12)), OP_SSN_ADD, 24'd1);
+      tick();
+    end
+    drain(4000);
+    check_counters("replay_fill");
+  endtask
+
+  // RESET OF ONE DOMAIN AFTER AN ODD NUMBER OF CSR WRITES
+  // Each reset alone follows a write whose repetition would show: an armed
+  // parity error, a flush, and table base writes.
+  task automatic reset_write();
+    int q0;
+    int q1;
+    int q2;
+    int q7;
+    int evicts;
+    logic [31:0] value;
+    longint start;
+
+    power_on();
+    set_base(20'h00088, 2'b10);
+    q0 = qp(0, 9, 0);
+    q1 = qp(1, 9, 0);
+    q2 = qp(1, 9, 1);
+    q7 = qp(7, 9, 0);
+    warm('{q0, q2, q7}, OP_SSN_ADD);
+    warm('{q1}, OP_READ);
+
+    // third write: a parity error armed for slice 1 and used
+    csr_write(CSR_ERRINJ, 32'h0000_0011);
+    tick(CSR_ACT_CYCLES);
+    update(q1, pattern(q1, 1));
+    drain();
+    expect_parity_loss(q1, 1);
+    lookup(q1, OP_SSN_ADD, 24'd1, 1);
+    drain();
+    expect_parity_loss(q1, 0);
+    csr_expect(CSR_ERRINJ, 32'h0000_0010, "ERRINJ once used");
+
+    csr_reset_alone();
+    tick(20);
+    csr_expect(CSR_ERRINJ, 32'h0000_0010, "ERRINJ after a CSR reset alone, three writes");
+    csr_expect(CSR_BASE_LO, 32'h8000_0000, "BASE_LO after a CSR reset alone");
+    csr_expect(CSR_BASE_HI, 32'h0000_0088, "BASE_HI after a CSR reset alone");
+    csr_expect(CSR_CTRL, 32'h1, "CTRL after a CSR reset alone");
+    csr_expect(CSR_ERRLOG, 32'h0000_0013, "ERRLOG after a CSR reset alone");
+    csr_expect(CSR_ERRQPN, 32'(q1), "ERRQPN after a CSR reset alone");
+    update(q2, pattern(q2, 1));
+    lookup(q2, OP_SSN_ADD, 24'd1, 0);
+    drain();
+
+    // fifth write: a flush
+    clear_error_log();
+    csr_write(CSR_CTRL, 32'h3);
+    start = cycle;
+    value = 32'h2;
+    while (value[1] && cycle - start < 5000)
+      csr_read(CSR_STATUS, value);
+    warm('{q0, q1, q2, q7}, OP_SSN_ADD);
+    tick(LAG);
+    evicts = evict_requests;
+    csr_reset_alone();
+    tick(40);
+    if (evict_requests != evicts)
+      fail($sformatf("%0d evicts after a CSR reset alone that followed a flush", evict_requests - evicts));
+    csr_expect(CSR_STATUS, 32'h1, "STATUS after a CSR reset alone that followed a flush");
+    lookup(q0, OP_SSN_ADD, 24'd1, 0);
+    lookup(q1, OP_SSN_ADD, 24'd1, 0);
+    lookup(q2, OP_SSN_ADD, 24'd1, 0);
+    lookup(q7, OP_SSN_ADD, 24'd1, 0);
+    drain();
+
+    // seventh write: a parity error armed for slice 7, then a core reset alone
+    csr_write(CSR_BASE_HI, 32'h000F_EDCB);
+    csr_write(CSR_ERRINJ, 32'h0000_0071);
+    core_reset_alone();
+    tick(20);
+    check_reset_values_after_traffic();
+    csr_expect(CSR_CTRL, 32'h1, "CTRL after a core reset alone");
+    csr_expect(CSR_ERRLOG, 32'h0, "ERRLOG after a core reset alone");
+
+    // ninth write: the table base, then a core reset alone
+    set_base(20'h00099, 2'b01);
+    lookup(q7, OP_SSN_ADD, 24'd1, 1);
+    drain();
+    update(q7, pattern(q7, 2));
+    lookup(q7, OP_SSN_ADD, 24'd1, 0);
+    drain();
+    core_reset_alone();
+    tick(20);
+    check_reset_values_after_traffic();
+    csr_expect(CSR_ERRLOG, 32'h0, "ERRLOG after a second core reset alone");
+  endtask
+
   // RUN CONTROL
   string       test_name;
+  string       order_rule;
   int          cycle_limit;
 
   initial begin
@@ -1836,6 +2380,8 @@ module qpc_tb;
     if ($value$plusargs("seed=%d", seed_value))
       seed(seed_value);
     trace = $test$plusargs("trace");
+    if ($value$plusargs("order=%s", order_rule))
+      accept_order = order_rule != "open";
     if (!$value$plusargs("cycles=%d", cycle_limit))
       cycle_limit = 60000;
     knobs_default();
@@ -1852,6 +2398,12 @@ module qpc_tb;
       "reset":    test_reset();
       "csr":      test_csr();
       "random":   test_random();
+      "snoop_hold":  test_snoop_hold();
+      "evict_cross": test_evict_cross();
+      "s4_stall":    test_s4_stall();
+      "upd_order":   test_upd_order();
+      "lkp_order":   test_lkp_order();
+      "replay_fill": test_replay_fill();
       default:    fail($sformatf("unknown test %0s", test_name));
     endcase
 

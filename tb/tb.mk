@@ -43,7 +43,22 @@ endef
 
 TB_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
-.PHONY: bench bench-build bench-run bench-tracker bench-sim bench-sim-all
+# OPEN CASES
+# These runs fail on the design as it stands and stay out of design.json until
+# it keeps them (Design review, open misses). The reference model checks
+# acceptance order per QP unless a run gives +order=open, so the runs in
+# design.json that still need the looser rule are repeated here without it.
+TB_CASE_PLUSARGS = printf '%s\n' \
+  '+test=lkp_order' \
+  '+test=evict_cross' \
+  '+test=order' \
+  '+test=evict' \
+  '+test=tracker' \
+  '+test=reset' \
+  '+test=random +seed=1' \
+  '+test=random +seed=2'
+
+.PHONY: bench bench-build bench-run bench-cases bench-tracker bench-sim bench-sim-all
 
 bench-build: $(TB_BUILD)/obj/$(TB_TOP)
 
@@ -55,6 +70,9 @@ bench: $(TB_BUILD)/obj/$(TB_TOP)
 
 bench-run: $(TB_BUILD)/obj/$(TB_TOP)
 	$(call tb_runs,$<,$(TB_BUILD)/logs,echo '$(BENCH_RUN)')
+
+bench-cases: $(TB_BUILD)/obj/$(TB_TOP)
+	$(call tb_runs,$<,$(TB_BUILD)/case_logs,$(TB_CASE_PLUSARGS))
 
 # TRACKER SIZES
 # The bench cannot override parameters, so the tracker case runs on a copy of
