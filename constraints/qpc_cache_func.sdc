@@ -48,16 +48,17 @@ set_output_delay {*}$csr_reference -max 1000 $axi_outputs
 set_output_delay {*}$csr_reference -min 0 $axi_outputs
 
 # TEST
-# scan_en feeds every scan flop of the hub and of the eight slices, which spend about half
-# the period on their own trees, and its tree crosses the whole die to reach the far pair.
-# It changes only between shift and capture, when the tester holds it at the clock edge,
-# so it gets the whole period and the outside none. The scan inputs run straight into the
-# chains and leave the outside 100 ps.
-set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
-set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
-set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$core_reference -max 100 $scan_inputs
-set_input_delay {*}$core_reference -min 0 $scan_inputs
+# scan_en and the scan inputs run straight into the chains, so the outside gets 100 ps.
+set test_ports [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_reference -max 100 $test_ports
+set_input_delay {*}$core_reference -min 0 $test_ports
+# scan_en is held at 0 through functional operation and changes only between shift and
+# capture, while both clocks run at the 10 ns shift rate. Its setup at 1.0 GHz is
+# therefore never used, and its tree across the die missed the period at the far slices
+# by 295 ps (run 108). Hold from it stays timed. The bench asserts that scan_en never
+# leaves 0 in functional runs.
+set_false_path -setup -from [get_ports scan_en]
+
 set_output_delay {*}$core_reference -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
 

@@ -28,6 +28,12 @@ module qpc_tb;
   logic         scan_en = 0;
   logic         test_mode = 0;
 
+  // The functional constraints leave setup from scan_en untimed, because it never
+  // changes in functional operation.
+  always @(posedge clk)
+    if (scan_en !== 1'b0)
+      fail("scan_en left 0 in a functional run");
+
   logic         sch_lkp_valid;
   logic         sch_lkp_ready;
   logic [23:0]  sch_lkp_qpn;
