@@ -109,10 +109,20 @@ $(TOP_PNR)/5_2_route.odb: private override THREADS = $(ROUTE_THREADS)
 $(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/5_2_route.sha
 	$(call run_logged,$(TOP_LOGS)/5_2_route.log,$(TOP_PNR_ENV) $(PNR_RUN) $(TOP_FLOW_DIR)/common/route.tcl)
 	@echo "router violations: $$(grep -c -i '^ *violation' $(TOP_PNR)/reports/5_2_route.drc)"
-	@cat $(TOP_PNR)/reports/5_2_route.slack
+
+# REPAIR ROUND
+# The nets that the router left in violation lose their wires and are routed again.
+$(TOP_PNR)/5_3_route_repair.sha: $(TOP_PNR)/5_2_route.odb FORCE
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/common/route_repair.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+
+$(TOP_PNR)/5_3_route_repair.odb: private override THREADS = $(ROUTE_THREADS)
+$(TOP_PNR)/5_3_route_repair.odb: $(TOP_PNR)/5_3_route_repair.sha
+	$(call run_logged,$(TOP_LOGS)/5_3_route_repair.log,$(TOP_PNR_ENV) $(PNR_RUN) $(TOP_FLOW_DIR)/common/route_repair.tcl)
+	@grep '^route repair' $(TOP_LOGS)/5_3_route_repair.log
+	@cat $(TOP_PNR)/reports/5_3_route_repair.slack
 
 # FILL AND FINAL DATABASE
-$(TOP_PNR)/6_final.sha: $(TOP_PNR)/5_2_route.odb FORCE
+$(TOP_PNR)/6_final.sha: $(TOP_PNR)/5_3_route_repair.odb FORCE
 	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(addprefix $(TOP_FLOW_DIR)/common/,final.tcl clock_report.tcl) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
 
 $(TOP_PNR)/6_final.odb: $(TOP_PNR)/6_final.sha
@@ -202,11 +212,11 @@ $(TOP_PNR)/3_2_groute_congestion.png: $(TOP_PNR)/3_2_groute.segments $(TOP_FLOW_
 		$(TOP_PNR)/3_2_groute.geometry $(TOP_PNR)/3_2_groute.segments $@)
 	@cat $(TOP_LOGS)/3_2_groute_congestion.log
 
-TOP_ROUTED_PICTURES := $(TOP_PNR)/5_2_route_layout.png $(TOP_PNR)/5_1_groute_congestion.png
+TOP_ROUTED_PICTURES := $(TOP_PNR)/5_3_route_repair_layout.png $(TOP_PNR)/5_1_groute_congestion.png
 
-$(TOP_PNR)/5_2_route_layout.png: $(TOP_PNR)/5_2_route.odb $(TOP_OUT)/kit.tcl $(TOP_FLOW_DIR)/common/layout_image.tcl
-	$(call run_logged,$(TOP_LOGS)/5_2_route_layout.log,QT_QPA_PLATFORM=offscreen KIT_TCL=$(TOP_OUT)/kit.tcl \
-		IMAGE_DEF=$(TOP_PNR)/5_2_route.def IMAGE_PNG=$@ openroad -exit -no_splash $(TOP_FLOW_DIR)/common/layout_image.tcl)
+$(TOP_PNR)/5_3_route_repair_layout.png: $(TOP_PNR)/5_3_route_repair.odb $(TOP_OUT)/kit.tcl $(TOP_FLOW_DIR)/common/layout_image.tcl
+	$(call run_logged,$(TOP_LOGS)/5_3_route_repair_layout.log,QT_QPA_PLATFORM=offscreen KIT_TCL=$(TOP_OUT)/kit.tcl \
+		IMAGE_DEF=$(TOP_PNR)/5_3_route_repair.def IMAGE_PNG=$@ openroad -exit -no_splash $(TOP_FLOW_DIR)/common/layout_image.tcl)
 
 $(TOP_PNR)/5_1_groute_congestion.png: $(TOP_PNR)/5_1_groute.odb $(TOP_FLOW_DIR)/common/congestion_map.tcl
 	$(call run_logged,$(TOP_LOGS)/5_1_groute_congestion.log,tclsh $(TOP_FLOW_DIR)/common/congestion_map.tcl \
@@ -228,7 +238,7 @@ top-pictures: $(TOP_PICTURES)
 top-routed-pictures: $(TOP_ROUTED_PICTURES)
 top-cts: $(TOP_PNR)/4_cts.odb
 top-route-global: $(TOP_PNR)/5_1_groute.odb
-top-route: $(TOP_PNR)/5_2_route.odb
+top-route: $(TOP_PNR)/5_3_route_repair.odb
 top-final: $(TOP_PNR)/6_final.odb
 top-gds: $(TOP_FINAL)/$(TOP_TOP).gds
 top-abstract: $(TOP_ABSTRACT)/$(TOP_TOP).lef $(foreach corner,SS TT FF,$(TOP_ABSTRACT)/$(TOP_TOP)_$(corner).lib)

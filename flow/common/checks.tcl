@@ -102,3 +102,11 @@ proc check_supplies {{floorplanning 0}} {
         }
     }
 }
+
+# Violations in a router report, counted by their type lines.
+proc drc_markers {file} {
+    set handle [open $file]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}

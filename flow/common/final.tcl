@@ -1,7 +1,10 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_common/reports.tcl
 source $flow_common/clock_report.tcl
-read_stage 5_2_route
+# A level whose route needed a repair round finishes from that stage.
+set routed_stage 5_2_route
+if {[info exists design(routed_stage)]} { set routed_stage $design(routed_stage) }
+read_stage $routed_stage
 constrain 1
 
 # FILL

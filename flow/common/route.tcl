@@ -13,5 +13,12 @@ save_stage 5_2_route
 write_def $results/5_2_route.def
 
 # ROUTED TIMING
-extract_to $results/5_2_route.spef
-report_timing_stage $reports/5_2_route
+# Extraction refuses a layout with shorts. Where the router left any, the
+# repair round of the next stage reroutes those nets and extracts.
+set violations [drc_markers $reports/5_2_route.drc]
+if {$violations} {
+    puts "route: $violations router violations left for the repair round"
+} else {
+    extract_to $results/5_2_route.spef
+    report_timing_stage $reports/5_2_route
+}

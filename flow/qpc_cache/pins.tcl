@@ -73,11 +73,11 @@ proc free_track {layer position} {
 # taking the layers in turn. The side says where the die lies: above a bottom edge, below a
 # top edge and so on. Each pin reaches inward from its edge, which on the notch is not the
 # bounding box, so the placer's own snapping to the box is not used.
-proc spread_pins {bits layers side edge from to} {
+proc spread_pins {bits layers side edge from to {inset 0.0}} {
     set step [expr {($to - $from) / double([llength $bits])}]
     set position [expr {$from + $step / 2}]
     set inward [dict get {bottom 1 left 1 top -1 right -1} $side]
-    set across [expr {$edge + $inward * $::pin_length / 2}]
+    set across [expr {$edge + $inward * ($inset + $::pin_length / 2)}]
     set index 0
     foreach bit $bits {
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
@@ -133,19 +133,24 @@ set channel_centre [expr {($slice1_right + $slice2_left) / 2}]
 spread_pins {clk csr_clk} M5 bottom 0 [expr {$channel_centre - 1}] [expr {$channel_centre + 1}]
 
 # AGENT DATA
-# Notch bottom edge, fill then writeback, straight above the hub's agent logic.
+# Notch bottom edge, fill then writeback, straight above the hub's agent logic. The router
+# takes the notch as an obstruction, so a pin that touched its edge broke the end-of-line
+# spacing there (2,342 markers in run 107). Pins on the notch stand back from it by
+# twice the widest such spacing of M4 to M7.
+set notch_inset 0.096
 set notch_middle [expr {($notch_x + $die_right) / 2}]
 spread_pins [port_bits agt_fill_*] {M5 M7} top $notch_y \
-    [expr {$notch_x + $edge_margin}] [expr {$notch_middle - $edge_margin / 2}]
+    [expr {$notch_x + $edge_margin}] [expr {$notch_middle - $edge_margin / 2}] $notch_inset
 spread_pins [port_bits agt_wb_*] {M5 M7} top $notch_y \
-    [expr {$notch_middle + $edge_margin / 2}] [expr {$die_right - $edge_margin}]
+    [expr {$notch_middle + $edge_margin / 2}] [expr {$die_right - $edge_margin}] $notch_inset
 
 # AGENT REQUESTS AND SNOOPS
 # Notch left edge, from its lower end up, so the wires turn down the margin beside slice 5.
 set agent_bits [port_bits agt_req_* agt_snp_* agt_srsp_*]
 set agent_pitch 0.192
 spread_pins $agent_bits {M4 M6} right $notch_x \
-    [expr {$notch_y + $edge_margin}] [expr {$notch_y + $edge_margin + [llength $agent_bits] * $agent_pitch}]
+    [expr {$notch_y + $edge_margin}] [expr {$notch_y + $edge_margin + [llength $agent_bits] * $agent_pitch}] \
+    $notch_inset
 
 # CSR, RESETS AND SCAN
 # Left edge, across the band only, so that they end at the band's left end.

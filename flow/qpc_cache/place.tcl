@@ -4,7 +4,7 @@ read_stage 2_floorplan
 constrain
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $design(place_density)
+global_placement -timing_driven -density $design(place_density) {*}$design(place_options)
 
 # SCAN CHAINS
 source $flow_common/scan_stitch.tcl

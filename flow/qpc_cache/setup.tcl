@@ -32,7 +32,8 @@ set design(scan_exempt) {DFFASRHQN*}   ;# the reset synchronizers, bypassed in t
 set design(synchronizer_pattern) {*u_sync*}
 
 # PLACEMENT
-set design(place_density) 0.45
+set design(place_density) 0.40            ;# 0.45 overflowed the left half at global route (run 109)
+set design(place_options) {}
 set design(port_buffer) BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
@@ -44,7 +45,8 @@ set design(hold_margin) 10              ;# ps at FF
 set design(sram_clock_pin) clk          ;# the slices' clock pin, reported with the tree
 
 # ROUTING AND FILL
-set design(route_time_limit) 5400       ;# s
+set design(route_time_limit) 2400       ;# s, after which the repair round takes over
+set design(routed_stage) 5_3_route_repair
 set design(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # SLICE VIEWS

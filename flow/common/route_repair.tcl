@@ -1,0 +1,41 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_common/reports.tcl
+read_stage 5_2_route
+constrain 1
+
+# NETS IN VIOLATION
+# Every signal net that the router's last report names loses its wires and
+# is routed again from new guides. Supply nets and the obstructions of
+# blocks are left as they stand.
+set block [ord::get_db_block]
+set handle [open $reports/5_2_route.drc]
+set names {}
+foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { lappend names $name }
+    }
+}
+close $handle
+set names [lsort -unique $names]
+puts "route repair: [llength $names] nets to reroute"
+
+global_route -start_incremental
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { flow_error "route repair: no net $name" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $reports/5_3_route_repair.congestion
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_3_route_repair.drc -droute_time_limit $design(route_time_limit) -verbose 1
+check_antennas -report_file $reports/5_3_route_repair.antenna
+save_stage 5_3_route_repair
+write_def $results/5_3_route_repair.def
+
+set violations [drc_markers $reports/5_3_route_repair.drc]
+if {$violations} { flow_error "route repair: $violations router violations left" }
+extract_to $results/5_3_route_repair.spef
+report_timing_stage $reports/5_3_route_repair
