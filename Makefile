@@ -33,6 +33,16 @@ ci-early-slice:
 ci-early-top: top-synth
 	$(SIGNOFF) run $(TOP_CONFIG_TOML) --early $(TOP_NETLIST) --out build/ci/early_top
 
+# WHOLE SIGN-OFF
+# Every level from a clean checkout to GDS and its views, the sign-off command on each,
+# and the project's own checks. Each step runs whatever the last one failed on, and the
+# target fails at the end if any step failed.
+SIGNOFF_STEPS := slice-views slice-signoff slice-own-checks slice-layer-rc scan-shift-slice scan-shift-broken \
+	top-views top-signoff top-own-checks top-layer-rc scan-shift-top flat-timing reset-x reset-x-broken
+
+signoff:
+	checks/ci.sh $(SIGNOFF_STEPS)
+
 CI_STEPS := ci-function-slice ci-function-top ci-slice-place ci-slice-equiv ci-early-slice ci-early-top
 
 ci:
@@ -40,8 +50,9 @@ ci:
 
 help:
 	@echo "make ci            what CI runs: function checks, slice flow through global placement, equivalence, early checks"
+	@echo "make signoff       every level to GDS, the sign-off command and the project's own checks"
 	@echo "make slice-groute  slice through global route; make top-groute likewise for the top"
 	@echo "make bench         every bench run in the bench simulator outside sign-off"
 	@echo "make model         the protocol models (needs the Debian package rumur)"
 
-.PHONY: ci ci-function-slice ci-function-top ci-early-slice ci-early-top help
+.PHONY: signoff ci ci-function-slice ci-function-top ci-early-slice ci-early-top help
