@@ -16,12 +16,12 @@ SLICE_CONFIG_TOML := signoff/qpc_slice.toml
 TOP_CONFIG_TOML := signoff/qpc_cache.toml
 
 # FUNCTION CHECKS
-# Lock, design, bench and mutants of each level, each in a folder of its own.
+# Lock, design, bench, mutants and coverage of each level, each in a folder of its own.
 ci-function-slice:
-	$(SIGNOFF) run $(SLICE_CONFIG_TOML) --only lock,design,bench,mutants --out build/ci/signoff_slice
+	$(SIGNOFF) run $(SLICE_CONFIG_TOML) --only lock,design,bench,mutants,coverage --out build/ci/signoff_slice
 
 ci-function-top:
-	$(SIGNOFF) run $(TOP_CONFIG_TOML) --only lock,design,bench,mutants --out build/ci/signoff_top
+	$(SIGNOFF) run $(TOP_CONFIG_TOML) --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
 
 # EARLY CHECKS
 # Constraints and taps of the slice on the DEF that the CI flow placed, and

@@ -1030,6 +1030,8 @@ module qpc_tb;
   // All ways of one set pending, then updates every cycle and lookups to
   // further lines of that set, which all go to the replay queue.
   task automatic replay_pressure(int slice);
+    longint start;
+
     hold_fills = 1;
     for (int w = 0; w < 4; w++)
       lookup(qp(slice, 50, w), OP_SSN_ADD, 24'd1, 1);
@@ -1058,6 +1060,22 @@ module qpc_tb;
     drain();
     for (int t = 0; t < 8; t++)
       lookup(qp(slice, 51, t), OP_READ);
+    drain();
+
+    // replay_room: tracker full and two lookups already replayed, then an update and
+    // two lookups offered together, which all replay without overrunning the queue
+    hold_fills = 1;
+    for (int set = 52; set < 64; set++)
+      lookup(qp(slice, set, 1), OP_READ, 0, 1);
+    lookup(qp(slice, 52, 2), OP_READ, 0, 1);
+    lookup(qp(slice, 53, 2), OP_READ, 0, 1);
+    tick(40);
+    start = cycle + 4;
+    update(qp(slice, 54, 2), pattern(qp(slice, 54, 2), 1), start);
+    lookup(qp(slice, 55, 2), OP_READ, 0, 1, start);
+    lookup(qp(slice, 56, 2), OP_READ, 0, 1, start);
+    tick(60);
+    hold_fills = 0;
     drain();
   endtask
 
@@ -1354,6 +1372,7 @@ module qpc_tb;
   task automatic test_reset();
     logic [31:0] value;
     longint      taken;
+    longint      sent_at;
     int          dirty_q;
     int          snooped_q;
     axi_cmd_t    c;
@@ -1440,6 +1459,36 @@ module qpc_tb;
     csr_expect(CSR_CTRL, 32'h1, "CTRL after CSR resets");
     csr_expect(CSR_ERRINJ, 32'h0000_0060, "ERRINJ written after CSR resets");
     check_counters("after CSR resets");
+
+    // test_mode_csr_reset: in test mode the CSR reset follows its pin, so the port
+    // answers soon after csr_rst_n rises
+    info("case test_mode_csr_reset");
+    test_mode = 1;
+    tick(4);
+    csr_rst_n = 0;
+    csr_assert_at = cycle;
+    tick(10);
+    while (csr_clk !== 1'b1)
+      tick();
+    csr_rst_n = 1;
+    c.write = 0;
+    c.addr = CSR_CTRL;
+    c.resp_wait = 0;
+    axi_queue.push_back(c);
+    sent_at = cycle;
+    while (axi_results.size() == 0 && cycle - sent_at < 40)
+      tick();
+    if (axi_results.size() == 0)
+      fail("no CSR response within 40 cycles of csr_rst_n rising in test mode");
+    test_mode = 0;
+    while (axi_results.size() == 0)
+      tick();
+    begin
+      axi_res_t r;
+      r = axi_results.pop_front();
+      if (r.aborted || r.data != 32'h1)
+        fail($sformatf("CTRL read in test mode returned %08h%0s", r.data, r.aborted ? " (aborted)" : ""));
+    end
 
     // core reset alone with misses outstanding
     dirty_q = traffic_qpns[0];
@@ -1546,14 +1595,55 @@ module qpc_tb;
   endtask
 
   // REGISTERS, FLUSH AND ERRORS
+  // Flush, offer lookups to the given lines while it runs, and check that
+  // lookups stay held off until every line owned before it has been given up.
+  task automatic flush_and_check(int probes[$]);
+    logic [31:0] value;
+    longint      start;
+
+    csr_write(CSR_CTRL, 32'h3);
+    start = csr_done_at;
+    flush_start = start;
+    flush_ready_at = -1;
+    while (cycle < start + CSR_ACT_CYCLES)
+      tick();
+    flush_watch = 1;
+    foreach (probes[i])
+      lookup(probes[i], OP_READ, 0, 1);
+
+    // A read shows the status of at most four cycles before its response.
+    value = 32'h2;
+    while (value[1]) begin
+      csr_read(CSR_STATUS, value);
+      if (value[1] && flush_ready_at >= 0 && csr_done_at - 4 > flush_ready_at + 2)
+        fail("lookup ready rose while STATUS still shows the flush busy");
+      if (cycle - start > 5000) begin
+        fail("flush still busy after 5000 cycles");
+        break;
+      end
+    end
+    while (flush_ready_at < 0 && cycle - start < 5000)
+      tick();
+    flush_watch = 0;
+    hold_fills = 0;
+    drain();
+    csr_expect(CSR_CTRL, 32'h1, "CTRL after flush");
+    foreach (entries[k])
+      if (entries[k].held && entries[k].ok_fill_at < start)
+        fail($sformatf("QP %06h still owned by the device after the flush", k));
+  endtask
+
   task automatic test_csr();
     logic [31:0] value;
     int          lines[$];
+    int          dirty[$];
     int          q;
     int          qe;
     int          qr;
+    int          qy;
     int          q0;
-    longint      start;
+    int          hits[$];
+    longint      t;
 
     power_on();
     check_reset_values("reset value");
@@ -1628,36 +1718,19 @@ module qpc_tb;
     for (int s = 0; s < 8; s++)
       lookup(qp(s, 20, 1), OP_SSN_ADD, 24'd1, 1);
     tick(30);
-    csr_write(CSR_CTRL, 32'h3);
-    start = csr_done_at;
-    flush_start = start;
-    flush_ready_at = -1;
-    while (cycle < start + CSR_ACT_CYCLES)
-      tick();
-    flush_watch = 1;
-    foreach (lines[i])
-      lookup(lines[i], OP_READ, 0, 1);
+    flush_and_check(lines);
 
-    // A read shows the status of at most four cycles before its response.
-    value = 32'h2;
-    while (value[1]) begin
-      csr_read(CSR_STATUS, value);
-      if (value[1] && flush_ready_at >= 0 && csr_done_at - 4 > flush_ready_at + 2)
-        fail("lookup ready rose while STATUS still shows the flush busy");
-      if (cycle - start > 5000) begin
-        fail("flush still busy after 5000 cycles");
-        break;
-      end
-    end
-    while (flush_ready_at < 0 && cycle - start < 5000)
-      tick();
-    flush_watch = 0;
-    hold_fills = 0;
-    drain();
-    csr_expect(CSR_CTRL, 32'h1, "CTRL after flush");
-    foreach (entries[k])
-      if (entries[k].held && entries[k].ok_fill_at < start)
-        fail($sformatf("QP %06h still owned by the device after the flush", k));
+    // flush_last_way: slice 0 finishes last, delayed by the writebacks of its dirty
+    // lines, and its last way holds a line that must be given up before lookups resume
+    info("case flush_last_way");
+    lines.delete();
+    for (int w = 0; w < 4; w++)
+      lines.push_back(qp(0, 63, w));
+    warm(lines, OP_READ);
+    for (int set = 0; set < 12; set++)
+      dirty.push_back(qp(0, set, 5));
+    warm(dirty, OP_SSN_ADD);
+    flush_and_check({lines, dirty});
     check_counters("after flush");
 
     // tag parity error injected in each slice, the first one kept in the log
@@ -1748,8 +1821,72 @@ module qpc_tb;
     clear_error_log();
     csr_expect(CSR_ERRLOG, 32'h0000_0000, "ERRLOG cleared");
 
+    // refetch_error_entries: a refetch fill with error on each entry a snoop can take
+    // in slice 0. The next round's snoop finds the line owned only if it was refetched.
+    info("case refetch_error_entries");
+    qr = qp(0, 60, 0);
+    lookup(qr, OP_SSN_ADD, 24'd1, 1);
+    drain();
+    for (int k = 0; k < 12; k++) begin
+      hold_fills = 1;
+      for (int i = 0; i < k; i++)
+        lookup(qp(0, 41 + i, k), OP_READ, 0, 1);
+      while (lookup_queue.size() != 0)
+        tick();
+      tick(20);
+      snoop(qr, 1);
+      fail_next_fill(qr);
+      tick(20);
+      hold_fills = 0;
+      t = cycle;
+      while (!entry(qr).held && cycle - t < 2000)
+        tick();
+      drain();
+    end
+    snoop(qr, 1);
+    drain();
+    csr_expect(CSR_ERRLOG, 32'h0000_0005, "ERRLOG after refetch fill errors in slice 0");
+    csr_expect(CSR_ERRQPN, 32'(qr), "ERRQPN after refetch fill errors in slice 0");
+    clear_error_log();
+
+    // error_release_stall: a fill error drops an update waiting in slice 0 while every
+    // slice wants the return stream. The next update to slice 0 comes a cycle later in
+    // each round and must still take effect.
+    info("case error_release_stall");
+    qe = qp(0, 34, 1);
+    qy = qp(0, 35, 0);
+    for (int set = 36; set < 40; set++)
+      hits.push_back(qp(0, set, 0));
+    warm({qy, hits}, OP_SSN_ADD);
+    for (int round = 0; round < 16; round++) begin
+      hold_fills = 1;
+      hold_fill_qpn = qe;
+      for (int s = 1; s < 8; s++)
+        for (int i = 0; i < 10; i++)
+          lookup(qp(s, 44 + round % 4, 2 + round), OP_READ, 0, 1);
+      fail_next_fill(qe);
+      update(qe, pattern(qe, round));
+      while (lookup_queue.size() != 0 || update_queue.size() != 0)
+        tick();
+      tick(30);
+      hold_fills = 0;
+      for (int i = 0; i < 48; i++)
+        lookup(hits[i % 4], OP_READ, 0, 0);
+      tick(8);
+      hold_fill_qpn = -1;
+      update(qy, pattern(qy, 50 + round), cycle + round);
+      drain();
+      lookup(qy, OP_READ, 0, 0);
+      drain();
+      if (round == 0) begin
+        csr_expect(CSR_ERRLOG, 32'h0000_0005, "ERRLOG after a fill error in slice 0");
+        csr_expect(CSR_ERRQPN, 32'(qe), "ERRQPN after a fill error");
+      end
+    end
+    clear_error_log();
+
     check_counters("csr");
-    info("csr: every register, strobes, enable, flush, parity injection in two slices, fill errors for a miss and a refetch");
+    info("csr: every register, strobes, enable, flushes, parity injection in every slice, fill errors for misses and refetches");
   endtask
 
   // RANDOM TRAFFIC
