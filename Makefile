@@ -10,6 +10,7 @@ include tb/tb.mk
 include model/model.mk
 include checks/checks.mk
 include checks/timing.mk
+include checks/top_check.mk
 
 SIGNOFF := signoff
 SLICE_CONFIG_TOML := signoff/qpc_slice.toml
@@ -43,7 +44,20 @@ SIGNOFF_STEPS := slice-views slice-signoff slice-own-checks slice-layer-rc scan-
 signoff:
 	checks/ci.sh $(SIGNOFF_STEPS)
 
-CI_STEPS := ci-function-slice ci-function-top ci-slice-place ci-slice-equiv ci-early-slice ci-early-top
+# TOP PLACEMENT
+# The top from a clean folder through placement with its scan chains, and the floorplan
+# and scan check on the placed DEF. The slices enter as views of the slice that the CI
+# flow placed, which have the routed slice's outline and pins.
+TOP_CI := build/top/ci
+
+ci-top-place:
+	@test -f $(SLICE_CI_DEF) || $(MAKE) --no-print-directory ci-slice-place
+	@rm -rf $(TOP_CI)
+	@$(MAKE) --no-print-directory SLICE_OUT=$(SLICE_CI) THREADS=$(THREADS) slice-abstract-placed
+	@$(MAKE) --no-print-directory TOP_OUT=$(TOP_CI) TOP_SLICE_VIEWS=$(SLICE_CI)/abstract_placed THREADS=$(THREADS) \
+		top-place top-check
+
+CI_STEPS := ci-function-slice ci-function-top ci-slice-place ci-slice-equiv ci-early-slice ci-early-top ci-top-place
 
 ci:
 	checks/ci.sh $(CI_STEPS)
@@ -55,4 +69,4 @@ help:
 	@echo "make bench         every bench run in the bench simulator outside sign-off"
 	@echo "make model         the protocol models (needs the Debian package rumur)"
 
-.PHONY: signoff ci ci-function-slice ci-function-top ci-early-slice ci-early-top help
+.PHONY: signoff ci ci-top-place ci-function-slice ci-function-top ci-early-slice ci-early-top help

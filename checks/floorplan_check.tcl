@@ -224,6 +224,8 @@ check pin_sides {
 check routing_layers {
     set top [layer_level $target(max_layer)]
     set faults {}
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
     foreach net [$block getNets] {
         foreach swire [$net getSWires] {
             foreach sbox [$swire getWires] {
@@ -234,9 +236,11 @@ check routing_layers {
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            foreach {layer_name} [lsort -unique [lmap shape [$wire getShapes] {
-                if {[$shape isVia]} continue; [$shape getTechLayer] getName }]] {
-                if {[layer_level $layer_name] > $top} { lappend faults "[$net getName] on $layer_name" }
+            $shapes begin $wire
+            while {[$shapes next $shape]} {
+                if {[$shape isVia]} continue
+                set layer [$shape getTechLayer]
+                if {[$layer getRoutingLevel] > $top} { lappend faults "[$net getName] on [$layer getName]"; break }
             }
         }
     }

@@ -2,13 +2,14 @@
 import re
 import sys
 
-if len(sys.argv) != 3:
-    sys.exit("usage: slvt_share.py NETLIST LIMIT_PERCENT")
+if len(sys.argv) < 3:
+    sys.exit("usage: slvt_share.py NETLIST LIMIT_PERCENT [BLOCK ...]")
 netlist, limit = sys.argv[1], float(sys.argv[2])
+blocks = set(sys.argv[3:])
 
 # CELL COUNT
 # Standard cells only: fill and tap cells carry no logic, and the SRAMs
-# have no flavour.
+# and the hardened blocks named on the command line have no flavour.
 physical = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
 instance = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 counts = {"L": 0, "SL": 0, "R": 0}
@@ -22,7 +23,7 @@ try:
             cell = match.group(1)
             flavour = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
             if flavour is None:
-                if cell.startswith("fakeram"):
+                if cell.startswith("fakeram") or cell in blocks:
                     macros += 1
                     continue
                 sys.exit(f"FAIL slvt_share: {netlist}: cell {cell} has no known flavour")
@@ -38,5 +39,5 @@ if total == 0:
 share = 100.0 * counts["SL"] / total
 verdict = "PASS" if share <= limit else "FAIL"
 print(f"{verdict} slvt_share: {share:.1f}% SLVT ({counts['SL']} of {total} cells, "
-      f"LVT {counts['L']}, RVT {counts['R']}, {macros} SRAMs), limit {limit:g}%")
+      f"LVT {counts['L']}, RVT {counts['R']}, {macros} macros), limit {limit:g}%")
 sys.exit(verdict != "PASS")

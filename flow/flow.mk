@@ -173,6 +173,20 @@ $(SLICE_ABSTRACT)/$(SLICE_TOP)_%.lib: $(SLICE_PNR)/6_final.odb $(FLOW_DIR)/commo
 	$(call run_logged,$(SLICE_LOGS)/abstract_$*.log,$(SLICE_PNR_ENV) CORNERS=$* ABSTRACT_STAGE=6_final \
 		ABSTRACT_SPEF=$(SLICE_PNR)/6_final.spef ABSTRACT_DIR=$(SLICE_ABSTRACT) $(PNR_RUN) $(FLOW_DIR)/common/abstract.tcl)
 
+# PLACED ABSTRACT
+# The same views from the placed slice, with estimated wires, so that the top can be
+# placed before the slice is routed (CI does so). Timing read from them is an estimate.
+SLICE_PLACED_ABSTRACT = $(SLICE_OUT)/abstract_placed
+
+slice-abstract-placed: $(SLICE_PNR)/3_1_gplace.odb $(FLOW_DIR)/common/abstract.tcl
+	$(call run_logged,$(SLICE_LOGS)/abstract_placed_lef.log,$(SLICE_PNR_ENV) CORNERS=SS ABSTRACT_STAGE=3_1_gplace \
+		ABSTRACT_DIR=$(SLICE_PLACED_ABSTRACT) ABSTRACT_LEF=1 $(PNR_RUN) $(FLOW_DIR)/common/abstract.tcl)
+	@for corner in $(SLICE_VIEW_CORNERS); do \
+		$(SLICE_PNR_ENV) CORNERS=$$corner ABSTRACT_STAGE=3_1_gplace ABSTRACT_DIR=$(SLICE_PLACED_ABSTRACT) \
+			$(PNR_RUN) $(FLOW_DIR)/common/abstract.tcl > $(SLICE_LOGS)/abstract_placed_$$corner.log 2>&1 \
+			|| { tail -n 20 $(SLICE_LOGS)/abstract_placed_$$corner.log; exit 1; }; \
+	done
+
 # PICTURES
 # The router draws none: the layout comes from openroad on the routed DEF
 # before fill, the congestion map from the router's own global routes.
@@ -294,5 +308,5 @@ ci-slice-equiv:
 
 .PHONY: FORCE slice-synth slice-floorplan slice-gplace slice-place slice-cts slice-groute slice-route slice-final \
 	slice-gds slice-views slice-pictures slice-abstract slice-signoff slice-signoff-only slice-check slice-equiv \
-	slice-slvt slice-stage-margin slice-clock-check slice-own-checks \
+	slice-slvt slice-stage-margin slice-clock-check slice-own-checks slice-abstract-placed \
 	ci-slice-place ci-slice-equiv

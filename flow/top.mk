@@ -175,7 +175,7 @@ TOP_CHECK_REPORTS ?= $(TOP_PNR)/reports
 TOP_OWN_LOG = $(TOP_OUT)/checks/own_checks.log
 
 top-slvt:
-	@python3 checks/slvt_share.py $(TOP_FINAL)/$(TOP_TOP).v 28
+	@python3 checks/slvt_share.py $(TOP_FINAL)/$(TOP_TOP).v 28 qpc_slice
 
 top-stage-margin:
 	@python3 checks/stage_margin.py $(TOP_CHECK_REPORTS) $(TOP_SIGNOFF_REPORT) $(TOP_FINAL)/$(TOP_TOP).def 50
