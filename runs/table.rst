@@ -23,6 +23,8 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 010  tracker-entries           synthesis      --          --        not run     not run       --     22,097  3,070.4
 011  slice-14-entries          sign-off       +50.9       0         +8.8        0 (1,129)     0      29,504  4,371 (55.21%)
 012  slice-grid-ir             sign-off       +62.7       0         +8.9        0 (1,900)     0      30,117  4,402 (55.34%)
+013  layer-rc-flat-timing      own checks     --          --        --          --            --     --      --
+014  slice-freeze-outline      floorplan      --          --        not run     not run       --     22,103  3,823.6
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 
 Overflow is the router's final figure, with that of its first routes in
@@ -31,7 +33,9 @@ sign-off the deck's count beyond the stock markers. Runs 009, 011 and 012 give
 the sign-off command's own extracted figures. Runs 001 to 005 used one
 revision of the RTL (21,968 cells after synthesis), runs 006 to 009 a later
 one (23,203 cells) with the floorplan of run 003, and run 011 the tracker
-at 14 entries (22,097 cells), as does run 012. The worst path of run 006
+at 14 entries (22,097 cells), as does run 012. Run 014 synthesized the
+frozen RTL and laid out its floorplan only; its area is cell area after the
+scan swap. The worst path of run 006
 at placement was +52.2 ps.
 
 Top (qpc_cache)
@@ -52,6 +56,11 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 104  top-band-77               global route   -182.1      -1,348    -5.4        0                   --     46,663  6,358
 105  top-column-merges         global route   -189.0      -942      -5.4        0 (29,897)          --     48,798  6,873
 106  top-reset-gating          global route   +7.5        0         -5.5        0 (27,505)          --     49,213  6,867
+107  top-first-route           detailed route -167.9      -18,710   +10.0       0                   2,728  68,680  9,408
+108  top-routed                sign-off       -153.0      -5,171    +2.9        0                   0      72,314  9,654
+109  top-scan-en-exception     global route   -156.7      -61,640   +10.0       4,857 nets across   --     --      --
+                                                                                5,160 tracks
+110  top-density-40            repair round   -70.5       -1,428    +10.0       0                   1,750  70,196  9,584
 ===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
 
 Runs 102 to 104 used the hub as it stood before commit e6d5b8a, and run
@@ -60,3 +69,10 @@ band was 52.4 um in run 103 and 76.7 um in runs 104 and 105. In runs 104
 and 105 every failing endpoint is an AXI4-Lite output released by a
 core-clock register. Run 106 used the port gating of commit 58a5632; its
 placement meets, and its global-route figure is -154.6 ps (TNS -3,389 ps).
+
+From run 107 on, the clock tree is built and the hold figure is at FF after
+hold repair. Runs 107 and 109 give the figure after the tree (109 never
+routed), run 110 the global-route figure, and run 108 the extracted final
+figure with the constraints of commit 9ded478. DRC is the router's count
+after detailed routing (run 110: after the repair round). Runs 107 to 110
+used the RTL of commit 92dd517 and the slice views of run 012.
