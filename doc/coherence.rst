@@ -430,3 +430,8 @@ Decisions
   We replay a write at S2 while another way has a write in flight. At the
   slice's share of the load (one lookup in eight, one update in 32) this
   costs little.
+* The models let an operation skip its array read, and so they need the
+  buffer hold (R1) and the rule of one written way at a time. The RTL never
+  skips a read, and its write buffer writes each line to the array in the
+  next cycle in which the pipeline advances, so it needs neither rule and
+  has neither. The pipeline model has not been run in that form.

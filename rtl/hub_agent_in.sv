@@ -61,8 +61,9 @@ module hub_agent_in (
   logic        snoop_in_table;
   logic [2:0]  snoop_slice;
 
+  // Accept on the ready register, because the reset pin must reach only the port copy
   assign agt_snp_ready = snoop_ready & port_enable;
-  assign snoop_accept = agt_snp_valid & agt_snp_ready;
+  assign snoop_accept = agt_snp_valid & snoop_ready;
 
   clock_gate u_gate_snoop (
     .clk     (clk),
@@ -106,7 +107,7 @@ module hub_agent_in (
   logic         update_go;
 
   assign agt_fill_ready = fill_ready & port_enable;
-  assign fill_accept = agt_fill_valid & agt_fill_ready;
+  assign fill_accept = agt_fill_valid & fill_ready;
   assign fill_valid_next = (fill_valid & ~fill_go) | fill_accept;
   assign fill_slice = fill_id[7:5];
 

@@ -235,7 +235,7 @@ module hub_agent_out (
     logic       request_leaves;
     logic       request_out_stays;
 
-    assign request_leaves = agt_req_valid & agt_req_ready & (request_out_slice == 3'(s));
+    assign request_leaves = request_out_valid & agt_req_ready & (request_out_slice == 3'(s));
     assign request_out_stays = (request_out_load & request_win[s])
                              | (request_out_valid & ~agt_req_ready & (request_out_slice == 3'(s)));
 

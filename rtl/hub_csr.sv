@@ -84,7 +84,7 @@ module hub_csr (
   logic        r_valid_next;
   logic        issue;
   logic        read_load;
-  logic        write_toggle;
+  logic        write_strobe;
   logic [31:0] read_word;
   logic        aw_gclk;
   logic        w_gclk;
@@ -101,11 +101,12 @@ module hub_csr (
   assign axi_bresp = 2'b00;
   assign axi_rresp = 2'b00;
 
-  assign aw_accept = axi_awvalid & axi_awready;
-  assign w_accept = axi_wvalid & axi_wready;
-  assign ar_accept = axi_arvalid & axi_arready;
+  // Accept on the ready registers, because the reset pins must reach only the port copies
+  assign aw_accept = axi_awvalid & aw_ready;
+  assign w_accept = axi_wvalid & w_ready;
+  assign ar_accept = axi_arvalid & ar_ready;
 
-  // A write issues once address and data are both held, and the core picks it up from the toggle
+  // A write issues once address and data are both held, and the core picks it up from the strobe
   assign issue = aw_held & w_held & ~b_valid;
   assign read_load = ar_held & ~r_valid;
 
@@ -175,7 +176,7 @@ module hub_csr (
       aw_ready <= 1'b0;
       w_ready <= 1'b0;
       ar_ready <= 1'b0;
-      write_toggle <= 1'b0;
+      write_strobe <= 1'b0;
     end else begin
       aw_held <= aw_held_next;
       w_held <= w_held_next;
@@ -185,7 +186,7 @@ module hub_csr (
       aw_ready <= axi_ok & ~aw_held_next & ~b_valid_next;
       w_ready <= axi_ok & ~w_held_next & ~b_valid_next;
       ar_ready <= axi_ok & ~ar_held_next & ~r_valid_next;
-      write_toggle <= write_toggle ^ issue;
+      write_strobe <= issue;
     end
   end
 
@@ -212,15 +213,16 @@ module hub_csr (
   assign axi_ok = core_ready;
 
   // WRITE STROBE
-  // A CSR reset returns the toggle to 0, so the core follows it without acting while
-  // either domain is in reset.
+  // The strobe is high for one csr_clk cycle and the core acts on its rising edge only.
+  // A toggle would not do, because a reset of either domain alone could make an edge
+  // that no write caused. The copy has no reset, so a reset can only end a strobe.
   logic write_seen;
   logic write_now;
 
-  assign write_now = (write_toggle != write_seen) & ~reset & ~csr_reset;
+  assign write_now = write_strobe & ~write_seen & ~reset & ~csr_reset;
 
   always_ff @(posedge clk) begin
-    write_seen <= write_toggle;
+    write_seen <= write_strobe;
   end
 
   logic write_ctrl;

@@ -49,8 +49,9 @@ module hub_lookup (
   logic                  in_gclk;
   logic [ENTRY_BITS-1:0] in_word;
 
+  // Accept on the ready register, because the reset pin must reach only the port copy
   assign sch_lkp_ready = lookup_ready & port_enable;
-  assign lookup_accept = sch_lkp_valid & sch_lkp_ready;
+  assign lookup_accept = sch_lkp_valid & lookup_ready;
 
   clock_gate u_gate_in (
     .clk     (clk),
@@ -77,14 +78,22 @@ module hub_lookup (
   assign in_word = {in_qpn[23:3], in_op, in_arg, in_tag};
 
   // UPDATE INPUT REGISTER
-  logic update_ready;
-  logic update_accept;
-  logic update_valid_next;
-  logic upd_gclk;
+  logic       update_ready;
+  logic       update_accept;
+  logic       update_held;
+  logic       update_new;        // first cycle in the input register
+  logic       update_valid_next;
+  logic       upd_gclk;
+  logic [7:0] update_here;
+  logic [7:0] update_behind;
 
   assign sch_upd_ready = update_ready & port_enable;
-  assign update_accept = sch_upd_valid & sch_upd_ready;
-  assign update_valid_next = (upd_valid & ~upd_take) | update_accept;
+  assign update_accept = sch_upd_valid & update_ready;
+  assign update_valid_next = (update_held & ~upd_take) | update_accept;
+
+  // The update goes to the write stream only once every lookup for its slice that was
+  // accepted before it has left for the slice.
+  assign upd_valid = update_held & ~(|update_behind);
 
   clock_gate u_gate_upd (
     .clk     (clk),
@@ -101,19 +110,33 @@ module hub_lookup (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      upd_valid <= 1'b0;
+      update_held <= 1'b0;
+      update_new <= 1'b0;
       update_ready <= 1'b0;
     end else begin
-      upd_valid <= update_valid_next;
+      update_held <= update_valid_next;
+      update_new <= update_accept;
       update_ready <= accept_enable & ~update_valid_next;
     end
   end
+
+  for (genvar s = 0; s < 8; s++) begin : g_update_here
+    assign update_here[s] = update_held & (upd_qpn[2:0] == 3'(s));
+  end
+
+  // A lookup is marked as it enters its queue if it is on the QP of the held update.
+  // Only the marks of lookups younger than the update are ever used.
+  logic in_same;
+
+  assign in_same = in_qpn[23:3] == upd_qpn[23:3];
 
   // PER-SLICE QUEUES
   logic [7:0] room;
 
   for (genvar s = 0; s < 8; s++) begin : g_queue
     logic [ENTRY_BITS-1:0]            entry [DEPTH];
+    logic [DEPTH-1:0]                 entry_same;
+    logic                             head_same;
     logic [1:0]                       read_ptr;
     logic [1:0]                       write_ptr;
     logic [2:0]                       count;
@@ -128,14 +151,41 @@ module hub_lookup (
     logic                             load;
     logic                             pop;
     logic                             push;
+    logic [2:0]                       older;      // lookups here accepted before the update
+    logic                             head_older;
 
     assign queued = count != 3'd0;
     assign in_here = in_valid & (in_qpn[2:0] == 3'(s));
 
-    // An update to this slice accepted before the lookup, or with it, is taken by the
-    // slice first. A lookup already in the output register is older than any update
-    // still held here, so the hold applies to loading only.
-    assign held = upd_valid & (upd_qpn[2:0] == 3'(s));
+    // Order against the held update
+    // In the update's first cycle every queued lookup is older than it and the one in the
+    // input register is not. From then on the older ones are counted out as the slice
+    // takes them, and the output register always holds the oldest.
+    always_comb begin
+      if (update_new)
+        head_older = queued;
+      else if (out_valid)
+        head_older = older[2] | older[1];
+      else
+        head_older = older != 3'd0;
+    end
+
+    assign update_behind[s] = update_here[s] & (update_new ? (queued | out_valid) : (older != 3'd0));
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        older <= 3'd0;
+      else if (update_new & update_here[s])
+        older <= count + 3'(out_valid & ~take);
+      else if (take & (older != 3'd0))
+        older <= older - 3'd1;
+    end
+
+    // A lookup on the QP of the held update and accepted after it, or with it, waits
+    // until the slice has taken the update. Lookups on other QPs go ahead once queued.
+    // The input register is held regardless, so that the QP compare stays off the load path.
+    assign head_same = ~queued | entry_same[read_ptr];
+    assign held = update_here[s] & ~head_older & head_same;
 
     // Slice output register
     // Loaded from the head of the queue, or from the input register when the queue is
@@ -191,6 +241,7 @@ module hub_lookup (
 
       always_ff @(posedge entry_gclk) begin
         value <= in_word;
+        entry_same[e] <= in_same;
       end
 
       assign entry[e] = value;

@@ -120,6 +120,10 @@ module qpc_cache (
   // the reset register of the unit behind them. Each unit has its own copy so
   // that the gate sits by its pins, and the AXI4-Lite port takes only csr_clk
   // registers, because a clk register there leaves no time inside its budget.
+  // These enables gate only the port copies. The units accept, gate clocks and
+  // count on their ungated ready and valid registers, and the pins reach no flop
+  // or clock gate but the synchronizers. A transfer taken inside in the cycle
+  // before the unit's reset register rises is cleared by that register.
   assign lookup_port_enable = rst_n & ~lookup_reset;
   assign return_port_enable = rst_n & ~return_reset;
   assign agent_in_port_enable = rst_n & ~agent_in_reset;

@@ -269,6 +269,7 @@ module qpc_slice
     .snp_sid              (snp_sid),
     .snoop_accepted       (snoop_accepted),
     .update_ready         (holding_valid && !holding_issued),
+    .update_arrive        (update_accept),
     .update_qpn           (holding_qpn),
     .update_taken         (update_taken),
     .update_release       (update_release),

@@ -27,6 +27,7 @@ module slice_rmw
 
   // UPDATE HOLDING REGISTER
   input  logic         update_ready,       // holds an update not yet issued
+  input  logic         update_arrive,      // update taken from the write stream this cycle
   input  logic [23:0]  update_qpn,
   output logic         update_taken,
   output logic         update_release,
@@ -142,6 +143,9 @@ module slice_rmw
   op_t         lookup_candidate;
   logic        lookup_issued;
 
+  logic        lookup_first;      // the held lookup was taken before the held update
+  logic        skid_next;
+
   logic        snoop_skid;
   op_t         snoop_held;
   op_t         snoop_port;
@@ -172,22 +176,29 @@ module slice_rmw
     snoop_candidate.valid = snoop_skid;
   end
 
+  assign skid_next = lookup_candidate.valid && !lookup_issued;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       lookup_skid <= 1'b0;
       lookup_held <= '0;
+      lookup_first <= 1'b0;
       lkp_ready <= 1'b0;
       snoop_skid <= 1'b0;
       snoop_held <= '0;
       snp_ready <= 1'b0;
     end else begin
-      if (lookup_candidate.valid && !lookup_issued) begin
+      if (skid_next) begin
         lookup_skid <= 1'b1;
         lookup_held <= lookup_candidate;
       end else begin
         lookup_skid <= 1'b0;
       end
-      lkp_ready <= running && !hold_lookups && !(lookup_candidate.valid && !lookup_issued);
+      lkp_ready <= running && !hold_lookups && !skid_next;
+
+      // A lookup still held when the update arrives issues first. The hub sends a lookup
+      // ahead of an update only if it is older or on another QP.
+      lookup_first <= skid_next && (update_arrive || lookup_first);
 
       // A snoop waits one cycle in its register, so a fill taken in the same cycle is
       // seen as pending and goes first.
@@ -303,7 +314,7 @@ module slice_rmw
     end
 
     eligible[5] = eligible[5] && !install_pending && snoops_in_flight < 3'(ASIDE_DEPTH) - aside_count;
-    eligible[6] = eligible[6] && port_ops_in_flight < 3'(REPLAY_DEPTH) - replay_count;
+    eligible[6] = eligible[6] && !lookup_first && port_ops_in_flight < 3'(REPLAY_DEPTH) - replay_count;
     eligible[7] = eligible[7] && !hold_lookups && port_ops_in_flight < 3'(REPLAY_DEPTH) - replay_count;
 
     pick = 9'd0;

@@ -268,6 +268,23 @@ module qpc_tb;
     end
   end
 
+  // A snoop response without data must not be presented while a dirty evict of the same
+  // line still owes its data on agt_wb.
+  bit evict_order_check = 0;
+
+  always @(negedge clk) begin
+    #(3 * eps_ns);
+    if (rst_n && evict_order_check && agt_srsp_valid && !agt_srsp_op && sid_qpn[agt_srsp_sid] >= 0) begin
+      int qpn;
+      int slice;
+      qpn = sid_qpn[agt_srsp_sid];
+      slice = slice_of(qpn);
+      for (int i = 0; i < evict_fifo[slice].size(); i++)
+        if (evict_fifo[slice][i].qpn == qpn)
+          fail($sformatf("snoop %02h to QP %06h answered without data ahead of the evict data", agt_srsp_sid, qpn));
+    end
+  end
+
   // COMMON TASKS
   int unsigned seed_value = 0;
 
@@ -2108,6 +2125,7 @@ module qpc_tb;
     fill_delay_min = 16;
     fill_delay_max = 16;
     wb_log = 1;
+    evict_order_check = 1;
 
     for (int k = 0; k < 16; k++) begin
       int       slice;
@@ -2184,6 +2202,7 @@ module qpc_tb;
       drain();
     end
     wb_log = 0;
+    evict_order_check = 0;
     check_counters("evict_cross");
   endtask
 
@@ -2529,7 +2548,32 @@ module qpc_tb;
       cycle_limit = 60000;
     knobs_default();
 
-    case (test_name)
+    // A run may name several tests, separated by commas, which run one after another.
+    begin
+      string rest;
+      rest = test_name;
+      while (rest.len() != 0) begin
+        string name;
+        int    cut;
+        cut = rest.len();
+        for (int i = 0; i < rest.len(); i++)
+          if (rest.getc(i) == ",") begin
+            cut = i;
+            break;
+          end
+        name = rest.substr(0, cut - 1);
+        rest = cut < rest.len() ? rest.substr(cut + 1, rest.len() - 1) : "";
+        run_test(name);
+      end
+    end
+
+    check_error_log("end of run");
+    final_checks();
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "smoke":    test_smoke();
       "latency":  test_latency();
       "workload": test_workload();
@@ -2547,13 +2591,9 @@ module qpc_tb;
       "upd_order":   test_upd_order();
       "lkp_order":   test_lkp_order();
       "replay_fill": test_replay_fill();
-      default:    fail($sformatf("unknown test %0s", test_name));
+      default:    fail($sformatf("unknown test %0s", name));
     endcase
-
-    check_error_log("end of run");
-    final_checks();
-    finish_run();
-  end
+  endtask
 
   task automatic finish_run();
     info($sformatf("%0s: %0d cycles, %0d lookups answered, hits in %0d to %0d cycles", test_name, cycle, responses,

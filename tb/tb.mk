@@ -45,18 +45,9 @@ TB_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("design.js
 
 # OPEN CASES
 # These runs fail on the design as it stands and stay out of design.json until
-# it keeps them (Design review, open misses). The reference model checks
-# acceptance order per QP unless a run gives +order=open, so the runs in
-# design.json that still need the looser rule are repeated here without it.
+# it keeps them (Design review, open misses).
 TB_CASE_PLUSARGS = printf '%s\n' \
-  '+test=lkp_order' \
-  '+test=evict_cross' \
-  '+test=order' \
-  '+test=evict' \
-  '+test=tracker' \
-  '+test=reset' \
-  '+test=random +seed=1' \
-  '+test=random +seed=2'
+  '+test=evict_cross'
 
 .PHONY: bench bench-build bench-run bench-cases bench-tracker bench-sim bench-sim-all
 
