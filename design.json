@@ -65,19 +65,15 @@
       "+test=smoke",
       "+test=latency",
       "+test=workload",
-      "+test=order +order=open",
-      "+test=evict +order=open",
-      "+test=tracker +order=open",
-      "+test=snoop",
-      "+test=wbstall",
-      "+test=reset +order=open",
+      "+test=order,upd_order,lkp_order",
+      "+test=evict",
+      "+test=tracker,replay_fill",
+      "+test=snoop,snoop_hold",
+      "+test=wbstall,s4_stall",
+      "+test=reset",
       "+test=csr",
-      "+test=random +seed=1 +order=open",
-      "+test=random +seed=2 +order=open",
-      "+test=snoop_hold",
-      "+test=s4_stall",
-      "+test=upd_order",
-      "+test=replay_fill"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -53,11 +53,11 @@
       "+test=smoke",
       "+test=latency",
       "+test=workload",
-      "+test=order",
+      "+test=order,upd_order,lkp_order",
       "+test=evict",
-      "+test=tracker",
-      "+test=snoop",
-      "+test=wbstall",
+      "+test=tracker,replay_fill",
+      "+test=snoop,snoop_hold",
+      "+test=wbstall,s4_stall",
       "+test=reset",
       "+test=csr",
       "+test=random +seed=1",

@@ -11,9 +11,9 @@ findings follow under their own heading.
 
 Coverage names the runs of the top-level testbench by their test (smoke,
 latency, workload, order, evict, tracker, snoop, wbstall, reset, csr,
-random with seeds 1 and 2, snoop_hold, s4_stall, upd_order, replay_fill,
-and the open runs lkp_order and evict_cross) and the cases by the label that
-the bench prints when it starts them (``r1_same_qp``). Every run checks each response and
+random with seeds 1 and 2, snoop_hold, s4_stall, upd_order and lkp_order
+in one run, replay_fill, and the open run evict_cross) and the cases by the
+label that the bench prints when it starts them (``r1_same_qp``). Every run checks each response and
 each writeback against the reference model. The pipeline model and the
 message model are described in *Coherence and ordering*.
 
@@ -96,7 +96,9 @@ message model are described in *Coherence and ordering*.
        by 500 MHz counters, and a two-cycle strobe acts twice.
      - serious
      - Registers, counters and error capture live on ``clk``. A CSR reset
-       touches only the AXI4-Lite slave. Strobes cross as toggles.
+       touches only the AXI4-Lite slave. A CSR write crosses to ``clk`` as a
+       strobe that is high for one ``csr_clk`` cycle, and the core acts on
+       its rising edge.
      - reset run (CSR reset alone twice in mid-traffic, one cutting off a
        write, access in the first cycle after release, counters checked
        exactly)
@@ -299,11 +301,22 @@ We wrote a directed run for each and ran it on the design as it stands.
        cache, Agent ports*. Open: the slice frees its evict entry at the
        writeback grant, while the line can still wait in the top's band and
        output registers. A snoop in that window is answered without data,
-       which the agent rules make safe but the interface does not allow.
+       which the interface does not allow. The response does not follow the
+       data either. A bench check shows it on ``agt_srsp`` while the data
+       is still held by ``agt_wb_ready``, so the agent cannot rely on having
+       the data first. Holding such a response in the hub until the data had
+       left was tried and rejected, because the wbstall run then stopped.
+       Slice 0's responses without data waited behind its evict data, its
+       snoops backed up, and the host took no writeback while a snoop
+       waited, which is the deadlock of R10. The fix left is for the slice to
+       keep the evict entry until the hub reports the data accepted on
+       ``agt_wb``, which needs a new slice input and its constraints.
      - evict_cross run, an open miss. It fails in every slice when the
        evict was accepted before the snoop (snoop 00 answered with op 0 in
        cycle 201, with no data yet on ``agt_wb``), and passes when the evict
-       still waits in the request queue.
+       still waits in the request queue. The run checks at every cycle that
+       no response without data is presented while a dirty evict of its
+       line still owes data.
    * - R25
      - Writes W and X to one line pass S4 to S6 back to back, with another
        operation Y between. W's return grant is refused while X waits in S4
@@ -330,17 +343,23 @@ We wrote a directed run for each and ran it on the design as it stands.
      - serious
      - The interface now states acceptance order per QP for lookups and
        updates, update first when both are accepted in one cycle, and the
-       reference model checks it unless a run gives ``+order=open``. An
-       update ahead of a later lookup holds, because ``hub_lookup`` holds a
-       slice's lookups while an update to that slice waits. Open: that hold
-       also lets an update overtake lookups still queued in ``hub_lookup``,
-       and a replayed lookup can fall behind a later update.
-     - upd_order run, which passes (update and lookups with 14 fills on the
-       write stream, in one cycle, and on a full tracker). lkp_order run, an
-       open miss: lookup tag 1a accepted in cycle 375, the update in cycle
-       376, and the response in cycle 389 already carries the update. The
-       order, evict, tracker, reset and random runs fail the new rule as well
-       and run in CI with ``+order=open``.
+       reference model checks it unless a run gives ``+order=open``.
+       ``hub_lookup`` counts the lookups queued for a slice when an update
+       to it arrives, and sends the update only once the slice has taken
+       them. Lookups on the update's QP accepted with it or later wait until
+       the slice has taken the update. In the slice, a lookup taken before
+       the update but not yet issued keeps the update out of S0 until it
+       issues. Before this fix the update overtook lookups still queued in
+       the hub, and a lookup held at S0 behind a full replay queue lost S0
+       to the later update.
+     - upd_order and lkp_order, run together, which pass. upd_order puts
+       the update first and lkp_order the lookup, alone, behind ten queued
+       lookups, with 14 fills on the write stream and on a full tracker.
+       lkp_order failed before the fix:
+       lookup tag 1a accepted in cycle 375, the update in cycle 376, and the
+       response in cycle 389 already carried the update. The order, evict,
+       tracker, reset and random runs now use the strict model, and random
+       seeds 1 to 30 pass with it.
    * - R27
      - With the tracker full, lookups to other absent lines replay. With
        replay first at S0 they could take S0 in every cycle and keep out the
@@ -358,8 +377,10 @@ We wrote a directed run for each and ran it on the design as it stands.
        both 1. A reset of one domain alone returns one of them to 0, the core
        sees an edge and repeats the last write.
      - serious
-     - Already avoided. The core does not act on a toggle edge while either
-       reset is asserted, and its copy follows the toggle through both.
+     - The core first ignored toggle edges while either reset was asserted.
+       The crossing is now a strobe instead of a toggle (R8). The strobe
+       register resets to 0 and the core's copy has no reset, so a reset of
+       either domain alone can end a strobe but never start one.
      - reset run with ``reset_write``: a CSR reset alone after a used
        parity injection and after a flush, a core reset alone after an armed
        injection and after a table base write, each after an odd number of
@@ -376,10 +397,32 @@ design keeps them.
 ==========================================  ====  ==========================================================
 Run                                         Row   Seen
 ==========================================  ====  ==========================================================
-``+test=lkp_order``                         R26   an update overtakes lookups on its QP accepted before it
-``+test=evict_cross``                       R24   a snoop to a line whose evict data waits in the top is answered without data
-the six runs given ``+order=open``          R26   order, evict, tracker, reset and random at seeds 1 and 2 without it, as lkp_order
+``+test=evict_cross``                       R24   a snoop to a line whose evict data waits in the top is answered without data, ahead of that data
 ==========================================  ====  ==========================================================
+
+Mutants that no test reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check passes at both levels (28 of 30 in the
+slice, 26 of 30 at the top). Each survivor below was read against the RTL,
+and none changes an output in this configuration:
+
+* Bit 22 of the tag word at S2 is bit 4 of its entry field, which is written
+  and never read, and is always 0 with 14 tracker entries.
+* ``srsp_item`` written while stalled reaches only the free slot of the
+  two-entry response queue, which the commit cycle writes again.
+* A way in fill or refetch pending chosen as victim is always blocked by the
+  tracker's pending-way match or the S3 tag bypass.
+* Entry 13 never holds a miss, because a miss needs three free entries and
+  takes the lowest.
+* ``port_ops_in_flight`` without its S2 term only delays lookups, because an
+  update in S2 already blocks issue at S0.
+* A double grant in the writeback arbiter costs throughput only: the hub
+  drops the extra grant's empty line.
+* An extra array read on a send is never used, because a send takes all 16
+  words from the line buffer.
+* The S2 parity flag of the error log can only be set for the valid
+  operation that read the tags, so its ``error_valid`` guard is redundant.
 
 Not reached
 -----------

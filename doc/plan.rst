@@ -112,26 +112,33 @@ S6     the S6 register drives the return or writeback line                      
 The S2 register breaks the chain from tag read through way compare to the
 data address, which would otherwise pass two macros in one cycle.
 
-The data array has one port. S1 grants an array slot for S3, and the
-one-entry write buffer drains into any cycle that no read claims. Forwarding
-matches the array address and not the QP, so a victim read for an eviction
-also sees a write still in flight. A way with a write in S3 to S5 or in the
-write buffer is never chosen as a victim. An operation may skip its array
-read only when an older write to the same address will be in S5 or in the
-buffer when the operation reaches S4, and the buffer then keeps that entry
-until the operation has passed S4.
+The data array has one port. Every operation except a writeback send reads
+the array in S3. A line that leaves S5 goes to the one-entry write buffer
+and is written to the array in the next cycle in which the pipeline
+advances. S0 holds back an operation whose S3 read would fall in the cycle
+of the array write of the operation now in S3, so a read and a write never
+meet at the port. Forwarding matches the array
+address and not the QP, so a victim read for an eviction also sees a write
+still in flight. A way with a write in S3 to S5 or in the write buffer is
+never chosen as a victim.
+
+A stall holds the whole pipeline. The stage registers, the S4 data register,
+the write buffer and its array write all wait together, so an operation in
+S4 still finds the line that it forwards from S5 or from the buffer when the
+pipeline moves on. No operation skips its read, so the buffer never has to
+keep a line for a later one.
 
 An operation that cannot proceed at S2 (tracker full, all four ways
 pending, waiting list full) leaves the pipeline as a bubble and enters the
 slice's replay queue. The fill it waits for can still pass, because fills
 win S0 ahead of the replay queue. With replay first, two operations waiting
-on one line replay in turn and the fill is never taken. A miss with a dirty
-victim takes two tracker entries or none.
+on one line replay in turn and the fill is never taken. Only the head of the
+queue is retried, one operation at a time, and only once the tracker has
+changed since its last try, so replays take few S0 slots. A miss with a
+dirty victim takes two tracker entries or none.
 
-The write buffer holds one line. A write (lookup, update, fill or merge)
-therefore replays at S2 while a write to another way is in S3 to S5 or in
-the buffer, since two ways written in consecutive cycles would need a
-second entry while the first is held for a skipped read.
+The write buffer holds one line for one advancing cycle, so writes to any
+ways can leave S5 in consecutive cycles.
 
 The merge takes one cycle in S5. The QP match that decides which copy takes
 the refetched driver fields is computed in S4 and registered in replicated
@@ -250,6 +257,26 @@ stream register has one copy for each column, all loaded in the same cycle,
 and each grant bit has one flop for the slice pin and one for the merge
 select.
 
+Updates and lookups reach a slice by different paths, so ``hub_lookup``
+keeps their order. In the cycle after an update is accepted, every lookup
+queued for its slice or in that slice's lookup register is older than the
+update, and a 3-bit counter for each slice takes their number. The counter
+falls as the slice takes them, and the update goes to the write stream only
+when it reaches 0. The update then stays in its input register until its
+slice takes it, however long fills hold the stream. Each lookup is marked as
+it enters its queue if it is on the update's QP. Until the slice has taken
+the update, a younger lookup reaches the lookup register only from the
+queue and only if it is not marked. The bypass from the input register is
+closed in that time, which keeps the QP compare off the load path. So an
+update that waits for its own fill holds back only its own QP.
+
+Inside the slice, updates rank above lookups at S0. A lookup that the slice
+took before the update but could not issue yet waits in the lookup skid
+register, and a flag set when the update arrives keeps the update out of S0
+until that lookup has issued. A lookup or update replays at S2 while an
+older operation on its QP is in the replay queue, so the order holds
+through replays as well.
+
 Synthesis of this hub gives 30,858 cells and 10,951 registers (run 105).
 The first hub, with one lookup path and one write stream register for all
 slices and flat merges, gave 24,629 cells and 8,849 registers (run 102).
@@ -279,14 +306,23 @@ Clocks, resets and modes
   The AXI4-Lite outputs take only ``csr_clk`` registers and the raw reset
   pins, because a ``clk`` register launched between two ``csr_clk`` edges
   leaves no time in their budget (189 ps short at placement, run 105).
+  Only the port copy of each ready and valid is gated this way. Inside, the
+  units accept, enable their clock gates and update their registers from the
+  ungated ready and valid registers, and the raw pins reach nothing but the
+  synchronizers and the port gates. A transfer that a unit takes in the cycle
+  before its distribution register rises never showed at the port, and that
+  register clears it in the next cycle.
 * The ``clock_gate`` wrapper is enabled by its enable or by its domain's
   reset, so gated registers still see the reset.
 * After release each slice writes state I to all 64 sets, one set per cycle,
   before any ready rises. What each reset alone does at the ports is in
   *Interface of the QP context cache, Clocks and resets*.
 * Counters and error capture live on ``clk`` and are read as held values. A
-  CSR write crosses to ``clk`` as a toggle and acts on its edge, so one write
-  acts once.
+  CSR write crosses to ``clk`` as a strobe that is high for one ``csr_clk``
+  cycle and low for at least the next, and the core acts on its rising edge
+  only. The strobe register resets to 0 and the core's copy of it has no
+  reset, so a reset of either domain alone can end a strobe but never start
+  one.
 
 Scan
 ----
@@ -347,8 +383,9 @@ it are about 34 um, and the first routes overflow by 1,355 tracks (run 003).
 Both reach zero overflow at the end.
 
 The outline follows from 53% utilisation, counted as cells, taps and SRAMs
-over the core. Until RTL freeze it is derived again from each netlist, and
-at freeze the flow settings hold it. At 14 tracker entries:
+over the core. It was derived again from each netlist until RTL freeze, and
+the flow settings now hold it (``design(core_width)``). At 14 tracker
+entries, on the netlist of run 011:
 
 =================================================  ==========
 Item                                               Area (um2)
@@ -371,6 +408,19 @@ core is therefore 182.25 um (675 rows) high and 134.568 um wide
 multiple of the M4 pitch and of the row height, so every SRAM pin lands on an
 M4 track. The placed slice holds 53.77% of the core with its port buffers,
 and 55.22% after routing, with the clock tree and hold buffers (run 011).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that declares it (see the README). The
+frozen netlist of the slice has 22,103 cells and 5,701 registers, and at 53%
+it gives the same core of 134.568 x 182.25 um (cells 3,823.6 um2 after the
+scan swap, taps 89.0 um2, SRAMs 9,081.2 um2; run 014). The slice is
+therefore 136.728 x 184.41 um, and the top that follows from it, with the
+band of 76.68 um and channels of 11.88 and 11.61 um, is an L of
+582.768 x 643.68 um with the notch's corner at (297.648, 321.84) um
+(runs 108 and 110). After freeze an RTL change needs a reason from a
+report, a review row or a failing test.
 
 Rows stop 1.08 um from every macro edge. Along each pin edge a soft blockage
 of 1.08 + 3.24 um keeps placement out and leaves room for about five hold
