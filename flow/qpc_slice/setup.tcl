@@ -5,7 +5,7 @@ set design(flavours) {LVT SLVT}
 
 # FLOORPLAN
 set design(utilisation) 0.53            ;# cells, taps and macros over the core
-set design(core_width) {}               ;# derived from the netlist until the outline is frozen
+set design(core_width) 134.568          ;# frozen at RTL freeze: 53% of the frozen netlist (run 014)
 set design(core_margin) 1.08            ;# die to core, on every side
 set design(pin_band) 10.8               ;# logic band between the SRAM columns and the pin edge
 set design(macro_gap) 2.16              ;# between macros that stand in one column
