@@ -18,11 +18,13 @@ foreach flavour $design(flavours) {
 }
 # A hardened block brings its own GDS, which fills its cell.
 set empty {}
+set blocks {}
 if {[info exists design(gds_empty)]} { set empty $design(gds_empty) }
 foreach macro $kit(macros) {
     lappend lefs $kit(macro_lef,$macro)
     if {[info exists kit(macro_gds,$macro)]} {
         lappend gds_files $kit(macro_gds,$macro)
+        lappend blocks $macro
     } else {
         lappend empty $macro
     }
@@ -30,4 +32,4 @@ foreach macro $kit(macros) {
 
 exec klayout -zz -r [file dirname [info script]]/gds_merge.py \
     -rd top=$design(top) -rd def_file=$def_file -rd out=$out -rd tech=$kit(klayout_tech) \
-    -rd lefs=[join $lefs] -rd gds_files=[join $gds_files] -rd empty=[join $empty] >@ stdout 2>@ stderr
+    -rd lefs=[join $lefs] -rd gds_files=[join $gds_files] -rd empty=[join $empty] -rd blocks=[join $blocks] >@ stdout 2>@ stderr

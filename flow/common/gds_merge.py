@@ -38,6 +38,26 @@ merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResol
 for path in gds_files.split():
     layout.read(path, merge_options)
 
+# BLOCK PLACEMENT
+# The DEF is read before a block's GDS gives its cell any extent, so a
+# flipped block is mirrored about its placement point instead of within its
+# own outline. Each instance of a block is moved back so that its outline
+# starts at the DEF's placement point, as it does for an unflipped one.
+moved = 0
+for name in globals().get("blocks", "").split():
+    block = layout.cell(name)
+    if block is None or block.is_empty():
+        sys.exit(f"gds_merge.py: block {name} has no layout")
+    for instance in list(design.each_inst()):
+        if instance.cell_index != block.cell_index():
+            continue
+        transform = instance.trans
+        corner = instance.bbox().p1
+        shift = pya.Vector(transform.disp.x - corner.x, transform.disp.y - corner.y)
+        if shift.x or shift.y:
+            instance.transform(pya.Trans(shift))
+            moved += 1
+
 used = set(design.called_cells())
 missing = []
 for index in used:
@@ -65,4 +85,4 @@ for index in layout.layer_indexes():
     design.shapes(drawing).insert(pins)
 
 layout.write(out)
-print(f"gds_merge: {top} with {len(used)} cells, {copied} pin shapes copied to the drawing, written to {out}")
+print(f"gds_merge: {top} with {len(used)} cells, {moved} flipped blocks set in their outlines, {copied} pin shapes copied to the drawing, written to {out}")
