@@ -55,9 +55,10 @@ set_input_delay {*}$core_reference -min 0 $test_ports
 # scan_en is held at 0 through functional operation and changes only between shift and
 # capture, while both clocks run at the 10 ns shift rate. Its setup at 1.0 GHz is
 # therefore never used, and its tree across the die missed the period at the far slices
-# by 295 ps (run 108). Hold from it stays timed. The bench asserts that scan_en never
-# leaves 0 in functional runs.
-set_false_path -setup -from [get_ports scan_en]
+# by 295 ps (run 108). It is bounded like test_mode instead, by two periods of clk, and
+# hold from it stays timed. The bench asserts that scan_en never leaves 0 in functional
+# runs.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en]
 
 set_output_delay {*}$core_reference -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
