@@ -65,5 +65,66 @@ moving vertical wire from M3 to M5, as in the slice (run 013).
 Sign-off
 --------
 
-See the record of the whole sign-off run below, made with ``signoff run
-signoff/qpc_cache.toml -j 8 --record`` on this layout.
+``signoff run signoff/qpc_cache.toml -j 8 --record`` ran on this layout
+with the constraints and bench of commit 79ca89d. Its results, check by
+check:
+
+=============  ========  ==================================================================
+Check          Verdict   What it found
+=============  ========  ==================================================================
+lock, size,    pass
+structure,
+equiv, rtl,
+bench,
+coverage,
+gatesim,
+mutants,
+placement,
+power, grid,
+parasitics,
+corners, sdc,
+exceptions,
+clocks, macros
+design         fail      16 bench runs, at most 12 allowed
+crossings      fail      rst_n reaches seven clock-gate enables (and 29 registers)
+electrical     fail      276 pins over the slew limit at SS, worst 879 ps at rebuffer8488/A
+slack          fail      setup at SS -166.8 ps, 360 of 27,296 endpoints, all into slices 6, 7
+constrained    fail      scan_en cut in every mode; its paths to csr_clk gates unbounded
+lvs            fail      the four MX slices out of place in the GDS (see below)
+ir             fail      2.856% on VDD and 3.489% on VSS, at most 2%
+drc, routing,  not       the DRC deck's windows had not finished when the session ended,
+levels,        finished  and the run was stopped
+goals, record
+=============  ========  ==================================================================
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 2667 s
+     fail setup/func/SS: -0.16683 ns (at least 0), u_agent_in.g_column[1].entry[3]$_DFF_P_/QN
+     to u_slice7/wr_entry[3]; 360 of 27296 endpoints miss, by 11.18 ns in all
+   FAIL  lvs          1 of 3 items passed, 5859 s
+     fail gds/cells: 8 cells differ between the GDS and the database: u_slice4 (qpc_slice)
+     is not at its place in the GDS ... only the GDS has a qpc_slice at 0.000 263.250 um
+   PASS  power        4 of 4 items passed, 4869 s
+     note: each qpc_slice counts with the 45.27 mW of its own run
+
+Hold met in every mode at every corner, and the clocks check (skew and
+port registers about the mean) passed. The fixes that followed:
+
+* The GDS merge read the DEF before the slices' GDS gave their cell an
+  extent, so the slices placed MX were mirrored about their placement point
+  and stood 184.41 um low. The merge now sets each block within its
+  outline (commit 8363ec3). ``signoff --only drc,lvs`` on the corrected GDS
+  passed LVS (7 of 7 items, the slices traced to their pins); its DRC had
+  not finished either when the session ended.
+* The drop is worst inside the bottom slices 0 and 3 at mid height (20 mV
+  on VDD, 24.4 mV on VSS). The top joins each slice's M6 straps to the M8
+  mesh through M7 straps 20 um apart, kept sparse for the wires that cross
+  the slices on M7. Denser straps over the slices that no M7 wire crosses
+  are the first thing to try.
+* ``scan_en`` is now bounded by a 2 ns maximum delay rather than cut
+  (commit 0b62068), and the early run on the top passes again.
+* The bench now has twelve runs, and the frozen RTL keeps the raw resets
+  off internal logic. Neither has been laid out yet.
+* The far pair's setup and slew misses remain, with the register stage
+  named in the open items as the expected fix.

@@ -57,7 +57,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 105  top-column-merges         global route   -189.0      -942      -5.4        0 (29,897)          --     48,798  6,873
 106  top-reset-gating          global route   +7.5        0         -5.5        0 (27,505)          --     49,213  6,867
 107  top-first-route           detailed route -167.9      -18,710   +10.0       0                   2,728  68,680  9,408
-108  top-routed                sign-off       -153.0      -5,171    +2.9        0                   0      72,314  9,654
+108  top-routed                sign-off (*)   -153.0      -5,171    +2.9        0                   0      72,314  9,654
 109  top-scan-en-exception     global route   -156.7      -61,640   +10.0       4,857 nets across   --     --      --
                                                                                 5,160 tracks
 110  top-density-40            repair round   -70.5       -1,428    +10.0       0                   1,750  70,196  9,584
@@ -75,4 +75,6 @@ hold repair. Runs 107 and 109 give the figure after the tree (109 never
 routed), run 110 the global-route figure, and run 108 the extracted final
 figure with the constraints of commit 9ded478. DRC is the router's count
 after detailed routing (run 110: after the repair round). Runs 107 to 110
-used the RTL of commit 92dd517 and the slice views of run 012.
+used the RTL of commit 92dd517 and the slice views of run 012. (*) Run
+108's whole sign-off run did not finish its DRC windows, and its sign-off
+slack is -166.8 ps against the flow's -153.0 ps.
