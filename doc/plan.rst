@@ -412,7 +412,7 @@ and 55.22% after routing, with the clock tree and hold buffers (run 011).
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen from the commit that declares it (see the README). The
+The RTL is frozen from commit 6964e69. The
 frozen netlist of the slice has 22,103 cells and 5,701 registers, and at 53%
 it gives the same core of 134.568 x 182.25 um (cells 3,823.6 um2 after the
 scan swap, taps 89.0 um2, SRAMs 9,081.2 um2; run 014). The slice is
