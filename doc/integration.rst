@@ -37,7 +37,9 @@ The outline is a bounding box of 582.768 x 643.68 um with a notch of
 285.12 x 321.84 um, from (297.648, 321.84) um to the upper-right corner.
 It follows the slice outline, 136.728 x 184.41 um at 14 tracker entries
 (run 011), and a 76.68 um band (*Architecture plan*, Floorplan). Both
-outlines are fixed at RTL freeze and may change until then.
+outlines were fixed at RTL freeze (run 014). The agent pins on the notch's
+two edges stand 0.096 um inside the outline, because the router treats the
+notch as an obstruction.
 
 Clocks
 ------
@@ -55,6 +57,13 @@ The block times every crossing between the two as a synchronous path of one
 core period and has no synchronizer on them. An offset between the two at
 the block's pins therefore comes out of the 30 ps setup and 8 ps hold
 uncertainty that the block is timed with.
+
+Inside, the tree of ``clk`` waits for the slices' own insertion and reaches
+the top's registers about 724 ps after the pin at SS (run 108). ``csr_clk``
+passes a chain of twelve buffers at its pin so that its registers meet
+``clk``'s within a few picoseconds. The chip's clock tree sees two pins of
+equal load and balances them to each other; the block's Liberty views carry
+the insertion.
 
 Resets
 ------
@@ -113,7 +122,9 @@ The scheduler pins run lookup, update and return from left to right, bit 0
 first, so that the scheduler's own pin order meets them without crossing.
 ``scan_en`` and ``test_mode`` are held at 0 in functional mode. The scan
 ports get only 100 ps from outside, because the eight slices spend about half
-the period on their own ``scan_en`` trees. Reset assertion is bounded at
+the period on their own ``scan_en`` trees. ``scan_en`` changes only between
+shift and capture at the 10 ns shift rate, so the functional constraints bound
+it by 2 ns rather than by the period, and its hold stays timed. Reset assertion is bounded at
 2.0 ns, one ``csr_clk`` period.
 
 Power
