@@ -31,6 +31,12 @@ where no row can hold a repeater:
    u_slice6/srsp_ready (qpc_slice)      1130.80 1254.53 -123.72 (VIOLATED)
    u_slice6/lkp_qpn[7] (qpc_slice)       995.92 1099.49 -103.58 (VIOLATED)
 
+The hand-off views of this layout were written from the final database:
+the DEF, netlist, SPEF and SDC, and the abstract, whose LEF and three
+Liberty views (SS, TT, FF) each came from a session of their own with the
+constraints stripped of their driving cells. The stage that writes them was
+run by hand on this layout, as was the final stage.
+
 The routed top holds 72,314 cells (41,709 of them buffers, about 14,000 for
 hold at the input ports) and 9,654 um2 of cell area. The clock tree reaches
 the top's registers at a mean of 724 ps at SS with 16.8 ps of skew, and the
