@@ -25,6 +25,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 012  slice-grid-ir             sign-off       +62.7       0         +8.9        0 (1,900)     0      30,117  4,402 (55.34%)
 013  layer-rc-flat-timing      own checks     --          --        --          --            --     --      --
 014  slice-freeze-outline      floorplan      --          --        not run     not run       --     22,103  3,823.6
+015  slice-frozen-signoff      sign-off       +67.2       0         +9.3        0 (1,335)     0      29,313  4,321 (55.01%)
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 
 Overflow is the router's final figure, with that of its first routes in
@@ -35,7 +36,8 @@ revision of the RTL (21,968 cells after synthesis), runs 006 to 009 a later
 one (23,203 cells) with the floorplan of run 003, and run 011 the tracker
 at 14 entries (22,097 cells), as does run 012. Run 014 synthesized the
 frozen RTL and laid out its floorplan only; its area is cell area after the
-scan swap. The worst path of run 006
+scan swap. Run 015 laid out the frozen RTL to GDS and passed the whole
+sign-off run. The worst path of run 006
 at placement was +52.2 ps.
 
 Top (qpc_cache)
