@@ -258,6 +258,46 @@ and ordering*.
        state per order, and drops an order when a response does not fit it.
      - random run at seeds 1 to 80 outside the bench runs, all passing
        (seed 38 failed before the fix)
+   * - R29
+     - The top laid out on the frozen RTL misses setup at SS by 13.4 ps
+       placed, 181.8 ps after the clock tree and 299.4 ps at global route
+       (TNS -57,516 ps). The worst endpoints are the inputs of slices 6 and
+       7. Their wires cross slice 4 or 5 on M7, where no repeater can stand,
+       from hub registers placed far to the right under the notch
+       (``wr_data`` -299 ps, ``wr_entry`` -237 ps, ``req_ready`` -232 ps,
+       ``wb_grant`` -231 ps). Next come the grant registers, which a slice's
+       request outputs reach through about nine levels of arbitration
+       (-251 ps).
+     - serious
+     - Every lookup register is followed by a two-entry skid buffer beside
+       the slice pins, which costs the spare latency cycle (hit 11 cycles)
+       and keeps one lookup per cycle into each slice. The far pair's snoops
+       pass through the same kind of buffer, and its write stream through
+       one repeater register per slice, in the band below it. The lookup
+       register sees only the buffer's second entry, so ``lkp_ready`` and
+       ``snp_ready`` reach no further than the buffer. The count of lookups
+       older than a held update covers the buffer and is taken down one
+       cycle after the slice takes a lookup. A fill to a far slice waits
+       until that slice's snoop buffer is empty. The two left column copies
+       of the write stream are one. The far pair's ready pins repeat a hub
+       register that looks at the capture register only, so they are high
+       at most once in three cycles, and an update to the far pair leaves
+       at most once in four cycles. The round-robin arbiter takes its
+       priority masks from the pointer register, so a request reaches its
+       grant through one AND-OR.
+     - every bench run, latency run (every hit 11 cycles, and 64 lookups
+       offered back to back to slice 0 and then to slice 7 all taken one
+       per cycle after the first 8; the earlier single repeater left 54
+       cycles without an accept). Laid out on this RTL with the same flow,
+       the top misses by 21.3 ps placed, 120.1 ps after the clock tree and
+       140.2 ps at global route (TNS -9,137 ps, 1 track of overflow). The
+       worst of these is ``scan_en`` to the slices (-140 ps), whose tree now
+       drives 12,601 registers. The worst clock path is the far pair's
+       write stream (-103 ps to ``wr_data`` of slice 7) and then its lookup
+       pins (-68 ps), whose repeater registers were placed in the band below
+       their own slice but are clocked about 140 ps after the mean of the
+       tree. The return and writeback band registers still miss by up to
+       54 ps. Open.
 
 Second review
 -------------

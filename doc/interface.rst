@@ -186,8 +186,9 @@ Ordering and outcomes
   while lookups on its QP are still in flight, although an update has no
   response. Responses to different QPs may return in any order; the tag
   tells them apart.
-* A hit returns within 11 cycles (10 without contention), counted from the
-  accept cycle to the cycle in which ``sch_rsp_valid`` is high.
+* A hit without contention returns in 11 cycles, counted from the accept
+  cycle to the cycle in which ``sch_rsp_valid`` is high. With contention a
+  hit can take longer.
 * A miss allocates a tracker entry and a way, sends at most one read own per
   line, and answers every lookup waiting on it in order after the fill.
   A dirty victim is sent as a dirty evict with its data; a clean one as a
@@ -264,8 +265,28 @@ Slice partition ports
 ``qpc_slice`` has parameter ``TRACKER_ENTRIES`` (8 to 24, default 14). The
 hub drives every slice input from a register and registers every slice
 output it uses, except the grants, which are registered in the hub. The
-hub holds a lookup register for each slice, which drives its ``lkp_*``
-inputs with no gate in between.
+hub holds a lookup register for each slice and, beside the slice pins, a
+two-entry skid buffer whose first register drives the ``lkp_*`` inputs with
+no gate in between. The lookup register sees only whether the second entry
+is free, so ``lkp_ready`` reaches no further than the buffer, and a slice
+can take a lookup in every cycle.
+
+The far pair (slices 6 and 7) takes its snoops through the same kind of
+buffer and its write stream through one repeater register per slice, all in
+the band below the pair. Snoops and fills reach the far pair one cycle later
+than a near slice, in the same order. A fill to a far slice leaves the hub
+only once that slice's snoop buffer is empty. The rates at the far pair's
+other handshakes are lower than at a near slice:
+
+* An update to slices 6 and 7 can leave the write stream at most once in
+  four cycles (once in three for a near slice), because the update is taken
+  when the slice takes it from the repeater.
+* ``req_ready`` and ``srsp_ready`` are high at most once in three cycles
+  (once in two for a near slice), because they repeat a hub register one
+  cycle later.
+
+The grants are registered as for the other slices, so the grant timing
+below holds for all eight.
 
 ====================  =====  =====  ==================================================
 Port                  Dir    Width  Description

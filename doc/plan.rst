@@ -163,29 +163,47 @@ Cycle  Work                                           Register loaded at the end
 =====  =============================================  ==========================================
 0      lookup accepted at the port                    1 hub input register
 1      queue bypass                                   2 hub lookup register of the slice
-2      band, S0                                       3 slice input register
-3      S1                                             4 tag SRAM
-4      S2                                             5 S2 register
-5      S3                                             6 data SRAM
-6      S4, return request prepared                    7 S4 register and ``ret_req``
-7      S5, hub arbitrates                             8 S6 register, hub grant registers
-8      S6, column merges to the middle of the band    9 hub band register
-9      band to the scheduler port                     10 ``sch_rsp`` output register
-10     ``sch_rsp_valid`` is high
+2      band, toward the slice pins                    3 hub pin register of the slice
+3      slice pins, S0                                 4 slice input register
+4      S1                                             5 tag SRAM
+5      S2                                             6 S2 register
+6      S3                                             7 data SRAM
+7      S4, return request prepared                    8 S4 register and ``ret_req``
+8      S5, hub arbitrates                             9 S6 register, hub grant registers
+9      S6, column merges to the middle of the band    10 hub band register
+10     band to the scheduler port                     11 ``sch_rsp`` output register
+11     ``sch_rsp_valid`` is high
 =====  =============================================  ==========================================
 
-The count is 10 against the specification's 11. The per-slice queue in
+The count is 11, the specification's limit. The per-slice queue in
 ``hub_lookup`` is bypassed when empty, and the bypassed lookup or the queue's
-head is loaded into the slice's own lookup register, which drives the slice
-pins directly. The slice raises ``ret_req`` from a register loaded with the
-S4 register, the hub answers with a registered grant in the next cycle, and
+head is loaded into the slice's own lookup register. A two-entry skid
+buffer by the slice pins takes it a cycle later, and its first register, the
+pin register, drives the pins directly. The
+slice raises ``ret_req`` from a register loaded with the S4 register, the
+hub answers with a registered grant in the next cycle, and
 the slice sees that grant while the line is in S6. A refused grant holds the
 line in S6 and stalls S5. The S6 register drives ``out_valid`` and
 ``out_data`` for as long as it holds a line, and the hub takes the line only
 in a cycle in which it granted that slice. The return path keeps two hub
 registers after S6, the band register and the output register, for every
-slice. We keep the spare cycle for a repeater register on the longest route,
-should the placed top need one.
+slice.
+
+The spare cycle of the first count (10) went to the pin register, which
+the far pair needs (*Design review*, R29). The near slices take it as well,
+because with unequal latencies two slices meet on the return stream in a
+steady stream of lookups, and the hits then wait for their grant. No spare
+cycle is left, so no register can be added on the return path.
+
+The skid buffer keeps the full rate. The lookup register hands its lookup on
+whenever the buffer's second entry is empty, and that entry fills only when
+the slice refuses a lookup. A slice therefore takes one lookup in every
+cycle, as long as no two of them fall in the same set, which the slice
+itself refuses in consecutive cycles. The hub counts the lookups that are
+older than a held update across the queue, the lookup register and both
+entries, and takes the count down one cycle after the slice takes a lookup,
+so that the update leaves at most one cycle later than it would with the
+count on ``lkp_ready`` itself.
 
 Coherence behaviour
 -------------------
@@ -658,9 +676,9 @@ Path                                       Treatment
 =========================================  =================================================================
 tag read, way compare, data address        S2 register between compare and address (S2 about 500 ps, estimate)
 merge select over 512 bits                 QP match in S4, replicated select flops per 32 bits
-streams along the band                     band register in the middle, column copies, one spare latency cycle
-hub to the farthest slice                  per-slice and per-column hub registers, 250 ps port budgets
-slice request to grant                     registered grant, request raised with the S4 register
+streams along the band                     band register in the middle, column copies
+hub to the farthest slice                  repeater registers by the slice pins, 250 ps port budgets
+slice request to grant                     registered grant, request raised with the S4 register, flat round-robin
 AXI4-Lite ready and valid after reset      gated by ``csr_clk`` registers and the raw reset pins only
 =========================================  =================================================================
 

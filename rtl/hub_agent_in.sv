@@ -38,14 +38,14 @@ module hub_agent_in (
   output logic [7:0][7:0]   snp_sid,
 
   // SLICE WRITE STREAM
-  // Column c copy of the stream serves the slices of column c: {0,4,6}, {1,5,7}, {2}, {3}
+  // Copy c serves the slices {0,1,4,5}, {2}, {3} and, one cycle later, {6} and {7}
   output logic [7:0]        wr_valid,
   input  logic [7:0]        wr_ready,
-  output logic [3:0]        wr_fill,
-  output logic [3:0][4:0]   wr_entry,
-  output logic [3:0]        wr_status,
-  output logic [3:0][23:0]  wr_qpn,
-  output logic [3:0][511:0] wr_data
+  output logic [4:0]        wr_fill,
+  output logic [4:0][4:0]   wr_entry,
+  output logic [4:0]        wr_status,
+  output logic [4:0][23:0]  wr_qpn,
+  output logic [4:0][511:0] wr_data
 );
 
   localparam int DEPTH = 4;
@@ -129,6 +129,7 @@ module hub_agent_in (
   logic [7:0]       room;
   logic [7:0][2:0]  count_after_pop;
   logic [7:0]       pop;
+  logic [7:0]       snoop_free;    // every older snoop taken by the slice when a fill leaves now
 
   for (genvar s = 0; s < 8; s++) begin : g_queue
     logic [ENTRY_BITS-1:0] entry [DEPTH];
@@ -145,6 +146,9 @@ module hub_agent_in (
     logic                  out_free;
     logic                  fill_first;
     logic                  out_gclk;
+    logic                  pin_valid;
+    logic [20:0]           pin_qpn;
+    logic [7:0]            pin_sid;
 
     assign queued = count != 3'd0;
     assign push = snoop_valid & snoop_in_table & (snoop_slice == 3'(s));
@@ -152,7 +156,6 @@ module hub_agent_in (
     // A placed fill with no older snoop left goes first. The slice takes it in the cycle
     // it is offered, so a snoop popped in that cycle still reaches the slice after it.
     assign fill_first = fill_valid & fill_placed & (fill_slice == 3'(s)) & (fill_ahead == 3'd0);
-    assign out_taken = out_valid & snp_ready[s];
     assign out_free = ~out_valid | out_taken;
     assign pop[s] = queued & out_free & ~fill_first;
 
@@ -214,15 +217,76 @@ module hub_agent_in (
         out_valid <= (out_valid & ~out_taken) | pop[s];
     end
 
-    assign snp_valid[s] = out_valid;
-    assign snp_qpn[s] = {out_qpn, 3'(s)};
-    assign snp_sid[s] = out_sid;
+    // Far pair pin registers
+    // Slices 6 and 7 take their snoops from a two-entry skid buffer in the band below
+    // them, which the output register fills whenever its spare register is empty. A fill
+    // to one of them leaves only once the buffer and the output register are empty. The
+    // fill then reaches the slice a cycle later than a snoop popped with it would, and
+    // every older snoop has been taken, so its place among the snoops is kept.
+    if (s >= 6) begin : g_far
+      logic        spare_valid;
+      logic [20:0] spare_qpn;
+      logic [7:0]  spare_sid;
+      logic        pin_free;
+      logic        pin_gclk;
+      logic        spare_gclk;
+
+      assign out_taken = out_valid & ~spare_valid;
+      assign pin_free = ~pin_valid | snp_ready[s];
+      assign snoop_free[s] = ~out_valid & ~pin_valid & ~spare_valid;
+
+      clock_gate u_gate_pin (
+        .clk     (clk),
+        .enable  (pin_free & (spare_valid | out_taken)),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .gclk    (pin_gclk)
+      );
+
+      clock_gate u_gate_spare (
+        .clk     (clk),
+        .enable  (out_taken & ~pin_free),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .gclk    (spare_gclk)
+      );
+
+      always_ff @(posedge pin_gclk) begin
+        pin_qpn <= spare_valid ? spare_qpn : out_qpn;
+        pin_sid <= spare_valid ? spare_sid : out_sid;
+      end
+
+      always_ff @(posedge spare_gclk) begin
+        spare_qpn <= out_qpn;
+        spare_sid <= out_sid;
+      end
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          pin_valid <= 1'b0;
+          spare_valid <= 1'b0;
+        end else begin
+          pin_valid <= ~pin_free | spare_valid | out_taken;
+          spare_valid <= (spare_valid | out_taken) & ~pin_free;
+        end
+      end
+    end else begin : g_near
+      assign out_taken = out_valid & snp_ready[s];
+      assign snoop_free[s] = out_free;
+      assign pin_valid = out_valid;
+      assign pin_qpn = out_qpn;
+      assign pin_sid = out_sid;
+    end
+
+    assign snp_valid[s] = pin_valid;
+    assign snp_qpn[s] = {pin_qpn, 3'(s)};
+    assign snp_sid[s] = pin_sid;
   end
 
   // FILL ORDER
   logic fill_out_free;
 
-  assign fill_out_free = ~snp_valid[fill_slice] | snp_ready[fill_slice];
+  assign fill_out_free = snoop_free[fill_slice];
 
   always_ff @(posedge clk) begin
     if (reset || !fill_valid || fill_go) begin
@@ -254,13 +318,15 @@ module hub_agent_in (
   logic         stream_fill;
   logic         stream_any;
   logic         update_taken;
+  logic [7:6]   far_valid;
+  logic [7:6]   far_update_taken;
   logic         stream_free;
   logic         stream_load;
   logic [2:0]   stream_slice;
   logic [511:0] stream_data;
 
   assign stream_any = |stream_valid;
-  assign update_taken = ~stream_fill & (|(stream_valid & wr_ready));
+  assign update_taken = (~stream_fill & (|(stream_valid[5:0] & wr_ready[5:0]))) | (|far_update_taken);
   assign stream_free = ~stream_any | stream_fill | update_taken;
   assign fill_go = fill_valid & fill_placed & (fill_ahead == 3'd0) & fill_out_free;
   assign update_go = upd_valid & stream_free & ~update_taken & ~fill_go;
@@ -282,13 +348,14 @@ module hub_agent_in (
     end
   end
 
-  assign wr_valid = stream_valid;
+  assign wr_valid = {far_valid, stream_valid[5:0]};
 
   // Column copies
-  // Four copies of the stream register, all loaded in the same cycle, so that each one
-  // drives only the slices of its own column. They must stay separate registers, which
-  // synthesis does because it keeps every register under its own name.
-  for (genvar c = 0; c < 4; c++) begin : g_column
+  // Three copies of the stream register, all loaded in the same cycle: one for slices
+  // 0, 1, 4 and 5, whose pins lie on both sides of it, and one for each right column.
+  // They must stay separate registers, which synthesis does because it keeps every
+  // register under its own name.
+  for (genvar c = 0; c < 3; c++) begin : g_column
     logic         fill;
     logic [4:0]   entry;
     logic         status;
@@ -325,6 +392,56 @@ module hub_agent_in (
     assign wr_status[c] = status;
     assign wr_qpn[c] = qpn;
     assign wr_data[c] = data;
+  end
+
+  // Far pair repeater registers
+  // Slices 6 and 7 each have a copy of their own, which repeats the left copy a cycle
+  // later from the band below the slice. A copy holding an update holds the one in the
+  // stream register, or one that a fill has just replaced there. Either way the update is
+  // taken when the slice takes it from the copy, and an update taken from the copy is not
+  // loaded into it again.
+  for (genvar f = 6; f < 8; f++) begin : g_far
+    logic         valid;
+    logic         fill;
+    logic [4:0]   entry;
+    logic         status;
+    logic [23:0]  qpn;
+    logic [511:0] data;
+    logic         far_gclk;
+
+    clock_gate u_gate_far (
+      .clk     (clk),
+      .enable  (stream_valid[f]),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .gclk    (far_gclk)
+    );
+
+    always_ff @(posedge far_gclk) begin
+      entry <= wr_entry[0];
+      status <= wr_status[0];
+      qpn <= wr_qpn[0];
+      data <= wr_data[0];
+    end
+
+    assign far_update_taken[f] = valid & ~fill & wr_ready[f];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid <= 1'b0;
+        fill <= 1'b0;
+      end else begin
+        valid <= stream_valid[f] & (stream_fill | ~far_update_taken[f]);
+        fill <= stream_fill;
+      end
+    end
+
+    assign far_valid[f] = valid;
+    assign wr_fill[f - 3] = fill;
+    assign wr_entry[f - 3] = entry;
+    assign wr_status[f - 3] = status;
+    assign wr_qpn[f - 3] = qpn;
+    assign wr_data[f - 3] = data;
   end
 
   // SNOOPS OUTSIDE THE TABLE

@@ -80,9 +80,10 @@ module hub_agent_out (
   for (genvar s = 0; s < 8; s++) begin : g_request
     logic accept;
     logic held_next;
+    logic ready;          // the ready that the slice sees
     logic capture_gclk;
 
-    assign accept = req_valid[s] & req_ready[s];
+    assign accept = req_valid[s] & ready;
     assign held_next = (request_held[s] & ~(request_out_load & request_win[s])) | accept;
     assign request_held_next[s] = held_next;
 
@@ -109,13 +110,39 @@ module hub_agent_out (
     assign request_entry[s] = entry;
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset)
         request_held[s] <= 1'b0;
-        req_ready[s] <= 1'b0;
-      end else begin
+      else
         request_held[s] <= held_next;
-        req_ready[s] <= ~held_next;
+    end
+
+    // Far pair ready
+    // The pin flop repeats a hub register one cycle later, so that it can stand in the
+    // band below the pair. The hub register rises only when the capture register will
+    // be free a cycle later whatever the slice offers, so it skips every other cycle.
+    if (s >= 6) begin : g_far
+      logic ahead;
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          ahead <= 1'b0;
+          ready <= 1'b0;
+          req_ready[s] <= 1'b0;
+        end else begin
+          ahead <= ~held_next & ~ahead;
+          ready <= ahead;
+          req_ready[s] <= ahead;
+        end
       end
+    end else begin : g_near
+      always_ff @(posedge clk) begin
+        if (reset)
+          req_ready[s] <= 1'b0;
+        else
+          req_ready[s] <= ~held_next;
+      end
+
+      assign ready = req_ready[s];
     end
   end
 
@@ -192,9 +219,10 @@ module hub_agent_out (
   for (genvar s = 0; s < 8; s++) begin : g_response
     logic accept;
     logic held_next;
+    logic ready;          // the ready that the slice sees
     logic capture_gclk;
 
-    assign accept = srsp_valid[s] & srsp_ready[s];
+    assign accept = srsp_valid[s] & ready;
     assign held_next = (response_held[s] & ~(response_out_load & response_win[s])) | accept;
 
     clock_gate u_gate_capture (
@@ -217,13 +245,36 @@ module hub_agent_out (
     assign response_op[s] = op;
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset)
         response_held[s] <= 1'b0;
-        srsp_ready[s] <= 1'b0;
-      end else begin
+      else
         response_held[s] <= held_next;
-        srsp_ready[s] <= ~held_next;
+    end
+
+    // Far pair ready, as for requests
+    if (s >= 6) begin : g_far
+      logic ahead;
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          ahead <= 1'b0;
+          ready <= 1'b0;
+          srsp_ready[s] <= 1'b0;
+        end else begin
+          ahead <= ~held_next & ~ahead;
+          ready <= ahead;
+          srsp_ready[s] <= ahead;
+        end
       end
+    end else begin : g_near
+      always_ff @(posedge clk) begin
+        if (reset)
+          srsp_ready[s] <= 1'b0;
+        else
+          srsp_ready[s] <= ~held_next;
+      end
+
+      assign ready = srsp_ready[s];
     end
 
     // Order against the slice's requests

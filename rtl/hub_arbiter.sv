@@ -10,12 +10,17 @@ module hub_arbiter #(
 );
 
   logic [WIDTH-1:0] after_last;   // requesters behind the last winner
-  logic [WIDTH-1:0] masked;
-  logic [WIDTH-1:0] pool;
 
-  assign masked = request & after_last;
-  assign pool = (masked != '0) ? masked : request;
-  assign grant = pool & (~pool + WIDTH'(1));
+  // Each requester wins unless one it yields to is asking. The yield masks come from the
+  // pointer alone, so a request reaches its grant through one AND-OR and no carry chain.
+  for (genvar i = 0; i < WIDTH; i++) begin : g_grant
+    logic [WIDTH-1:0] below;
+    logic [WIDTH-1:0] yield_to;
+
+    assign below = WIDTH'((1 << i) - 1);
+    assign yield_to = after_last[i] ? (after_last & below) : (after_last | below);
+    assign grant[i] = request[i] & ~(|(request & yield_to));
+  end
 
   always_ff @(posedge clk) begin
     if (reset)

@@ -152,33 +152,48 @@ module hub_lookup (
     logic                             pop;
     logic                             push;
     logic [2:0]                       older;      // lookups here accepted before the update
+    logic                             took;       // an older lookup was taken in the last cycle
+    logic [2:0]                       older_left;
+    logic [1:0]                       staged;
     logic                             head_older;
+    logic                             pin_valid;
+    logic [ENTRY_BITS-1:0]            pin_word;
+    logic                             spare_valid;
+    logic [ENTRY_BITS-1:0]            spare_word;
+    logic                             pin_free;
+    logic                             pass;
 
     assign queued = count != 3'd0;
     assign in_here = in_valid & (in_qpn[2:0] == 3'(s));
+    assign staged = 2'(out_valid) + 2'(pin_valid) + 2'(spare_valid);
 
     // Order against the held update
-    // In the update's first cycle every queued lookup is older than it and the one in the
-    // input register is not. From then on the older ones are counted out as the slice
-    // takes them, and the output register always holds the oldest.
+    // In the update's first cycle every lookup in the queue or in the registers after it is
+    // older than the update, and the one in the input register is not. From then on the
+    // older ones are counted out as the slice takes them. The count is taken down a cycle
+    // late, so that lkp_ready reaches only the registers by the slice pins.
+    assign older_left = older - 3'(took);
+
     always_comb begin
       if (update_new)
         head_older = queued;
-      else if (out_valid)
-        head_older = older[2] | older[1];
       else
-        head_older = older != 3'd0;
+        head_older = older_left > 3'(staged);
     end
 
-    assign update_behind[s] = update_here[s] & (update_new ? (queued | out_valid) : (older != 3'd0));
+    assign update_behind[s] = update_here[s] & (update_new ? (queued | (staged != 2'd0)) : (older_left != 3'd0));
 
     always_ff @(posedge clk) begin
-      if (reset)
+      if (reset) begin
         older <= 3'd0;
-      else if (update_new & update_here[s])
-        older <= count + 3'(out_valid & ~take);
-      else if (take & (older != 3'd0))
-        older <= older - 3'd1;
+        took <= 1'b0;
+      end else if (update_new & update_here[s]) begin
+        older <= count + 3'(staged);
+        took <= take;
+      end else begin
+        older <= older_left;
+        took <= take & (older_left != 3'd0);
+      end
     end
 
     // A lookup on the QP of the held update and accepted after it, or with it, waits
@@ -189,9 +204,9 @@ module hub_lookup (
 
     // Slice output register
     // Loaded from the head of the queue, or from the input register when the queue is
-    // empty, so the slice pins see a register of their own.
-    assign take = out_valid & lkp_ready[s];
-    assign load = (queued | in_here) & ~held & (~out_valid | take);
+    // empty. It hands its lookup on whenever the spare register by the pins is empty.
+    assign pass = out_valid & ~spare_valid;
+    assign load = (queued | in_here) & ~held & (~out_valid | pass);
 
     clock_gate u_gate_out (
       .clk     (clk),
@@ -209,14 +224,60 @@ module hub_lookup (
       if (reset)
         out_valid <= 1'b0;
       else
-        out_valid <= load | (out_valid & ~take);
+        out_valid <= load | (out_valid & ~pass);
     end
 
-    assign lkp_valid[s] = out_valid;
-    assign lkp_qpn[s] = {out_word[55:35], 3'(s)};
-    assign lkp_op[s] = out_word[34:32];
-    assign lkp_arg[s] = out_word[31:8];
-    assign lkp_tag[s] = out_word[7:0];
+    // Pin registers
+    // A two-entry skid buffer by the slice pins. The pin register drives the lkp_* inputs,
+    // and the spare register catches the lookup that was already on its way when the
+    // slice stalled. The output register sees only the spare register's valid, so a
+    // lookup moves on in every cycle in which the slice takes one, and lkp_ready stays
+    // at the pins.
+    logic pin_gclk;
+    logic spare_gclk;
+
+    assign take = pin_valid & lkp_ready[s];
+    assign pin_free = ~pin_valid | take;
+
+    clock_gate u_gate_pin (
+      .clk     (clk),
+      .enable  (pin_free & (spare_valid | pass)),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .gclk    (pin_gclk)
+    );
+
+    clock_gate u_gate_spare (
+      .clk     (clk),
+      .enable  (pass & ~pin_free),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .gclk    (spare_gclk)
+    );
+
+    always_ff @(posedge pin_gclk) begin
+      pin_word <= spare_valid ? spare_word : out_word;
+    end
+
+    always_ff @(posedge spare_gclk) begin
+      spare_word <= out_word;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pin_valid <= 1'b0;
+        spare_valid <= 1'b0;
+      end else begin
+        pin_valid <= (pin_valid & ~take) | spare_valid | pass;
+        spare_valid <= (spare_valid | pass) & ~pin_free;
+      end
+    end
+
+    assign lkp_valid[s] = pin_valid;
+    assign lkp_qpn[s] = {pin_word[55:35], 3'(s)};
+    assign lkp_op[s] = pin_word[34:32];
+    assign lkp_arg[s] = pin_word[31:8];
+    assign lkp_tag[s] = pin_word[7:0];
 
     // Queue
     assign pop = load & queued;

@@ -150,11 +150,11 @@ module qpc_cache (
   logic [7:0][7:0]   lkp_tag;
   logic [7:0]        wr_valid;
   logic [7:0]        wr_ready;
-  logic [3:0]        wr_fill;      // per slice column
-  logic [3:0][4:0]   wr_entry;
-  logic [3:0]        wr_status;
-  logic [3:0][23:0]  wr_qpn;
-  logic [3:0][511:0] wr_data;
+  logic [4:0]        wr_fill;      // {0,1,4,5}, {2}, {3}, {6}, {7}
+  logic [4:0][4:0]   wr_entry;
+  logic [4:0]        wr_status;
+  logic [4:0][23:0]  wr_qpn;
+  logic [4:0][511:0] wr_data;
   logic [7:0]        snp_valid;
   logic [7:0]        snp_ready;
   logic [7:0][23:0]  snp_qpn;
@@ -447,11 +447,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[1]),
     .wr_valid       (wr_valid[1]),
     .wr_ready       (wr_ready[1]),
-    .wr_fill        (wr_fill[1]),
-    .wr_entry       (wr_entry[1]),
-    .wr_status      (wr_status[1]),
-    .wr_qpn         (wr_qpn[1]),
-    .wr_data        (wr_data[1]),
+    .wr_fill        (wr_fill[0]),
+    .wr_entry       (wr_entry[0]),
+    .wr_status      (wr_status[0]),
+    .wr_qpn         (wr_qpn[0]),
+    .wr_data        (wr_data[0]),
     .snp_valid      (snp_valid[1]),
     .snp_ready      (snp_ready[1]),
     .snp_qpn        (snp_qpn[1]),
@@ -504,11 +504,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[2]),
     .wr_valid       (wr_valid[2]),
     .wr_ready       (wr_ready[2]),
-    .wr_fill        (wr_fill[2]),
-    .wr_entry       (wr_entry[2]),
-    .wr_status      (wr_status[2]),
-    .wr_qpn         (wr_qpn[2]),
-    .wr_data        (wr_data[2]),
+    .wr_fill        (wr_fill[1]),
+    .wr_entry       (wr_entry[1]),
+    .wr_status      (wr_status[1]),
+    .wr_qpn         (wr_qpn[1]),
+    .wr_data        (wr_data[1]),
     .snp_valid      (snp_valid[2]),
     .snp_ready      (snp_ready[2]),
     .snp_qpn        (snp_qpn[2]),
@@ -561,11 +561,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[3]),
     .wr_valid       (wr_valid[3]),
     .wr_ready       (wr_ready[3]),
-    .wr_fill        (wr_fill[3]),
-    .wr_entry       (wr_entry[3]),
-    .wr_status      (wr_status[3]),
-    .wr_qpn         (wr_qpn[3]),
-    .wr_data        (wr_data[3]),
+    .wr_fill        (wr_fill[2]),
+    .wr_entry       (wr_entry[2]),
+    .wr_status      (wr_status[2]),
+    .wr_qpn         (wr_qpn[2]),
+    .wr_data        (wr_data[2]),
     .snp_valid      (snp_valid[3]),
     .snp_ready      (snp_ready[3]),
     .snp_qpn        (snp_qpn[3]),
@@ -675,11 +675,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[5]),
     .wr_valid       (wr_valid[5]),
     .wr_ready       (wr_ready[5]),
-    .wr_fill        (wr_fill[1]),
-    .wr_entry       (wr_entry[1]),
-    .wr_status      (wr_status[1]),
-    .wr_qpn         (wr_qpn[1]),
-    .wr_data        (wr_data[1]),
+    .wr_fill        (wr_fill[0]),
+    .wr_entry       (wr_entry[0]),
+    .wr_status      (wr_status[0]),
+    .wr_qpn         (wr_qpn[0]),
+    .wr_data        (wr_data[0]),
     .snp_valid      (snp_valid[5]),
     .snp_ready      (snp_ready[5]),
     .snp_qpn        (snp_qpn[5]),
@@ -732,11 +732,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[6]),
     .wr_valid       (wr_valid[6]),
     .wr_ready       (wr_ready[6]),
-    .wr_fill        (wr_fill[0]),
-    .wr_entry       (wr_entry[0]),
-    .wr_status      (wr_status[0]),
-    .wr_qpn         (wr_qpn[0]),
-    .wr_data        (wr_data[0]),
+    .wr_fill        (wr_fill[3]),
+    .wr_entry       (wr_entry[3]),
+    .wr_status      (wr_status[3]),
+    .wr_qpn         (wr_qpn[3]),
+    .wr_data        (wr_data[3]),
     .snp_valid      (snp_valid[6]),
     .snp_ready      (snp_ready[6]),
     .snp_qpn        (snp_qpn[6]),
@@ -789,11 +789,11 @@ module qpc_cache (
     .lkp_tag        (lkp_tag[7]),
     .wr_valid       (wr_valid[7]),
     .wr_ready       (wr_ready[7]),
-    .wr_fill        (wr_fill[1]),
-    .wr_entry       (wr_entry[1]),
-    .wr_status      (wr_status[1]),
-    .wr_qpn         (wr_qpn[1]),
-    .wr_data        (wr_data[1]),
+    .wr_fill        (wr_fill[4]),
+    .wr_entry       (wr_entry[4]),
+    .wr_status      (wr_status[4]),
+    .wr_qpn         (wr_qpn[4]),
+    .wr_data        (wr_data[4]),
     .snp_valid      (snp_valid[7]),
     .snp_ready      (snp_ready[7]),
     .snp_qpn        (snp_qpn[7]),
