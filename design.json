@@ -66,7 +66,7 @@
       "+test=latency",
       "+test=workload",
       "+test=order,upd_order,lkp_order",
-      "+test=evict",
+      "+test=evict,evict_cross",
       "+test=tracker,replay_fill",
       "+test=snoop,snoop_hold",
       "+test=wbstall,s4_stall",

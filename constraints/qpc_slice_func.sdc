@@ -57,7 +57,7 @@ set_input_delay {*}$core_reference -min $input_hold $agent_inputs
 
 # OUTPUT STREAM
 set stream_outputs [get_ports {ret_* wb_* out_*} -filter "direction == output"]
-set stream_grants [get_ports {ret_grant wb_grant}]
+set stream_grants [get_ports {ret_grant wb_grant wb_done}]
 set_output_delay {*}$core_reference -max $output_budget $stream_outputs
 set_output_delay {*}$core_reference -min $output_hold $stream_outputs
 set_input_delay {*}$core_reference -max $input_budget $stream_grants

@@ -12,7 +12,7 @@ findings follow under their own heading.
 Coverage names the runs of the top-level testbench by their test (smoke,
 latency, workload, order, evict, tracker, snoop, wbstall, reset, csr,
 random with seeds 1 and 2, snoop_hold, s4_stall, upd_order and lkp_order
-in one run, replay_fill, and the open run evict_cross) and the cases by the
+in one run, replay_fill, and evict_cross with evict) and the cases by the
 label that the bench prints when it starts them (``r1_same_qp``). Every run checks each response and
 each writeback against the reference model. The pipeline model and the
 message model are described in *Coherence and ordering*.
@@ -338,25 +338,29 @@ We wrote a directed run for each and ran it on the design as it stands.
        evict data, the agent drops evict data once a snoop response with data
        has returned the line, and an evict ends when its data is accepted on
        ``agt_wb``. These rules are now stated in *Interface of the QP context
-       cache, Agent ports*. Open: the slice frees its evict entry at the
-       writeback grant, while the line can still wait in the top's band and
-       output registers. A snoop in that window is answered without data,
-       which the interface does not allow. The response does not follow the
-       data either. A bench check shows it on ``agt_srsp`` while the data
-       is still held by ``agt_wb_ready``, so the agent cannot rely on having
-       the data first. Holding such a response in the hub until the data had
-       left was tried and rejected, because the wbstall run then stopped.
-       Slice 0's responses without data waited behind its evict data, its
-       snoops backed up, and the host took no writeback while a snoop
-       waited, which is the deadlock of R10. The fix left is for the slice to
-       keep the evict entry until the hub reports the data accepted on
-       ``agt_wb``, which needs a new slice input and its constraints.
-     - evict_cross run, an open miss. It fails in every slice when the
-       evict was accepted before the snoop (snoop 00 answered with op 0 in
-       cycle 201, with no data yet on ``agt_wb``), and passes when the evict
-       still waits in the request queue. The run checks at every cycle that
-       no response without data is presented while a dirty evict of its
-       line still owes data.
+       cache, Agent ports*. The slice also freed its evict entry at the
+       writeback grant, while the line could still wait in the top's band
+       and output registers. A snoop in that window was answered without
+       data, on ``agt_srsp`` while the data was still held by
+       ``agt_wb_ready``, which the interface does not allow. Holding such a
+       response in the hub until the data had left was tried and rejected,
+       because the wbstall run then stopped. Slice 0's responses without
+       data waited behind its evict data, its snoops backed up, and the host
+       took no writeback while a snoop waited, which is the deadlock of R10.
+       Fixed with a new slice input, ``wb_done``, which the hub raises from
+       a register in the cycle after ``agt_wb`` accepts an evict line of
+       that slice. The slice queues the entry of each evict line as it is
+       granted and keeps the entry until its pulse. A snoop in that window
+       finds the line in evict pending and is answered with data from the
+       parked copy (*Interface of the QP context cache, Slice partition
+       ports*).
+     - evict_cross run, now run with evict, which passes. Before the fix it
+       failed in every slice when the evict was accepted before the snoop
+       (snoop 00 answered with op 0 in cycle 201, with no data yet on
+       ``agt_wb``). The run checks at every cycle that no response without
+       data is presented while a dirty evict of its line still owes data,
+       and that each evicted line leaves once as snoop data and once as
+       evict data, with the same words.
    * - R25
      - Writes W and X to one line pass S4 to S6 back to back, with another
        operation Y between. W's return grant is refused while X waits in S4
@@ -430,15 +434,10 @@ We wrote a directed run for each and ran it on the design as it stands.
 Open misses
 ~~~~~~~~~~~
 
-The following runs fail on the design as it stands. They are kept out of
-``design.json`` and run with ``make bench-cases``, which fails until the
-design keeps them.
-
-==========================================  ====  ==========================================================
-Run                                         Row   Seen
-==========================================  ====  ==========================================================
-``+test=evict_cross``                       R24   a snoop to a line whose evict data waits in the top is answered without data, ahead of that data
-==========================================  ====  ==========================================================
+No run fails on the design as it stands. The last open one,
+``+test=evict_cross`` (R24), passes since the slice keeps its evict entry
+until ``wb_done``. It runs in the bench with evict, and ``make bench-cases``
+still runs it alone.
 
 Mutants that no test reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -327,6 +327,7 @@ Port                  Dir    Width  Description
 ``ret_grant``         in     1      Registered grant, seen when the line is in S6
 ``wb_req``            out    1      Request for the writeback stream
 ``wb_grant``          in     1      Registered grant for the writeback stream
+``wb_done``           in     1      One-cycle pulse: an evict line of this slice was accepted on ``agt_wb``
 ``out_valid``         out    1      S6 holds a line, which leaves when its grant is high
 ``out_wb``            out    1      0 return, 1 writeback
 ``out_tag``           out    8      Return: lookup tag
@@ -371,3 +372,10 @@ grants in one cycle. A writeback grant is withheld while the slice has a
 dirty evict or a snoop response with data that has not yet left the
 ``agt_req`` or ``agt_srsp`` port, so the slice must offer that request or
 response no later than the matching ``wb_req``.
+
+A granted line can still wait in the hub's band and output registers. The
+hub therefore raises ``wb_done`` from a register in the cycle after
+``agt_wb`` accepts an evict line of the slice (``agt_wb_snp`` low), so the
+pulses follow the order of the slice's evict grants. Snoop data raises no
+pulse. The slice keeps a dirty evict's tracker entry until its pulse, and a
+snoop to the line until then is answered with data from the parked copy.

@@ -444,7 +444,7 @@ Rows stop 1.08 um from every macro edge. Along each pin edge a soft blockage
 of 1.08 + 3.24 um keeps placement out and leaves room for about five hold
 buffers on each SRAM input, since the SRAMs need 50 ps of hold.
 
-All 1,292 signal pins of the slice, the clock included, are on the top edge
+All 1,293 signal pins of the slice, the clock included, are on the top edge
 (in R0), alternating M3 and M5 over the core width. Bits 0 to 255 of
 ``wr_data`` and ``out_data`` come first, each write bit beside the same
 output bit, then the controls in pipeline order, then bits 256 to 511.

@@ -43,6 +43,7 @@ module hub_agent_out (
   input  logic [7:0]        ret_select,
   output logic [7:0]        wb_claim,
   output logic [7:0]        wb_grant,
+  output logic [7:0]        wb_done,
 
   // SLICE OUTPUTS
   input  logic [7:0]        out_valid,
@@ -560,6 +561,22 @@ module hub_agent_out (
   end
 
   assign agt_wb_valid = wb_out_valid & port_enable;
+
+  // WRITEBACK ACCEPTED
+  // A slice keeps a dirty evict's entry until its data is taken here. An evict line
+  // carries the slice in its id, and the pulse to the slice leaves a flop.
+  logic evict_taken;
+
+  assign evict_taken = agt_wb_valid & agt_wb_ready & ~agt_wb_snp;
+
+  for (genvar s = 0; s < 8; s++) begin : g_done
+    always_ff @(posedge clk) begin
+      if (reset)
+        wb_done[s] <= 1'b0;
+      else
+        wb_done[s] <= evict_taken & (agt_wb_id[7:5] == 3'(s));
+    end
+  end
 
   // ENTRY REUSE
   // A slice frees an evict entry at the writeback grant, while the line can still wait

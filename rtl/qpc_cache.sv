@@ -173,6 +173,7 @@ module qpc_cache (
   logic [7:0]        ret_select;
   logic [7:0]        wb_req;
   logic [7:0]        wb_grant;
+  logic [7:0]        wb_done;
   logic [7:0]        wb_claim;
   logic [7:0]        out_valid;
   logic [7:0]        out_wb;
@@ -320,6 +321,7 @@ module qpc_cache (
     .ret_select     (ret_select),
     .wb_claim       (wb_claim),
     .wb_grant       (wb_grant),
+    .wb_done        (wb_done),
     .out_valid      (out_valid),
     .out_wb         (out_wb),
     .out_id         (out_id),
@@ -412,6 +414,7 @@ module qpc_cache (
     .ret_grant      (ret_grant[0]),
     .wb_req         (wb_req[0]),
     .wb_grant       (wb_grant[0]),
+    .wb_done        (wb_done[0]),
     .out_valid      (out_valid[0]),
     .out_wb         (out_wb[0]),
     .out_tag        (out_tag[0]),
@@ -469,6 +472,7 @@ module qpc_cache (
     .ret_grant      (ret_grant[1]),
     .wb_req         (wb_req[1]),
     .wb_grant       (wb_grant[1]),
+    .wb_done        (wb_done[1]),
     .out_valid      (out_valid[1]),
     .out_wb         (out_wb[1]),
     .out_tag        (out_tag[1]),
@@ -526,6 +530,7 @@ module qpc_cache (
     .ret_grant      (ret_grant[2]),
     .wb_req         (wb_req[2]),
     .wb_grant       (wb_grant[2]),
+    .wb_done        (wb_done[2]),
     .out_valid      (out_valid[2]),
     .out_wb         (out_wb[2]),
     .out_tag        (out_tag[2]),
@@ -583,6 +588,7 @@ module qpc_cache (
     .ret_grant      (ret_grant[3]),
     .wb_req         (wb_req[3]),
     .wb_grant       (wb_grant[3]),
+    .wb_done        (wb_done[3]),
     .out_valid      (out_valid[3]),
     .out_wb         (out_wb[3]),
     .out_tag        (out_tag[3]),
@@ -640,6 +646,7 @@ module qpc_cache (
     .ret_grant      (ret_grant[4]),
     .wb_req         (wb_req[4]),
     .wb_grant       (wb_grant[4]),
+    .wb_done        (wb_done[4]),
     .out_valid      (out_valid[4]),
     .out_wb         (out_wb[4]),
     .out_tag        (out_tag[4]),
@@ -697,6 +704,7 @@ module qpc_cache (
     .ret_grant      (ret_grant[5]),
     .wb_req         (wb_req[5]),
     .wb_grant       (wb_grant[5]),
+    .wb_done        (wb_done[5]),
     .out_valid      (out_valid[5]),
     .out_wb         (out_wb[5]),
     .out_tag        (out_tag[5]),
@@ -754,6 +762,7 @@ module qpc_cache (
     .ret_grant      (ret_grant[6]),
     .wb_req         (wb_req[6]),
     .wb_grant       (wb_grant[6]),
+    .wb_done        (wb_done[6]),
     .out_valid      (out_valid[6]),
     .out_wb         (out_wb[6]),
     .out_tag        (out_tag[6]),
@@ -811,6 +820,7 @@ module qpc_cache (
     .ret_grant      (ret_grant[7]),
     .wb_req         (wb_req[7]),
     .wb_grant       (wb_grant[7]),
+    .wb_done        (wb_done[7]),
     .out_valid      (out_valid[7]),
     .out_wb         (out_wb[7]),
     .out_tag        (out_tag[7]),

@@ -51,9 +51,10 @@ module slice_tracker
   output logic [2:0]  aside_count,
   output logic        evict_live,
 
-  // WRITEBACK RESULT IN S6
+  // WRITEBACK RESULT IN S6 AND AT THE AGENT
   input  logic        send_done,
   input  logic        send_dropped,
+  input  logic        wb_done,
 
   // AGENT REQUESTS
   output logic        req_valid,
@@ -81,6 +82,7 @@ module slice_tracker
   localparam int WB_BITS      = $clog2(WB_DEPTH);
   localparam int SNOOP_RESERVE = 2;      // entries a lookup or update miss leaves for snoops
   localparam int SEND_BACKOFF  = 15;     // cycles between a refused writeback and the next try
+  localparam int TAKEN_BITS    = $clog2(ENTRIES);
 
   typedef struct packed {
     logic [1:0]  kind;
@@ -96,7 +98,7 @@ module slice_tracker
     logic        install_error;
     logic        merged;         // refetch entry merged
     logic [4:0]  waiters;
-    logic        own_wb;         // evict data not yet sent
+    logic        own_wb;         // evict data not yet accepted on agt_wb
     logic        snoop_wb;       // snoop data not yet sent
     logic        srsp_pending;   // its snoop response not yet accepted
     logic [7:0]  sid;
@@ -230,6 +232,12 @@ module slice_tracker
   logic [WB_BITS:0]      wb_count;
   logic                  send_busy;
   logic [3:0]            send_wait;
+
+  // evict data sent, in the order the agent accepts it
+  logic [4:0]            taken_item [2**TAKEN_BITS];
+  logic [TAKEN_BITS-1:0] taken_head;
+  logic [TAKEN_BITS-1:0] taken_tail;
+  logic                  taken_pop;
 
   // snoop responses
   response_t             srsp_item [2];
@@ -762,12 +770,16 @@ module slice_tracker
       end
 
       // writeback left
-      if (send_finished && send_head.entry == e[4:0]) begin
-        if (send_head.snoop) begin
-          entry_next[e].snoop_wb = 1'b0;
-        end else begin
-          entry_next[e].own_wb = 1'b0;
-        end
+      // Evict data can still wait in the hub after the grant, and the entry must
+      // answer a snoop to its line with data until the agent has taken it.
+      if (send_finished && send_head.snoop && send_head.entry == e[4:0]) begin
+        entry_next[e].snoop_wb = 1'b0;
+        entry_touch[e] = 1'b1;
+      end
+
+      // evict data accepted on agt_wb
+      if (taken_pop && taken_item[taken_head] == e[4:0]) begin
+        entry_next[e].own_wb = 1'b0;
         entry_touch[e] = 1'b1;
       end
 
@@ -1043,7 +1055,7 @@ module slice_tracker
   end
 
   // entries freed, lines installed and requests sent can unblock a waiting operation
-  assign tracker_event = req_accept || send_finished || (commit && (install_commit || refetch_commit
+  assign tracker_event = req_accept || send_finished || taken_pop || (commit && (install_commit || refetch_commit
                          || release_waiter || pop_replay || pop_wait)) || srsp_accept;
 
   always_ff @(posedge clk) begin
@@ -1243,6 +1255,34 @@ module slice_tracker
         send_wait <= 4'(SEND_BACKOFF);
       end else if (send_wait != 4'd0) begin
         send_wait <= send_wait - 4'd1;
+      end
+    end
+  end
+
+  // EVICT DATA AT THE AGENT
+  // The hub pulses wb_done once for each evict line of this slice that agt_wb accepts,
+  // in the order the lines were granted.
+  logic taken_push;
+
+  assign taken_push = send_finished && !send_head.snoop;
+  assign taken_pop = wb_done;
+
+  always_ff @(posedge clk) begin
+    if (taken_push) begin
+      taken_item[taken_tail] <= send_head.entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_head <= '0;
+      taken_tail <= '0;
+    end else begin
+      if (taken_push) begin
+        taken_tail <= taken_tail + 1'b1;
+      end
+      if (taken_pop) begin
+        taken_head <= taken_head + 1'b1;
       end
     end
   end

@@ -44,8 +44,9 @@ endef
 TB_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
 # OPEN CASES
-# These runs fail on the design as it stands and stay out of design.json until
-# it keeps them (Design review, open misses).
+# Runs that fail on the design stay here, out of design.json, until it keeps
+# them (Design review, open misses). evict_cross passes now and also runs in
+# the bench.
 TB_CASE_PLUSARGS = printf '%s\n' \
   '+test=evict_cross'
 
