@@ -75,7 +75,7 @@ $(SLICE_PNR)/2_floorplan.odb: $(SLICE_PNR)/2_floorplan.sha
 $(SLICE_PNR)/2_floorplan.def: $(SLICE_PNR)/2_floorplan.odb
 
 # GLOBAL PLACEMENT AND SCAN STITCHING
-SLICE_GPLACE_TCL := $(addprefix $(FLOW_DIR)/common/,place.tcl scan_stitch.tcl)
+SLICE_GPLACE_TCL := $(addprefix $(FLOW_DIR)/common/,place.tcl scan_stitch.tcl port_buffers.tcl)
 
 $(SLICE_PNR)/3_1_gplace.sha: $(SLICE_PNR)/2_floorplan.odb FORCE
 	$(call stamp,$@,$< $(SLICE_GPLACE_TCL) $(COMMON_TCL) $(SLICE_CONFIG) $(SLICE_SDC) $(CELL_LISTS) $(KIT_TCL))

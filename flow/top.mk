@@ -67,7 +67,7 @@ $(TOP_PNR)/bumps.toml: $(TOP_PNR)/2_floorplan.odb $(TOP_FLOW_DIR)/qpc_cache/bump
 
 # PLACEMENT, SCAN STITCHING AND TIMING REPAIR
 $(TOP_PNR)/3_place.sha: $(TOP_PNR)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/qpc_cache/place.tcl $(TOP_FLOW_DIR)/common/scan_stitch.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/qpc_cache/place.tcl $(TOP_FLOW_DIR)/common/scan_stitch.tcl $(TOP_FLOW_DIR)/common/port_buffers.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
 
 $(TOP_PNR)/3_place.odb: $(TOP_PNR)/3_place.sha
 	$(call run_logged,$(TOP_LOGS)/3_place.log,$(TOP_PNR_ENV) $(PNR_RUN) $(TOP_FLOW_DIR)/qpc_cache/place.tcl)

@@ -9,15 +9,8 @@ global_placement -timing_driven -density $design(place_density)
 # SCAN CHAINS
 source $flow_common/scan_stitch.tcl
 
-# PORT BUFFERS
-# Every port that switches gets its own buffer, scan ports included, so
-# the stitching comes first. The buffers are held, or setup repair would
-# take the input ones out again.
-buffer_ports -buffer_cell $design(port_buffer)
-set port_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(input|output)\d+$} [$inst getName]]} { lappend port_buffers [$inst getName] }
-}
+source $flow_common/port_buffers.tcl
+# The buffers are held, or setup repair would take the input ones out again.
 set_dont_touch $port_buffers
 global_placement -incremental -timing_driven -density $design(place_density)
 detailed_placement

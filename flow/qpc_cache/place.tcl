@@ -9,8 +9,7 @@ global_placement -timing_driven -density $design(place_density) {*}$design(place
 # SCAN CHAINS
 source $flow_common/scan_stitch.tcl
 
-# PORT BUFFERS
-buffer_ports -buffer_cell $design(port_buffer)
+source $flow_common/port_buffers.tcl
 global_placement -incremental -timing_driven -density $design(place_density)
 detailed_placement
 
