@@ -26,13 +26,20 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SLICE GRID
+# SLICE GRIDS
 # The slices bring their supply out as horizontal M6 straps, parallel to M8, so short
-# vertical M7 straps over each slice join the two. They are sparse because the far slices
-# cross the near ones on M7.
-define_pdn_grid -name slice -macro -cells qpc_slice -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid slice -layer M7 -width 0.544 -pitch 20.0 -offset 5.0
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid slice -layers {M7 M8}
+# vertical M7 straps over each slice join the two. Over slices 1, 2, 4 and 5 they are
+# sparse, because the scheduler wires and the far slices' wires cross them on M7. No
+# signal crosses slices 0, 3, 6 and 7, so their straps are four times as dense, which
+# cuts the static drop inside them.
+foreach {grid instances pitch} {
+    slice_crossed {^u_slice[1245]$} 20.0
+    slice_free    {^u_slice[0367]$} 5.0
+} {
+    define_pdn_grid -name $grid -macro -instances $instances -voltage_domains CORE -starts_with POWER
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch $pitch -offset [expr {$pitch / 4}]
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 pdngen

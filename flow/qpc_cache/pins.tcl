@@ -18,10 +18,12 @@ proc port_bits {args} {
     return $bits
 }
 
-# Supply straps on each pin layer, as intervals across the layer's direction. Each is
-# widened by a micron, so that the router's gcell at a pin (0.57 um) never holds a strap
-# that takes its tracks.
+# Supply straps on each pin layer, as intervals across the layer's direction with the
+# span along it. Each is widened by a micron, so that the router's gcell at a pin
+# (0.57 um) never holds a strap that takes its tracks. A strap that ends more than 10 um
+# short of a pin, such as one over a slice seen from the notch, leaves the pin alone.
 set strap_clearance [expr {round(1.0 * $dbu)}]
+set strap_reach [expr {round(10.0 * $dbu)}]
 set strap_intervals {}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
@@ -29,19 +31,23 @@ foreach net {VDD VSS} {
             if {[$box isVia]} continue
             set layer_object [$box getTechLayer]
             if {[$layer_object getDirection] eq "VERTICAL"} {
-                set interval [list [expr {[$box xMin] - $strap_clearance}] [expr {[$box xMax] + $strap_clearance}]]
+                set interval [list [expr {[$box xMin] - $strap_clearance}] [expr {[$box xMax] + $strap_clearance}] \
+                    [expr {[$box yMin] - $strap_reach}] [expr {[$box yMax] + $strap_reach}]]
             } else {
-                set interval [list [expr {[$box yMin] - $strap_clearance}] [expr {[$box yMax] + $strap_clearance}]]
+                set interval [list [expr {[$box yMin] - $strap_clearance}] [expr {[$box yMax] + $strap_clearance}] \
+                    [expr {[$box xMin] - $strap_reach}] [expr {[$box xMax] + $strap_reach}]]
             }
             dict lappend strap_intervals [$layer_object getName] $interval
         }
     }
 }
 
-# Nearest routing track of the layer, in microns, that no strap covers and no other pin
-# has taken. A pin under a strap could only leave its edge sideways, over the slice.
+# Nearest routing track of the layer, in microns, that no strap near the pin covers and
+# no other pin has taken. A pin under a strap could only leave its edge sideways, over
+# the slice.
 set used_tracks {}
-proc free_track {layer position} {
+proc free_track {layer position across} {
+    set across [expr {round($across * $::dbu)}]
     set layer_object [$::tech findLayer $layer]
     set grid [$::block findTrackGrid $layer_object]
     if {[$layer_object getDirection] eq "VERTICAL"} {
@@ -58,7 +64,9 @@ proc free_track {layer position} {
             if {[dict exists $::used_tracks $layer,$track]} continue
             set free 1
             foreach interval $blocked {
-                if {$coordinate >= [lindex $interval 0] && $coordinate <= [lindex $interval 1]} { set free 0; break }
+                lassign $interval low high span_low span_high
+                if {$across < $span_low || $across > $span_high} continue
+                if {$coordinate >= $low && $coordinate <= $high} { set free 0; break }
             }
             if {$free} {
                 dict set ::used_tracks $layer,$track 1
@@ -82,7 +90,7 @@ proc spread_pins {bits layers side edge from to {inset 0.0}} {
     foreach bit $bits {
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
         set width [microns [[$::tech findLayer $layer] getWidth]]
-        set along [free_track $layer $position]
+        set along [free_track $layer $position $across]
         if {$side in {bottom top}} {
             set location [list $along $across]
             set size [list $width $::pin_length]
