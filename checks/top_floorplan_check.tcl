@@ -290,9 +290,9 @@ set pins_on_sides {}
 check pins_scheduler {
     lassign [slice_box u_slice1] slice1_left - slice1_right
     lassign [slice_box u_slice2] slice2_left - slice2_right
-    set lookup [pin_group {sch_lkp_* sch_upd_*} bottom M7 $slice1_left $slice1_right]
-    set response [pin_group {sch_rsp_*} bottom M7 $slice2_left $slice2_right]
-    format "bottom edge, lookup and update %s over slice 1, return %s over slice 2" $lookup $response
+    set lookup [pin_group {sch_lkp_*} bottom M7 $slice1_left $slice1_right]
+    set others [pin_group {sch_upd_* sch_rsp_*} bottom M7 $slice2_left $slice2_right]
+    format "bottom edge, lookup %s over slice 1, update and return %s over slice 2" $lookup $others
 }
 
 check pins_clocks {

@@ -106,8 +106,8 @@ each input and a 5 fF load on each output.
 ============================================  =====  ==========================================  =================  ===========
 Ports                                         Pins   Side and layers                             Budget             Clock
 ============================================  =====  ==========================================  =================  ===========
-``sch_lkp_*``, ``sch_upd_*``                  599    bottom, over slice 1, M7                    400 ps             ``clk``
-``sch_rsp_*``                                 523    bottom, over slice 2, M7                    400 ps             ``clk``
+``sch_lkp_*``                                  61     bottom, over slice 1, M7                    400 ps             ``clk``
+``sch_upd_*``, ``sch_rsp_*``                  1,061  bottom, over slice 2, M7                    400 ps             ``clk``
 ``agt_fill_*``, ``agt_wb_*``                  1,046  notch, bottom edge, M5 and M7               350 ps             ``clk``
 ``agt_req_*``, ``agt_snp_*``, ``agt_srsp_*``  125    notch, left edge from its foot, M4 and M6   350 ps             ``clk``
 ``axi_*``                                     106    left, across the band, M4 and M6            1.0 ns             ``csr_clk``

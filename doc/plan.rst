@@ -527,8 +527,8 @@ can step aside only in the margin under the bottom row. Without that margin
 ==================================  ==============================  ===========  ==========================
 Ports                               Edge                            Layers       Order
 ==================================  ==============================  ===========  ==========================
-``sch_lkp_*``, ``sch_upd_*``        bottom, over slice 1            M7           lookup, update, bit 0 first
-``sch_rsp_*``                       bottom, over slice 2            M7           bit 0 first
+``sch_lkp_*``                        bottom, over slice 1            M7           bit 0 first
+``sch_upd_*``, ``sch_rsp_*``        bottom, over slice 2            M7           return, update, bit 0 first
 ``clk``, ``csr_clk``                bottom, channel of slices 1, 2  M5
 ``agt_fill_*``, ``agt_wb_*``        notch bottom, over the hub      M5, M7       fill, then writeback
 ``agt_req_*``, ``agt_snp_*``,       notch left, from its foot       M4, M6

@@ -6,7 +6,10 @@ constrain 1
 free_hold_cells
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $reports/5_1_groute.congestion -verbose
+# A level may accept overflow here and leave the last of it to detailed routing,
+# which reports what it cannot clear.
+set route_options [expr {[info exists design(groute_options)] ? $design(groute_options) : {}}]
+global_route -congestion_report_file $reports/5_1_groute.congestion -verbose {*}$route_options
 estimate_parasitics -global_routing
 report_timing_stage $reports/5_1_groute_before_repair
 report_clock_tree $reports/5_1_groute_clock

@@ -128,11 +128,12 @@ lassign [instance_box u_slice4] - band_top
 set edge_margin 2.0
 
 # SCHEDULER
-# Bottom edge, lookup and update over slice 1 and return over slice 2, on M7 because the
-# wires cross the slices to reach the band.
-spread_pins [port_bits sch_lkp_* sch_upd_*] M7 bottom 0 \
+# Bottom edge, lookups over slice 1, updates and returns over slice 2, on M7 because the
+# wires cross the slices to reach the band. The update data feeds the write stream under
+# the notch, so its pins stand right of the band's cut.
+spread_pins [port_bits sch_lkp_*] M7 bottom 0 \
     [expr {$slice1_left + $edge_margin}] [expr {$slice1_right - $edge_margin}]
-spread_pins [port_bits sch_rsp_*] M7 bottom 0 \
+spread_pins [port_bits sch_rsp_* sch_upd_*] M7 bottom 0 \
     [expr {$slice2_left + $edge_margin}] [expr {$slice2_right - $edge_margin}]
 
 # CLOCKS

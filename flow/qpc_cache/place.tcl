@@ -3,6 +3,51 @@ source $flow_common/reports.tcl
 read_stage 2_floorplan
 constrain
 
+# CUT GROUP
+# Wires from the left slices reach the right half only along the band, where some 5,100
+# tracks cross the line of slice 1's right edge. The stream copy and far repeater of the
+# left slices, their column merges and their lookup and snoop queues are held on the left
+# of that line, so that each stream crosses it once. The placer keeps other cells out of
+# a region, so the region is a strip along the middle of the band, and the cells that
+# serve the slice pins keep the rows at its edges.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice1_box [[$block findInst u_slice1] getBBox]
+set band_bottom [$slice1_box yMax]
+set band_height [expr {[[[$block findInst u_slice4] getBBox] yMin] - $band_bottom}]
+set strip_low [expr {$band_bottom + round($design(cut_strip_low) * $band_height)}]
+set strip_high [expr {$band_bottom + round($design(cut_strip_high) * $band_height)}]
+set strip_right [expr {[$slice1_box xMax] - round($design(cut_margin) * $dbu)}]
+
+set region [odb::dbRegion_create $block cut_left]
+odb::dbBox_create $region 0 $strip_low $strip_right $strip_high
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region cut_left]
+set patterns {
+    {^u_agent_in\.(g_column\[0\]|g_far\[[67]\]|far_|u_gate_far\.)}
+    {^u_agent_in\.g_queue\[[014567]\]\.}
+    {^u_(return|agent_out)\.u_column[01]/}
+    {^u_(return|agent_out)\.g_grant\[[014567]\]\.}
+    {^u_lookup\.(in_|u_gate_in\.|g_queue\[[014567]\]\.)}
+}
+set matched [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+        if {[regexp $pattern $name]} {
+            $group addInst $inst
+            dict incr matched $pattern
+            break
+        }
+    }
+}
+# The group is found by instance name, so a pattern that synthesis no longer matches
+# stops the stage rather than leaving its cells free.
+foreach pattern $patterns {
+    if {![dict exists $matched $pattern]} { flow_error "cut group: no cell matches $pattern" }
+}
+puts "cut group: [llength [$group getInsts]] cells"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $design(place_density) {*}$design(place_options)
 

@@ -34,7 +34,15 @@ set design(synchronizer_pattern) {*u_sync*}
 # PLACEMENT
 set design(place_density) 0.40            ;# 0.45 overflowed the left half at global route (run 109)
 set design(place_options) {}
+set design(cut_margin) 4.0              ;# um left of slice 1's right edge
+set design(cut_strip_low) 0.3           ;# share of the band height
+set design(cut_strip_high) 0.7
 set design(port_buffer) BUFx4_ASAP7_75t_L
+
+# GLOBAL ROUTE
+# The top's last overflow, a few edges at the scheduler pins and at the band's cut, is
+# left to detailed routing, whose violations then show what remains.
+set design(groute_options) {-allow_congestion}
 
 # CLOCK TREE
 set design(clock_port) clk
