@@ -288,16 +288,10 @@ and ordering*.
      - every bench run, latency run (every hit 11 cycles, and 64 lookups
        offered back to back to slice 0 and then to slice 7 all taken one
        per cycle after the first 8; the earlier single repeater left 54
-       cycles without an accept). Laid out on this RTL with the same flow,
-       the top misses by 21.3 ps placed, 120.1 ps after the clock tree and
-       140.2 ps at global route (TNS -9,137 ps, 1 track of overflow). The
-       worst of these is ``scan_en`` to the slices (-140 ps), whose tree now
-       drives 12,601 registers. The worst clock path is the far pair's
-       write stream (-103 ps to ``wr_data`` of slice 7) and then its lookup
-       pins (-68 ps), whose repeater registers were placed in the band below
-       their own slice but are clocked about 140 ps after the mean of the
-       tree. The return and writeback band registers still miss by up to
-       54 ps. Open.
+       cycles without an accept). Laid out on this RTL (run 111), the top
+       misses by 39.5 ps placed, 113.9 ps after the clock tree and 181.7 ps
+       at global route, on a layout whose detailed route still holds 3,028
+       violations at the band's cut. Open.
 
 Second review
 -------------
@@ -443,7 +437,8 @@ Mutants that no test reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's mutant check passes at both levels (28 of 30 in the
-slice, 26 of 30 at the top). Each survivor below was read against the RTL,
+slice, 27 of 30 at the top, in a CI run of the code with the hub's skid
+buffers and ``wb_done``). Each survivor below was read against the RTL,
 and none changes an output in this configuration:
 
 * Bit 22 of the tag word at S2 is bit 4 of its entry field, which is written
@@ -462,6 +457,15 @@ and none changes an output in this configuration:
   words from the line buffer.
 * The S2 parity flag of the error log can only be set for the valid
   operation that read the tags, so its ``error_valid`` guard is redundant.
+* ``staged != 2'd0`` in ``update_behind`` of the hub's lookup unit, held
+  at 1, holds an update one cycle longer behind the skid buffer. It changes
+  when an update leaves, not what any response carries, and the bench
+  checks no update's timing.
+
+Two survivors of the top's draw in that CI run have not been read yet and
+need a better test or a reason: the reset of ``snoop_skid`` in the
+read-modify-write pipeline held at 0, and the entry compare of
+``snoop_slot`` in the tracker inverted.
 
 Not reached
 -----------

@@ -66,6 +66,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 109  top-scan-en-exception     global route   -156.7      -61,640   +10.0       4,857 nets across   --     --      --
                                                                                 5,160 tracks
 110  top-density-40            repair round   -70.5       -1,428    +10.0       0                   1,750  70,196  9,584
+111  top-hub-stages-cut        repair round   -181.7      -31,837   +10.1       22                  3,028  75,094  10,612
 ===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
 
 Runs 102 to 104 used the hub as it stood before commit e6d5b8a, and run
@@ -83,3 +84,9 @@ after detailed routing (run 110: after the repair round). Runs 107 to 110
 used the RTL of commit 92dd517 and the slice views of run 012. (*) Run
 108's whole sign-off run did not finish its DRC windows, and its sign-off
 slack is -166.8 ps against the flow's -153.0 ps.
+
+Run 111 used the RTL with the hub's skid buffers and ``wb_done`` and the
+slice views of run 017. Its slack and TNS are the global-route figures
+after repair (-39.5 ps placed, -113.9 ps after the tree), its cells and
+area those of the global route, and its DRC the router's count after the
+repair round. Extraction refused its shorted layout.
