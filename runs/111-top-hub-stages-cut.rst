@@ -105,7 +105,10 @@ with the slice's report of run 017 for the hardened block.
      fail hold/func/SS: -0.008733 ns (at least 0), u_lookup.in_qpn[8]$_DFF_P_/QN to
      u_agent_in.g_column[0].data[377]$_DFF_P_/SI; 1 of 43427 endpoints miss
 
-@SIGNOFF_REST@
+The function checks, placement and corners passed. The run had not
+finished its DRC windows (767 of 10 um) when the session ended, so
+routing, LVS, power, the grid, IR, clocks and the levels check gave no
+verdict.
 
 Two faults came to light that the RTL still holds. The hub's ``wb_done``
 pulse, new in this RTL, is set from ``agt_wb_valid``, the port copy that
