@@ -26,8 +26,8 @@ M3     95,570 / 135,531     +52.6%   114,050 / 115,549    +9.9%
 M4     64,688 / 59,644      +20.5%   59,839 / 60,671      +27.9%
 M5     143,941 / 103,022    -33.5%   122,301 / 119,580    +6.9%
 M6     25,342 / 32,469      +77.2%   26,105 / 25,480      +31.5%
-total                       +1.2%                         +8.0%
-nets over 20 um within 15%  68.7%                         63.0%
+total  --                   +1.2%    --                   +8.0%
+long   nets within 15%      68.7%    --                   63.0%
 =====  ===================  =======  ===================  =======
 
 The adjustments brought the global router's lengths within 5% of the

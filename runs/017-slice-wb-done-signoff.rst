@@ -1,5 +1,5 @@
 017 Slice with the writeback-done input, whole sign-off pass
-===========================================================
+============================================================
 
 The slice gained one input, ``wb_done``, with which the top reports each
 evict line accepted on ``agt_wb`` (review row R24), and a queue of 16

@@ -1,5 +1,5 @@
 111 Top on the new hub, held left of the band's cut, routed with violations
-=========================================================================
+===========================================================================
 
 The top was laid out on the RTL with the hub's skid buffers and far-pair
 repeaters (review row R29) and the slice of run 017, on 4 threads (the
@@ -105,10 +105,24 @@ with the slice's report of run 017 for the hardened block.
      fail hold/func/SS: -0.008733 ns (at least 0), u_lookup.in_qpn[8]$_DFF_P_/QN to
      u_agent_in.g_column[0].data[377]$_DFF_P_/SI; 1 of 43427 endpoints miss
 
-The function checks, placement and corners passed. The run had not
-finished its DRC windows (767 of 10 um) when the session ended, so
-routing, LVS, power, the grid, IR, clocks and the levels check gave no
-verdict.
+The function checks, placement, corners, power, the grid and the macros
+passed. DRC ran on 767 of the die's 3,835 windows and found 8 rules beyond
+a stock block's, the largest V6 spacing (3,043 markers, most in the band
+at the cut, where the grid's M5-to-M8 via stacks carry no cut pitch) and
+M4 width (918 near (227, 539) um). LVS found 350 shorts and one open, the
+router's violations. The run was stopped at 16:00 before IR drop, clocks,
+routing, the SDC and exception checks, levels and the record gave a
+verdict, so it wrote no report and no figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  drc          3 of 11 items passed, 4671 s
+     fail rule/V6.S.1-2-3: 3043 of 'Min. spacing between V6 : 45nm' at (288.90, 255.03) ...
+     fail rule/M4.W.3: 918 of 'M4 vertical width may not be an even integer multiple of its
+     minimum width' at (227.17, 539.42) ...
+   FAIL  lvs          5 of 7 items passed, 5123 s
+     fail shorts: 350 shorts: agt_req_addr[11] to agt_req_addr[16], ...
+     fail opens: 1 of 81595 nets open: net14807
 
 Two faults came to light that the RTL still holds. The hub's ``wb_done``
 pulse, new in this RTL, is set from ``agt_wb_valid``, the port copy that

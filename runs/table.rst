@@ -56,12 +56,12 @@ area without taps.
 Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   Overflow            DRC    Cells   Area (um2)
 ===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
 101  top-floorplan-standin     floorplan      not run     not run   not run     not run             --     --      --
-102  top-synth                 synthesis      -209 (est.) -1,502    not run     not run             --     24,629  4,204
+102  top-synth                 synthesis      -209 est.   -1,502    not run     not run             --     24,629  4,204
 103  top-band-52               global route   -357.5      -107,004  -5.1        286,861 (512,914)   --     57,244  7,471
 104  top-band-77               global route   -182.1      -1,348    -5.4        0                   --     46,663  6,358
 105  top-column-merges         global route   -189.0      -942      -5.4        0 (29,897)          --     48,798  6,873
 106  top-reset-gating          global route   +7.5        0         -5.5        0 (27,505)          --     49,213  6,867
-107  top-first-route           detailed route -167.9      -18,710   +10.0       0                   2,728  68,680  9,408
+107  top-first-route           routed         -167.9      -18,710   +10.0       0                   2,728  68,680  9,408
 108  top-routed                sign-off (*)   -153.0      -5,171    +2.9        0                   0      72,314  9,654
 109  top-scan-en-exception     global route   -156.7      -61,640   +10.0       4,857 nets across   --     --      --
                                                                                 5,160 tracks
