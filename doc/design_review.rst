@@ -292,6 +292,19 @@ and ordering*.
        misses by 39.5 ps placed, 113.9 ps after the clock tree and 181.7 ps
        at global route, on a layout whose detailed route still holds 3,028
        violations at the band's cut. Open.
+   * - R30
+     - The top's sign-off run on run 111 finds ``rst_n`` at the data input of
+       two kinds of register with no synchronizer before them. The hub's
+       ``wb_done`` registers take ``agt_wb_valid``, the port copy that
+       ``rst_n`` gates, and ``csr_reset`` takes ``core_reset`` into the
+       csr_clk domain, where it drives 49 loads as a first stage.
+     - serious
+     - ``wb_done`` follows the ungated ``wb_out_valid``, as the output
+       register does, and a synchronizer of ``rst_n`` in the csr_clk domain
+       feeds ``csr_reset`` in place of ``core_reset``. The AXI4-Lite ports
+       stay low until the sweep ends, so a port sees no change.
+     - every bench run (the reset and CSR runs included), and the crossing
+       check of the top's sign-off run on run 112
 
 Second review
 -------------

@@ -440,7 +440,7 @@ band of 76.68 um and channels of 11.88 and 11.61 um, is an L of
 (runs 108 and 110). After freeze an RTL change needs a reason from a
 report, a review row or a failing test.
 
-Two changes have been made since, each with its reason:
+Three changes have been made since, each with its reason:
 
 * The hub's skid buffers and far-pair repeaters (review row R29), from the
   top's layout of the frozen RTL, which missed setup at SS by 299 ps at
@@ -448,6 +448,10 @@ Two changes have been made since, each with its reason:
 * The slice input ``wb_done`` (review row R24), from the failing run
   evict_cross. The slice grew to 22,311 cells and 5,789 registers and
   keeps its outline at 55.3% utilisation after routing (run 017).
+* Two reset crossings that the top's sign-off run found (review row R30,
+  run 111). The hub's ``wb_done`` pulse now follows the ungated writeback
+  valid register rather than the port copy that ``rst_n`` gates, and the
+  core reset reaches the csr_clk domain through a synchronizer of its own.
 
 Rows stop 1.08 um from every macro edge. Along each pin edge a soft blockage
 of 1.08 + 3.24 um keeps placement out and leaves room for about five hold

@@ -564,10 +564,12 @@ module hub_agent_out (
 
   // WRITEBACK ACCEPTED
   // A slice keeps a dirty evict's entry until its data is taken here. An evict line
-  // carries the slice in its id, and the pulse to the slice leaves a flop.
+  // carries the slice in its id, and the pulse to the slice leaves a flop. The pulse
+  // follows the ungated valid register, as the output register does, so that the
+  // reset pin reaches no flop here.
   logic evict_taken;
 
-  assign evict_taken = agt_wb_valid & agt_wb_ready & ~agt_wb_snp;
+  assign evict_taken = wb_out_valid & agt_wb_ready & ~agt_wb_snp;
 
   for (genvar s = 0; s < 8; s++) begin : g_done
     always_ff @(posedge clk) begin
