@@ -23,7 +23,8 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch \
     -offset $mesh_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -max_rows 2
+# The stacks' cuts stand 0.08 um apart, because the default arrays break the V6 spacing rule.
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 2 -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE GRIDS
