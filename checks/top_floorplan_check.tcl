@@ -14,7 +14,7 @@ set target(slots) {
 set target(x_grid) 0.432                ;# site and M3, M5 pitches
 set target(y_grid) [expr {2 * $kit(row_height)}]
 set target(channel) 12.0                ;# the specification's maximum
-set target(band) 76.68                   ;# um at least, sized for 2,700 wires
+set target(band) 108.54                  ;# um at least, sized for 3,900 wires
 set target(pin_reach) 0.2               ;# um from a pin's near end to its edge
 set target(min_layer) M2
 set target(max_layer) M7

@@ -305,6 +305,17 @@ and ordering*.
        stay low until the sweep ends, so a port sees no change.
      - every bench run (the reset and CSR runs included), and the crossing
        check of the top's sign-off run on run 112
+   * - R31
+     - Detailed routing of run 111 leaves 3,028 violations, 2,582 of them
+       where every wire between the left half and the hub crosses the band
+       beside slice 1's right edge: 3,934 nets over 4,848 tracks. The band
+       was sized for 2,700 wires.
+     - serious
+     - The band is sized for 3,900 wires, 108.54 um, which makes the die
+       31.86 um taller. A band of 100.44 um, laid out beside it, missed
+       setup at global route by 313 ps on slice 7's inputs, against 133 ps
+       at 108.54 um.
+     - run 112 (global route, detailed route and the whole sign-off run)
 
 Second review
 -------------

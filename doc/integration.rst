@@ -33,11 +33,12 @@ Each corner's Liberty view is written on its own, from an SDC without
 driving cells, to keep one corner's delays out of another corner's view. The SRAMs have a typical timing view only, so every view's
 timing through them rests on that view with a 10% derate and is an estimate.
 
-The outline is a bounding box of 582.768 x 643.68 um with a notch of
-285.12 x 321.84 um, from (297.648, 321.84) um to the upper-right corner.
+The outline is a bounding box of 582.768 x 675.54 um with a notch of
+285.12 x 337.5 um, from (297.648, 338.04) um to the upper-right corner.
 It follows the slice outline, 136.728 x 184.41 um at 14 tracker entries
-(run 011), and a 76.68 um band (*Architecture plan*, Floorplan). Both
-outlines were fixed at RTL freeze (run 014). The agent pins on the notch's
+(run 011), and a 108.54 um band (*Architecture plan*, Floorplan). The slice
+outline was fixed at RTL freeze (run 014), and the band grew after freeze
+to route the wires that cross it (run 112). The agent pins on the notch's
 two edges stand 0.096 um inside the outline, because the router treats the
 notch as an obstruction.
 

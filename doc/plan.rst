@@ -438,9 +438,12 @@ therefore 136.728 x 184.41 um, and the top that follows from it, with the
 band of 76.68 um and channels of 11.88 and 11.61 um, is an L of
 582.768 x 643.68 um with the notch's corner at (297.648, 321.84) um
 (runs 108 and 110). After freeze an RTL change needs a reason from a
-report, a review row or a failing test.
+report, a review row or a failing test. The band later grew to 108.54 um,
+which makes the L 582.768 x 675.54 um with the notch's corner at
+(297.648, 338.04) um (review row R31, run 112). The slice outline is
+unchanged.
 
-Three changes have been made since, each with its reason:
+Three RTL changes have been made since, each with its reason:
 
 * The hub's skid buffers and far-pair repeaters (review row R29), from the
   top's layout of the frozen RTL, which missed setup at SS by 299 ps at
@@ -493,10 +496,18 @@ A count that takes each stream across the middle once gave a band of
 timing-driven placer buffers the write stream and the merges into trees that
 cross the middle two or three times, and the flat merges grouped the slices
 by index (runs 103 and 104). With the merges run by column, 52.4 um still
-left 97,000 tracks short and 64.8 um left 1,375 (run 105). The band is
-therefore sized for 2,700 wires: 2,700 / 37.5 = 72.0 um, plus a 2.16 um halo
-on each side, rounded up to 0.54 um, gives 76.68 um. At that height global
-routing ends with no overflow (runs 104 and 105).
+left 97,000 tracks short and 64.8 um left 1,375 (run 105). The band was
+then sized for 2,700 wires (76.68 um), at which global routing ended with no
+overflow (runs 104 and 105).
+
+Detailed routing showed that count to be too low. Every wire between the
+left half (slices 0, 1 and 4 to 7) and the hub crosses the band beside slice
+1's right edge, and in run 111 that line carried 3,934 nets over 4,848
+tracks. The router left 3,028 violations, 2,582 of them at that line. The
+band is therefore sized for 3,900 wires: 3,900 / 37.5 = 104.0 um, plus a
+2.16 um halo on each side, rounded up to 0.54 um, gives 108.54 um. A band
+for 3,600 wires (100.44 um) was tried beside it and missed setup by 313 ps
+at global route, against 133 ps at 108.54 um (run 112).
 
 =====================================  ======================================  ==================
 Size                                   Rule                                    Value (um)
@@ -504,26 +515,26 @@ Size                                   Rule                                    V
 slice                                  from its LEF                            136.728 x 184.41
 column pitch                           slice width + 12, down to 0.432         148.608
 channel between columns                pitch - slice width                     11.88
-band                                   as above                                76.68
+band                                   as above                                108.54
 channel between near and far slices    slice height + 12, down to 0.54         11.61
 pin margin under the bottom row        four rows                               2.16
 die width                              3 pitches + slice, up to 0.432          582.768
-die height                             margin, three slices, band, channel     643.68
-notch corner                           slice 5 + 12 up to 0.432, half height   (297.648, 321.84)
+die height                             margin, three slices, band, channel     675.54
+notch corner                           slice 5 + 12 up to 0.432, half height   (297.648, 338.04)
 =====================================  ======================================  ==================
 
-The bounding box is 582.768 x 643.68 um and the notch 285.12 x 321.84 um, so
-the L covers 283,353 um2.
+The bounding box is 582.768 x 675.54 um and the notch 285.12 x 337.5 um, so
+the L covers 297,444 um2.
 
 ==============================  ==================================  ================  ===========
 Object                          x (um)                              y (um)            Orientation
 ==============================  ==================================  ================  ===========
 ``u_slice0`` .. ``u_slice3``    0, 148.608, 297.216, 445.824        2.16              R0
-band                            0 to 582.768                        186.57 to 263.25
-``u_slice4``, ``u_slice5``      0, 148.608                          263.25            MX
-``u_slice6``, ``u_slice7``      0, 148.608                          459.27            MX
-hub area under the notch        297.648 to 582.768                  263.25 to 321.84
-notch                           297.648 to 582.768                  321.84 to 643.68
+band                            0 to 582.768                        186.57 to 295.11
+``u_slice4``, ``u_slice5``      0, 148.608                          295.11            MX
+``u_slice6``, ``u_slice7``      0, 148.608                          491.13            MX
+hub area under the notch        297.648 to 582.768                  295.11 to 338.04
+notch                           297.648 to 582.768                  338.04 to 675.54
 ==============================  ==================================  ================  ===========
 
 Slice corners sit on 0.432 um in x, a common multiple of the site and of the

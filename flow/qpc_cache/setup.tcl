@@ -8,7 +8,7 @@ set design(channel) 12.0                ;# between slices, the specification's m
 set design(agent_margin) 12.0           ;# beside slices 5 and 7, under the notch's left edge
 set design(macro_halo) 2.16             ;# rows kept off every slice edge
 set design(pin_margin) 2.16             ;# below the bottom row, where the scheduler pins step aside
-set design(band_wires) 2700             ;# wires across the middle of the band (runs 104 and 105)
+set design(band_wires) 3900             ;# wires across the band at slice 1's right edge (run 111)
 set design(tap_distance) 25
 
 # LAYERS
