@@ -276,6 +276,8 @@ sources.VDD = [
     ["M9", 320.000, 225.000],
     ["M9", 330.000, 275.000],
     ["M9", 320.000, 275.000],
+    ["M9", 330.000, 325.000],
+    ["M9", 320.000, 325.000],
     ["M9", 380.000, 25.000],
     ["M9", 370.000, 25.000],
     ["M9", 380.000, 75.000],
@@ -288,6 +290,8 @@ sources.VDD = [
     ["M9", 370.000, 225.000],
     ["M9", 380.000, 275.000],
     ["M9", 370.000, 275.000],
+    ["M9", 380.000, 325.000],
+    ["M9", 370.000, 325.000],
     ["M9", 430.000, 25.000],
     ["M9", 420.000, 25.000],
     ["M9", 430.000, 75.000],
@@ -300,6 +304,8 @@ sources.VDD = [
     ["M9", 420.000, 225.000],
     ["M9", 430.000, 275.000],
     ["M9", 420.000, 275.000],
+    ["M9", 430.000, 325.000],
+    ["M9", 420.000, 325.000],
     ["M9", 480.000, 25.000],
     ["M9", 470.000, 25.000],
     ["M9", 480.000, 75.000],
@@ -312,6 +318,8 @@ sources.VDD = [
     ["M9", 470.000, 225.000],
     ["M9", 480.000, 275.000],
     ["M9", 470.000, 275.000],
+    ["M9", 480.000, 325.000],
+    ["M9", 470.000, 325.000],
     ["M9", 530.000, 25.000],
     ["M9", 520.000, 25.000],
     ["M9", 530.000, 75.000],
@@ -323,7 +331,9 @@ sources.VDD = [
     ["M9", 530.000, 225.000],
     ["M9", 520.000, 225.000],
     ["M9", 530.000, 275.000],
-    ["M9", 520.000, 275.000]
+    ["M9", 520.000, 275.000],
+    ["M9", 530.000, 325.000],
+    ["M9", 520.000, 325.000]
 ]
 sources.VSS = [
     ["M9", 55.000, 50.000],
@@ -350,6 +360,8 @@ sources.VSS = [
     ["M9", 45.000, 550.000],
     ["M9", 55.000, 600.000],
     ["M9", 45.000, 600.000],
+    ["M9", 55.000, 650.000],
+    ["M9", 45.000, 650.000],
     ["M9", 105.000, 50.000],
     ["M9", 95.000, 50.000],
     ["M9", 105.000, 100.000],
@@ -374,6 +386,8 @@ sources.VSS = [
     ["M9", 95.000, 550.000],
     ["M9", 105.000, 600.000],
     ["M9", 95.000, 600.000],
+    ["M9", 105.000, 650.000],
+    ["M9", 95.000, 650.000],
     ["M9", 155.000, 50.000],
     ["M9", 145.000, 50.000],
     ["M9", 155.000, 100.000],
@@ -398,6 +412,8 @@ sources.VSS = [
     ["M9", 145.000, 550.000],
     ["M9", 155.000, 600.000],
     ["M9", 145.000, 600.000],
+    ["M9", 155.000, 650.000],
+    ["M9", 145.000, 650.000],
     ["M9", 205.000, 50.000],
     ["M9", 195.000, 50.000],
     ["M9", 205.000, 100.000],
@@ -422,6 +438,8 @@ sources.VSS = [
     ["M9", 195.000, 550.000],
     ["M9", 205.000, 600.000],
     ["M9", 195.000, 600.000],
+    ["M9", 205.000, 650.000],
+    ["M9", 195.000, 650.000],
     ["M9", 255.000, 50.000],
     ["M9", 245.000, 50.000],
     ["M9", 255.000, 100.000],
@@ -446,6 +464,8 @@ sources.VSS = [
     ["M9", 245.000, 550.000],
     ["M9", 255.000, 600.000],
     ["M9", 245.000, 600.000],
+    ["M9", 255.000, 650.000],
+    ["M9", 245.000, 650.000],
     ["M9", 305.000, 50.000],
     ["M9", 295.000, 50.000],
     ["M9", 305.000, 100.000],
