@@ -33,11 +33,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # sparse, because the scheduler wires and the far slices' wires cross them on M7. No
 # signal crosses slices 0, 3, 6 and 7, so their straps are four times as dense, which
 # cuts the static drop inside them.
+# The halo stops the core grid's M5 straps 1.08 um short of each slice. Without it, an
+# M8 strap along a slice edge gets a via stack whose M6 and M7 pads end 0.1 um from the
+# slice, and the router shorted the wires beside them to the slice.
+set slice_halo [list $design(grid_halo) $design(grid_halo) $design(grid_halo) $design(grid_halo)]
 foreach {grid instances pitch} {
     slice_crossed {^u_slice[1245]$} 20.0
     slice_free    {^u_slice[0367]$} 5.0
 } {
-    define_pdn_grid -name $grid -macro -instances $instances -voltage_domains CORE -starts_with POWER
+    define_pdn_grid -name $grid -macro -instances $instances -voltage_domains CORE -starts_with POWER \
+        -halo $slice_halo
     add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch $pitch -offset [expr {$pitch / 4}]
     add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
     add_pdn_connect -grid $grid -layers {M7 M8}

@@ -7,6 +7,7 @@ set design(flavours) {LVT SLVT}
 set design(channel) 12.0                ;# between slices, the specification's maximum
 set design(agent_margin) 12.0           ;# beside slices 5 and 7, under the notch's left edge
 set design(macro_halo) 2.16             ;# rows kept off every slice edge
+set design(grid_halo) 1.08              ;# core grid straps kept off every slice edge
 set design(pin_margin) 2.16             ;# below the bottom row, where the scheduler pins step aside
 set design(band_wires) 3900             ;# wires across the band at slice 1's right edge (run 111)
 set design(tap_distance) 25
