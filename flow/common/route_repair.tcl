@@ -6,36 +6,46 @@ constrain 1
 # NETS IN VIOLATION
 # Every signal net that the router's last report names loses its wires and
 # is routed again from new guides. Supply nets and the obstructions of
-# blocks are left as they stand.
+# blocks are left as they stand. A round that leaves violations is followed
+# by another, up to the level's limit, because each call goes on from the
+# wires of the last.
 set block [ord::get_db_block]
-set handle [open $reports/5_2_route.drc]
-set names {}
-foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { lappend names $name }
+set rounds 1
+if {[info exists design(route_repair_rounds)]} { set rounds $design(route_repair_rounds) }
+set report $reports/5_2_route.drc
+for {set round 1} {$round <= $rounds} {incr round} {
+    set handle [open $report]
+    set names {}
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { lappend names $name }
+        }
     }
-}
-close $handle
-set names [lsort -unique $names]
-puts "route repair: [llength $names] nets to reroute"
+    close $handle
+    set names [lsort -unique $names]
+    puts "route repair: round $round, [llength $names] nets to reroute"
 
-global_route -start_incremental
-foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { flow_error "route repair: no net $name" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -congestion_report_file $reports/5_3_route_repair.congestion
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { flow_error "route repair: no net $name" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_report_file $reports/5_3_route_repair.congestion
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/5_3_route_repair.drc -droute_time_limit $design(route_time_limit) -verbose 1
+    # DETAILED ROUTE
+    set report $reports/5_3_route_repair.drc
+    detailed_route -output_drc $report -droute_time_limit $design(route_time_limit) -verbose 1
+    set violations [drc_markers $report]
+    puts "route repair: round $round leaves $violations router violations"
+    if {!$violations} break
+}
 check_antennas -report_file $reports/5_3_route_repair.antenna
 save_stage 5_3_route_repair
 write_def $results/5_3_route_repair.def
 
-set violations [drc_markers $reports/5_3_route_repair.drc]
 if {$violations} { flow_error "route repair: $violations router violations left" }
 extract_to $results/5_3_route_repair.spef
 report_timing_stage $reports/5_3_route_repair
