@@ -209,7 +209,9 @@ and ordering*.
        (entries 24 to 31, line buffer rows 56 to 63), answers with data and
        gives the line up without a read own.
      - tracker run (snoops that find no free entry while the writeback
-       stream is slow). The models do not contain the slots yet.
+       stream is slow) with ``r17_slot_reuse`` (every slot busy and two
+       more snoops waiting in each slice, one writeback line leaving at a
+       time). The models do not contain the slots yet.
    * - R18
      - Two operations waiting on one line replay in turn. One of them is back
        in the replay queue at every S0, so with replay ahead of fills the fill
@@ -486,10 +488,25 @@ and none changes an output in this configuration:
   when an update leaves, not what any response carries, and the bench
   checks no update's timing.
 
-Two survivors of the top's draw in that CI run have not been read yet and
-need a better test or a reason: the reset of ``snoop_skid`` in the
-read-modify-write pipeline held at 0, and the entry compare of
-``snoop_slot`` in the tracker inverted.
+Two more survivors of the top's draw in that CI run have since been read:
+
+* ``snoop_skid`` without its reset keeps a snoop that was held when a core
+  reset came, while ``snoop_held`` still returns to zero. The first cycle
+  after the sweep then issues an operation of kind 0 on set 0, which no
+  stage acts on, and no other operation can reach S0 until the hub's
+  ``core_ready`` rises two cycles later. Only the four-state runs
+  (``make bench-sim``) fail on it, because the register then stays unknown
+  from power-up and ``agt_snp_ready`` with it.
+* The entry compare of ``snoop_slot`` inverted (slot 2 of slice 7) frees
+  slot 2 whenever another slot's line leaves, so a snoop waiting for a slot
+  parks over slot 2's line before it has left. This one was a gap in the
+  bench. The tracker run now covers it with ``r17_slot_reuse`` and fails on
+  the mutant with a snoop writeback that has no response with data.
+
+With that case in the bench, the top's check caught 27 of 30 mutants and
+17 of 20 in control logic from the same draw. One of its survivors has no
+reading in this list yet: the parity term of ``way_valid`` in the tag
+compare held at 1 (slice 4).
 
 Not reached
 -----------

@@ -1129,6 +1129,43 @@ module qpc_tb;
     drain();
   endtask
 
+  // Every snoop slot busy behind a held writeback stream, and two more snoops
+  // that wait for a slot. A slot freed before its own line has left would take
+  // a new snoop over the parked line of an older one.
+  task automatic slot_reuse(int slice);
+    int resident[$];
+
+    for (int set = 0; set < 3; set++)
+      for (int w = 0; w < 4; w++)
+        resident.push_back(qp(slice, set, w));
+    warm(resident, OP_SSN_ADD);
+
+    hold_fills = 1;
+    for (int set = 32; set < 38; set++)
+      for (int w = 0; w < 4; w++)
+        lookup(qp(slice, set, w), OP_SSN_ADD, 24'd1, 1);
+    tick(80);
+    wb_hold = 1;
+    foreach (resident[i])
+      snoop(resident[i], 1);
+    tick(200);
+
+    // one line leaves at a time, so a waiting snoop takes its slot before the next leaves
+    for (int i = 0; i < resident.size(); i++) begin
+      wb_hold = 0;
+      tick();
+      wb_hold = 1;
+      tick(40);
+    end
+    wb_hold = 0;
+    hold_fills = 0;
+    drain();
+
+    foreach (resident[i])
+      lookup(resident[i], OP_READ);
+    drain();
+  endtask
+
   task automatic test_tracker();
     int others[$];
 
@@ -1150,8 +1187,12 @@ module qpc_tb;
     for (int s = 0; s < 8; s++)
       replay_pressure(s);
 
+    info("case r17_slot_reuse");
+    for (int s = 0; s < 8; s++)
+      slot_reuse(s);
+
     check_counters("tracker");
-    info("tracker: tracker full with dirty victims in slices 0, 3 and 7, all ways of a set pending, a full waiting list, snoops with no free entry, replay queue pressure in every slice");
+    info("tracker: tracker full with dirty victims in slices 0, 3 and 7, all ways of a set pending, a full waiting list, snoops with no free entry, replay queue pressure and every snoop slot busy with two snoops waiting in every slice");
   endtask
 
   // FILL AND SNOOP ORDER, DRIVER WRITES
