@@ -67,6 +67,8 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
                                                                                 5,160 tracks
 110  top-density-40            repair round   -70.5       -1,428    +10.0       0                   1,750  70,196  9,584
 111  top-hub-stages-cut        repair round   -181.7      -31,837   +10.1       22                  3,028  75,094  10,612
+112  top-band-108              repair round   -133.5      -17,019   +10.0       10                  72     79,171  10,913
+113  top-grid-halo             sign-off       -171.0      -3,529    +7.6        28                  4      71,534  10,358
 ===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
 
 Runs 102 to 104 used the hub as it stood before commit e6d5b8a, and run
@@ -90,3 +92,10 @@ slice views of run 017. Its slack and TNS are the global-route figures
 after repair (-39.5 ps placed, -113.9 ps after the tree), its cells and
 area those of the global route, and its DRC the router's count after the
 repair round. Extraction refused its shorted layout.
+
+Runs 112 and 113 used the RTL with the two reset-crossing changes (review
+row R30) and a band of 108.54 um (review row R31). Run 112's figures are
+those of run 111's kind; its extraction refused 10 nets. Run 113, with the
+core grid kept off the slices, gives the flow's extracted final figures
+at SS (setup) and FF (hold), and the router's count after detailed
+routing, all 4 inside the supply grid.
