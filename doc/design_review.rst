@@ -305,8 +305,10 @@ and ordering*.
        register does, and a synchronizer of ``rst_n`` in the csr_clk domain
        feeds ``csr_reset`` in place of ``core_reset``. The AXI4-Lite ports
        stay low until the sweep ends, so a port sees no change.
-     - every bench run (the reset and CSR runs included), and the crossing
-       check of the top's sign-off run on run 112
+     - every bench run (the reset and CSR runs included). The crossing check
+       on runs 112 and 113 no longer names ``wb_done``, but still takes
+       ``csr_reset`` as a first stage of ``rst_n``, whose input also joins
+       ``csr_rst_n`` and the test-mode bypass of both pins. Open.
    * - R31
      - Detailed routing of run 111 leaves 3,028 violations, 2,582 of them
        where every wire between the left half and the hub crosses the band
@@ -317,7 +319,10 @@ and ordering*.
        31.86 um taller. A band of 100.44 um, laid out beside it, missed
        setup at global route by 313 ps on slice 7's inputs, against 133 ps
        at 108.54 um.
-     - run 112 (global route, detailed route and the whole sign-off run)
+     - run 112 (10 edges over at global route, 72 router violations after
+       the repair round, 37 of them beside grid stacks at the near slices'
+       edge), run 113 (the core grid kept 1.08 um off the slices: 4 router
+       violations, all inside the supply grid)
 
 Second review
 -------------

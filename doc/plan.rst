@@ -573,7 +573,8 @@ Power plan
   MX copies present their straps at the same places.
 * Top. In the band and under the notch, M1 and M2 rails feed M5 straps
   (0.12 um, a pair every 10.8 um), which rise through via stacks landing on
-  M6 and M7 to an M8 and M9 mesh. The mesh straps are 1.6 um wide, each net
+  M6 and M7 to an M8 and M9 mesh. The M5 straps stop at least 1.08 um short
+  of every slice, so that no stack stands at a slice edge (run 113). The mesh straps are 1.6 um wide, each net
   every 10 um, VDD on multiples of 10 um and VSS halfway. The slices' M6
   supply pins reach M8 through M7 straps over each slice (0.544 um, each net
   every 20 um).
