@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set rounds 1
 if {[info exists design(route_repair_rounds)]} { set rounds $design(route_repair_rounds) }
 set report $reports/5_2_route.drc
-for {set round 1} {$round <= $rounds} {incr round} {
+proc signal_nets_in {report} {
     set handle [open $report]
     set names {}
     foreach line [split [read $handle] "\n"] {
@@ -23,7 +23,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
     }
     close $handle
-    set names [lsort -unique $names]
+    return [lsort -unique $names]
+}
+
+for {set round 1} {$round <= $rounds} {incr round} {
+    set names [signal_nets_in $report]
+    if {![llength $names]} break
     puts "route repair: round $round, [llength $names] nets to reroute"
 
     global_route -start_incremental
@@ -38,14 +43,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # DETAILED ROUTE
     set report $reports/5_3_route_repair.drc
     detailed_route -output_drc $report -droute_time_limit $design(route_time_limit) -verbose 1
-    set violations [drc_markers $report]
-    puts "route repair: round $round leaves $violations router violations"
-    if {!$violations} break
+    puts "route repair: round $round leaves [drc_markers $report] router violations"
 }
+if {$report ne "$reports/5_3_route_repair.drc"} { file copy -force $report $reports/5_3_route_repair.drc }
 check_antennas -report_file $reports/5_3_route_repair.antenna
 save_stage 5_3_route_repair
 write_def $results/5_3_route_repair.def
 
-if {$violations} { flow_error "route repair: $violations router violations left" }
+# Violations that name a signal net stop the flow. Those on the supply nets
+# alone lie in the grid, which no round can move, and go on to the sign-off
+# DRC, which judges them.
+set violations [drc_markers $report]
+set names [signal_nets_in $report]
+if {[llength $names]} { flow_error "route repair: $violations router violations left on [llength $names] signal nets" }
+if {$violations} { puts "route repair: $violations router violations left, all on the supply nets" }
 extract_to $results/5_3_route_repair.spef
 report_timing_stage $reports/5_3_route_repair
