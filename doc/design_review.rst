@@ -509,9 +509,13 @@ Two more survivors of the top's draw in that CI run have since been read:
   the mutant with a snoop writeback that has no response with data.
 
 With that case in the bench, the top's check caught 27 of 30 mutants and
-17 of 20 in control logic from the same draw. One of its survivors has no
-reading in this list yet: the parity term of ``way_valid`` in the tag
-compare held at 1 (slice 4).
+17 of 20 in control logic from the same draw. On the RTL with the changes
+of review row R30 the draw moves, and a CI dry run of that code caught 26
+of 30 and 17 of 20. Two of its survivors have not been read against the
+RTL: the parity term of ``way_valid`` in the tag compare held at 1
+(slice 4), and the victim match of ``flush_retry`` in the tracker held at
+1 (slice 7), which may be the case of a pending way chosen as victim in the
+list above.
 
 Not reached
 -----------

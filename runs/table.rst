@@ -28,6 +28,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 015  slice-frozen-signoff      sign-off       +67.2       0         +9.3        0 (1,335)     0      29,313  4,321 (55.01%)
 016  layer-rc-rules            GDS            +47.7       0         +6.1        724           0      --      --
 017  slice-wb-done-signoff     sign-off       +64.3       0         +5.1        0 (1,809)     0      29,607  4,383 (55.26%)
+018  slice-signoff-top-rtl     sign-off       +64.3       0         +5.1        0 (1,809)     0      29,607  4,383 (55.26%)
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 
 Overflow is the router's final figure, with that of its first routes in
@@ -40,7 +41,7 @@ at 14 entries (22,097 cells), as does run 012. Run 014 synthesized the
 frozen RTL and laid out its floorplan only; its area is cell area after the
 scan swap. Run 015 laid out the frozen RTL to GDS and passed the whole
 sign-off run. Run 016 gives its sign-off timing only (the run was
-stopped), and run 017 adds the slice input ``wb_done`` (review row R24). The worst path of run 006
+stopped), and run 017 adds the slice input ``wb_done`` (review row R24). Run 018 signed off run 017's layout again on the RTL and bench of run 113. The worst path of run 006
 at placement was +52.2 ps.
 
 Top (qpc_cache)
