@@ -511,11 +511,14 @@ Two more survivors of the top's draw in that CI run have since been read:
 With that case in the bench, the top's check caught 27 of 30 mutants and
 17 of 20 in control logic from the same draw. On the RTL with the changes
 of review row R30 the draw moves, and a CI dry run of that code caught 26
-of 30 and 17 of 20. Two of its survivors have not been read against the
+of 30 and 17 of 20. Three of its survivors have not been read against the
 RTL: the parity term of ``way_valid`` in the tag compare held at 1
-(slice 4), and the victim match of ``flush_retry`` in the tracker held at
-1 (slice 7), which may be the case of a pending way chosen as victim in the
-list above.
+(slice 4), the victim match of ``flush_retry`` in the tracker held at 1
+(slice 7), which may be the case of a pending way chosen as victim in the
+list above, and the update term of ``port_ops_in_flight`` inverted
+(slice 2), which counts every other kind of operation and no update. The
+reading of ``port_ops_in_flight`` in the list above is of an earlier
+draw's change to the same line.
 
 Not reached
 -----------
