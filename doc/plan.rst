@@ -32,11 +32,13 @@ estimate of 22,000 cells (22,097 cells, against 23,203 at 16; run 010). Only
 the default is hardened. Modes are ``func`` and ``shift``. Clocks are ``clk``
 (1.0 GHz) and ``csr_clk`` (500 MHz).
 
-Synthesis gives 22,097 cells for the slice (run 010) and 30,858 for the top
-with the slices as black boxes (run 105). The specification plans 44,000 and
-30,000 cells, and synthesis may reach one and a half times the planned
-figure. Cell counts are taken from synthesis as they come and are neither
-padded nor cut to meet a figure.
+The specification plans 22,000 cells for the slice, the estimate that
+``TRACKER_ENTRIES`` = 14 meets, and 35,000 for the top, the synthesized hub
+with its per-slice and per-column stream registers. Synthesis may reach one
+and a half times the planned figure. The slice synthesizes to 22,311 cells
+(run 017) and the top, with the slices as black boxes, to 35,027 (run 113).
+Cell counts are taken from synthesis as they come and are neither padded nor
+cut to meet a figure.
 
 Addressing
 ----------

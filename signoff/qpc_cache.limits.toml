@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 30000
+cells = 35000
 
 [[timing.clock]]
 name = "clk"
@@ -62,3 +62,8 @@ min = 95
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 11
+
+# Outline held from RTL freeze: the L's bounding box of 582.768 x 675.54 um.
+[[goal]]
+figure = "die_area_um2"
+max = 393684

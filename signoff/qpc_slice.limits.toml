@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 22000
 
 [[timing.clock]]
 name = "clk"
@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 2.0, fakeram7_64x256 = 1.0, fakeram7_64x28 = 0.3 }
+
+# Outline held from RTL freeze: 53% partition utilisation gives 136.728 x 184.41 um.
+[[goal]]
+figure = "die_area_um2"
+max = 25214.1
