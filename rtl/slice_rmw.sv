@@ -587,16 +587,26 @@ module slice_rmw
   assign send_done = s6_valid && s6_send && wb_grant;
   assign send_dropped = s6_valid && s6_send && !wb_grant;
 
+  // The data register clears as its line leaves, so the port is driven
+  // straight from it and no valid gate stands between register and pin.
+  logic s6_clear;
+
+  assign s6_clear = s6_leaves && !s6_load;
+
   clock_gate u_s6_gate (
     .clk     (clk),
-    .enable  (s6_load),
+    .enable  (s6_load || s6_clear),
     .reset   (reset),
     .scan_en (scan_en),
     .gclk    (s6_clock)
   );
 
   always_ff @(posedge s6_clock) begin
-    s6_data <= a4.zero ? 512'd0 : s4_data;
+    if (reset || !s6_load) begin
+      s6_data <= 512'd0;
+    end else begin
+      s6_data <= a4.zero ? 512'd0 : s4_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -621,7 +631,7 @@ module slice_rmw
 
   assign out_valid = s6_valid;
   assign out_wb = s6_send;
-  assign out_data = s6_data & {512{s6_valid}};
+  assign out_data = s6_data;
 
   // Requests run one cycle ahead of the line: a request raised now is answered by the
   // grant seen next cycle, which takes whatever line S6 then holds.
