@@ -682,10 +682,38 @@ would cost about 70 ps more, so the top keeps these routes on M7 or adds a
 repeater. For hold, the hub register's clock to output at FF is 28 ps with
 no wire, so inputs have a minimum of 20 ps and outputs of 0 ps.
 
+The line outputs (``out_*``) are the exception. A far slice's line runs to
+the band register of its column, and the column merge stands before that
+register. In the routed top of run 113 the far slices' lines missed by up to
+140 ps with a 250 ps budget, and the worst path split as follows at SS.
+
+=================================================  =====
+Part of the path ``u_slice7/out_data[318]``        ps
+=================================================  =====
+slice view, clock pin to ``out_data``              706
+repeaters and wire over slice 5 to the band        336
+column merge before the band register              223
+band register setup and uncertainty                48
+=================================================  =====
+
+Inside the slice, ``out_data`` was its data register gated by the valid
+register, whose 512 loads took 340 ps of buffers. The data register now
+clears itself when its line leaves, so the pin is driven straight from it,
+and the line outputs get a budget of 650 ps. The top's part of the route
+(336 + 223 + 48 = 607 ps) fits in it with 43 ps to spare, or 13 ps once
+the 30 ps skew allowance between the slice and hub registers is counted.
+The slice keeps 320 ps (1,000 ps less the uncertainty and the budget) for
+its register skew (about 30 ps), clock to output (about 70 ps) and a port
+buffer at the pin edge, so those registers must stand by the pins. The
+other outputs and every input keep 250 ps. The 607 ps is the top's share of
+the worst whole path of run 113; a bit whose slice share was smaller may
+need more at the top, which only the top's timing with the new views shows.
+
 The budgets count from the mean clock arrival at the slice's port registers,
 with a ``BUFx4_ASAP7_75t_L`` driving each input and a 5 fF load on each
-output. The slice keeps 720 ps of each port path (1,000 ps less 30 ps of
-uncertainty and the budget), so no port path is near critical inside it.
+output. Apart from the line outputs, the slice keeps 720 ps of each port
+path (1,000 ps less 30 ps of uncertainty and the budget), so no such path is
+near critical inside it.
 ``scan_in`` and ``scan_out`` are timed in ``shift`` mode only.
 
 The request and grant loop (*Design review*, R16) is split by the registers
@@ -705,6 +733,7 @@ tag read, way compare, data address        S2 register between compare and addre
 merge select over 512 bits                 QP match in S4, replicated select flops per 32 bits
 streams along the band                     band register in the middle, column copies
 hub to the farthest slice                  repeater registers by the slice pins, 250 ps port budgets
+far slice's line to the band register      line registers at the slice's pins, 650 ps output budget
 slice request to grant                     registered grant, request raised with the S4 register, flat round-robin
 AXI4-Lite ready and valid after reset      gated by ``csr_clk`` registers and the raw reset pins only
 =========================================  =================================================================

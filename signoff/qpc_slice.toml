@@ -48,3 +48,11 @@ input_ns = [0.02, 0.25]
 output_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# The line outputs leave from registers at the pin edge, and the top keeps
+# 650 ps to bring a far slice's line over the near slice to the band.
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
