@@ -42,3 +42,56 @@ add_pdn_connect -grid tag -layers {M4 M5}
 add_pdn_connect -grid tag -layers {M5 M6}
 
 pdngen
+
+# TAG VIA PADS
+# The generated tag vias have M4 pads as tall as the SRAM rails, 96 nm, an even
+# multiple of the M4 width, which rule M4.W.3 bars. The SRAMs have no layout,
+# so the pads stand alone in the GDS. Each such via is replaced by one whose
+# M4 pad is 72 nm tall, three widths, inside the rail, with one row of cuts
+# in the middle where the generated via had two.
+set block [ord::get_db_block]
+set pad_height 96
+set new_height 72
+set replaced 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            set via [$box getBlockVia]
+            set shapes [$via getBoxes]
+            if {"M4" ni [lmap shape $shapes { [$shape getTechLayer] getName }]} continue
+            if {[$box yMax] - [$box yMin] != $pad_height} continue
+            set name [$via getName]_m4
+            set short_via [$block findVia $name]
+            if {$short_via eq "NULL"} {
+                set short_via [odb::dbVia_create $block $name]
+                set cut_done 0
+                foreach shape $shapes {
+                    set layer [$shape getTechLayer]
+                    switch [$layer getName] {
+                        M4 {
+                            odb::dbBox_create $short_via $layer [$shape xMin] [expr {-$new_height / 2}] \
+                                [$shape xMax] [expr {$new_height / 2}]
+                        }
+                        V4 {
+                            if {$cut_done} continue
+                            set half [expr {([$shape yMax] - [$shape yMin]) / 2}]
+                            odb::dbBox_create $short_via $layer [$shape xMin] [expr {-$half}] [$shape xMax] $half
+                            set cut_done 1
+                        }
+                        default {
+                            odb::dbBox_create $short_via $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                        }
+                    }
+                }
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set type [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $short_via $x $y $type
+            incr replaced
+        }
+    }
+}
+puts "tag vias: $replaced with 72 nm M4 pads"
