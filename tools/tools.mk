@@ -18,6 +18,9 @@ SYNTH_RUN = TMPDIR=/tmp THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT)
 # Flow scripts hold OpenROAD commands only, which the router takes as they are.
 PNR := laypnr
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+# The repair on extracted wires after routing uses the tool's own command,
+# which the flow's ECO stage sources from here.
+ROUTED_REPAIR := $(abspath $(TOOLS_DIR)/routed_repair.tcl)
 
 # SIMULATION
 SIM := poppy
