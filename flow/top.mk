@@ -121,8 +121,19 @@ $(TOP_PNR)/5_3_route_repair.odb: $(TOP_PNR)/5_3_route_repair.sha
 	@grep '^route repair' $(TOP_LOGS)/5_3_route_repair.log
 	@cat $(TOP_PNR)/reports/5_3_route_repair.slack
 
+# ROUTED REPAIR
+# Hold, slew and setup mended on extracted wires, with the touched nets routed again.
+$(TOP_PNR)/5_4_eco.sha: $(TOP_PNR)/5_3_route_repair.odb FORCE
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/common/eco.tcl $(ROUTED_REPAIR) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+
+$(TOP_PNR)/5_4_eco.odb: private override THREADS = $(ROUTE_THREADS)
+$(TOP_PNR)/5_4_eco.odb: $(TOP_PNR)/5_4_eco.sha
+	$(call run_logged,$(TOP_LOGS)/5_4_eco.log,$(TOP_PNR_ENV) ROUTED_REPAIR=$(ROUTED_REPAIR) $(PNR_RUN) $(TOP_FLOW_DIR)/common/eco.tcl)
+	@grep '^eco:' $(TOP_LOGS)/5_4_eco.log || true
+	@cat $(TOP_PNR)/reports/5_4_eco.slack
+
 # FILL AND FINAL DATABASE
-$(TOP_PNR)/6_final.sha: $(TOP_PNR)/5_3_route_repair.odb FORCE
+$(TOP_PNR)/6_final.sha: $(TOP_PNR)/5_4_eco.odb FORCE
 	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(addprefix $(TOP_FLOW_DIR)/common/,final.tcl clock_report.tcl) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
 
 $(TOP_PNR)/6_final.odb: $(TOP_PNR)/6_final.sha
@@ -239,11 +250,12 @@ top-routed-pictures: $(TOP_ROUTED_PICTURES)
 top-cts: $(TOP_PNR)/4_cts.odb
 top-route-global: $(TOP_PNR)/5_1_groute.odb
 top-route: $(TOP_PNR)/5_3_route_repair.odb
+top-eco: $(TOP_PNR)/5_4_eco.odb
 top-final: $(TOP_PNR)/6_final.odb
 top-gds: $(TOP_FINAL)/$(TOP_TOP).gds
 top-abstract: $(TOP_ABSTRACT)/$(TOP_TOP).lef $(foreach corner,SS TT FF,$(TOP_ABSTRACT)/$(TOP_TOP)_$(corner).lib)
 top-views: top-gds $(TOP_FINAL_VIEWS) top-abstract
 
 .PHONY: top-synth top-floorplan top-bumps top-place top-groute top-pictures top-early top-cts top-route-global \
-	top-route top-final top-gds top-abstract top-views top-signoff top-signoff-only \
+	top-route top-eco top-final top-gds top-abstract top-views top-signoff top-signoff-only \
 	top-slvt top-stage-margin top-clock-check top-own-checks top-routed-pictures

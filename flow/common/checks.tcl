@@ -110,3 +110,17 @@ proc drc_markers {file} {
     close $handle
     return $count
 }
+
+# Signal nets that a router report names; supply nets are left out.
+proc signal_nets_in {report} {
+    set handle [open $report]
+    set names {}
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { lappend names $name }
+        }
+    }
+    close $handle
+    return [lsort -unique $names]
+}

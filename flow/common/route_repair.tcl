@@ -13,18 +13,6 @@ set block [ord::get_db_block]
 set rounds 1
 if {[info exists design(route_repair_rounds)]} { set rounds $design(route_repair_rounds) }
 set report $reports/5_2_route.drc
-proc signal_nets_in {report} {
-    set handle [open $report]
-    set names {}
-    foreach line [split [read $handle] "\n"] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-        foreach source $sources {
-            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { lappend names $name }
-        }
-    }
-    close $handle
-    return [lsort -unique $names]
-}
 
 for {set round 1} {$round <= $rounds} {incr round} {
     set names [signal_nets_in $report]

@@ -55,7 +55,9 @@ set design(sram_clock_pin) clk          ;# the slices' clock pin, reported with 
 
 # ROUTING AND FILL
 set design(route_time_limit) 2400       ;# s, after which the repair round takes over
-set design(routed_stage) 5_3_route_repair
+set design(eco_from) 5_3_route_repair
+set design(eco_hold_margin) 5            ;# ps, on extracted wires
+set design(routed_stage) 5_4_eco
 set design(route_repair_rounds) 3
 set design(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 

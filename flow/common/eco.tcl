@@ -1,0 +1,29 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_common/reports.tcl
+if {![info exists ::env(ROUTED_REPAIR)] || ![file exists $::env(ROUTED_REPAIR)]} {
+    flow_error "eco: ROUTED_REPAIR names no repair script"
+}
+read_stage $design(eco_from)
+constrain 1
+free_hold_cells
+set report $reports/5_4_eco.drc
+file delete -force $report
+
+# ROUTED REPAIR
+# Hold, slew and capacitance are mended on extracted wires, so that the repair
+# sees what sign-off will. The touched nets are routed again.
+source $::env(ROUTED_REPAIR)
+check_placement
+
+# A repair that routed nothing leaves the last router report standing.
+if {![file exists $report]} { file copy $reports/$design(eco_from).drc $report }
+check_antennas -report_file $reports/5_4_eco.antenna
+save_stage 5_4_eco
+write_def $results/5_4_eco.def
+
+set violations [drc_markers $report]
+set names [signal_nets_in $report]
+if {[llength $names]} { flow_error "eco: $violations router violations left on [llength $names] signal nets" }
+if {$violations} { puts "eco: $violations router violations left, all on the supply nets" }
+extract_to $results/5_4_eco.spef
+report_timing_stage $reports/5_4_eco
