@@ -33,10 +33,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # sparse, because the scheduler wires and the far slices' wires cross them on M7. No
 # signal crosses slices 0, 3, 6 and 7, so their straps are four times as dense, which
 # cuts the static drop inside them.
-# The halo stops the core grid's M5 straps 1.08 um short of each slice. Without it, an
-# M8 strap along a slice edge gets a via stack whose M6 and M7 pads end 0.1 um from the
-# slice, and the router shorted the wires beside them to the slice.
-set slice_halo [list $design(grid_halo) $design(grid_halo) $design(grid_halo) $design(grid_halo)]
+# The halo stops the core grid's M5 straps 1.08 um short of each slice's sides. Without
+# it, an M8 strap along a slice edge gets a via stack whose M6 and M7 pads end 0.1 um
+# from the slice, and the router shorted the wires beside them to the slice. Above and
+# below a slice the straps stop 2.0 um off. They then still cross the rails of the
+# first row, 2.16 um off, and no strap ends inside an M8 strap along a slice edge of
+# this outline: at 1.08 um one did at each side of the far channel, and a sliver of a
+# stack there stood 4 nm from an M7 strap of slice 5's grid (run 113).
+set slice_halo $design(grid_halo)
 foreach {grid instances pitch} {
     slice_crossed {^u_slice[1245]$} 20.0
     slice_free    {^u_slice[0367]$} 5.0

@@ -55,6 +55,43 @@ global_placement -timing_driven -density $design(place_density) {*}$design(place
 source $flow_common/scan_stitch.tcl
 
 source $flow_common/port_buffers.tcl
+
+# SCHEDULER CROSSINGS
+# The scheduler's outputs cross slice 2 on M7, where no cell can stand. The
+# buffer of each output stands in its pin's column at the band's lower edge and
+# stays there, so that the crossing runs straight along the pin's track and the
+# logic behind the buffer stays in the band. Left to the placer, the last
+# driver of sch_rsp_data[303] stood 47 um aside and its wire turned along the
+# die edge under slice 2 (114 fF, run 113). Repair keeps these buffers and the
+# crossing nets as they are. The inputs are left to the placer, because their
+# buffers held there drew their registers to the band's edge and put 317 hold
+# buffers on those short paths (run 114, first trial).
+set crossing_y [expr {$band_bottom + round($design(macro_halo) * $dbu)}]
+set crossing_master [[ord::get_db] findMaster $design(crossing_output_buffer)]
+set crossing_buffers {}
+foreach bterm [$block getBTerms] {
+    if {![string match sch_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    set inst [[lindex $iterms 0] getInst]
+    if {[llength $iterms] != 1 || ![regexp {^output\d+$} [$inst getName]]} {
+        flow_error "scheduler crossing: [$bterm getName] has no port buffer of its own"
+    }
+    $inst swapMaster $crossing_master
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $crossing_y
+    $inst setPlacementStatus PLACED
+    lappend crossing_buffers $inst
+    set_dont_touch [$net getName]
+}
+detailed_placement
+foreach inst $crossing_buffers {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [$inst getName]
+}
+puts "scheduler crossings: [llength $crossing_buffers] output buffers in their pins' columns"
+
 global_placement -incremental -timing_driven -density $design(place_density)
 detailed_placement
 

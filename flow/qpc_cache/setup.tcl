@@ -7,7 +7,7 @@ set design(flavours) {LVT SLVT}
 set design(channel) 12.0                ;# between slices, the specification's maximum
 set design(agent_margin) 12.0           ;# beside slices 5 and 7, under the notch's left edge
 set design(macro_halo) 2.16             ;# rows kept off every slice edge
-set design(grid_halo) 1.08              ;# core grid straps kept off every slice edge
+set design(grid_halo) {1.08 2.0}       ;# core grid straps kept off the slices' sides and ends
 set design(pin_margin) 2.16             ;# below the bottom row, where the scheduler pins step aside
 set design(band_wires) 3900             ;# wires across the band at slice 1's right edge (run 111)
 set design(tap_distance) 25
@@ -39,6 +39,7 @@ set design(cut_margin) 4.0              ;# um left of slice 1's right edge
 set design(cut_strip_low) 0.3           ;# share of the band height
 set design(cut_strip_high) 0.7
 set design(port_buffer) BUFx4_ASAP7_75t_L
+set design(crossing_output_buffer) BUFx12f_ASAP7_75t_L   ;# drives a scheduler output over a slice
 
 # GLOBAL ROUTE
 # The top's last overflow, a few edges at the scheduler pins and at the band's cut, is
