@@ -74,10 +74,10 @@ FLAT_SLICE_NETLIST ?= build/slice/final/$(SLICE_TOP).v
 FLAT_SLICE_SPEF ?= build/slice/final/$(SLICE_TOP).spef
 FLAT_SLICE_VIEWS ?= $(TOP_SLICE_VIEWS)
 FLAT_CLOCKS ?= propagated
-FLAT_CORNERS := SS FF
-FLAT_MODES := func shift
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
 FLAT_TCL := $(FLOW_DIR)/common/flat_timing.tcl
-FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(foreach view,flat views,$(corner)_$(mode)_$(view))))
+FLAT_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(foreach view,views flat,$(corner)_$(mode)_$(view))))
 
 FLAT_ENV = KIT_TCL=$(abspath $(KIT_TCL)) DESIGN_CONFIG=$(TOP_CONFIG) SLICE_VIEWS=$(FLAT_SLICE_VIEWS) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
@@ -92,11 +92,31 @@ flat-timing:
 		set -- $${session//_/ }; \
 		echo "  $$session"; \
 		$(FLAT_ENV) FLAT_CORNER=$$1 FLAT_MODE=$$2 FLAT_VIEW=$$3 FLAT_SDC=constraints/$(TOP_TOP)_$$2.sdc \
+			FLAT_REFERENCE_SDC=$(FLAT_OUT)/sessions/$$1_$$2_views.sdc \
 			FLAT_RESULT=$(FLAT_OUT)/sessions/$$session.txt $(PNR_RUN) $(FLAT_TCL) > $(FLAT_OUT)/sessions/$$session.log 2>&1 \
 			|| { tail -n 20 $(FLAT_OUT)/sessions/$$session.log; echo "FAIL flat_timing: session $$session"; exit 2; }; \
 	done
 	@python3 checks/flat_timing.py $(FLAT_OUT)/sessions $(FLAT_SESSIONS) | tee $(FLAT_OUT)/flat_timing.txt; \
 		exit $${PIPESTATUS[0]}
+
+# BROKEN PARASITICS
+# The slice's SPEF with its first net renamed, so that the net is not found
+# and its driver in every slice copy times without wire. The check must
+# fail on both counts, on one corner and mode.
+FLAT_BROKEN = $(FLAT_OUT)/broken
+
+flat-timing-broken:
+	$(call inputs_present,$(FLAT_SLICE_SPEF),flat_timing_broken)
+	@mkdir -p $(FLAT_BROKEN)
+	@sed '0,/^\*1 /s/^\(\*1 .*\)$$/\1_renamed/' $(FLAT_SLICE_SPEF) > $(FLAT_BROKEN)/renamed.spef
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f checks/timing.mk flat-timing \
+		FLAT_OUT=$(FLAT_BROKEN) FLAT_CORNERS=SS FLAT_MODES=func FLAT_SLICE_SPEF=$(FLAT_BROKEN)/renamed.spef \
+		> $(FLAT_BROKEN)/check.log 2>&1; \
+		status=$$?; grep '^FAIL' $(FLAT_BROKEN)/check.log; \
+		test $$status -ne 0 || { echo "FAIL flat_timing_broken: the renamed net passed"; exit 1; }; \
+		grep -q 'drivers without parasitics' $(FLAT_BROKEN)/check.log || { echo "FAIL flat_timing_broken: no driver reported"; exit 1; }; \
+		grep -q 'messages while reading SPEF' $(FLAT_BROKEN)/check.log || { echo "FAIL flat_timing_broken: no SPEF message reported"; exit 1; }
+	@echo "PASS flat_timing_broken: the renamed net refused"
 
 # DRY RUN
 # Until the top's final files exist: the top's last global route, with its
@@ -114,6 +134,17 @@ flat-timing-dry:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f checks/timing.mk flat-timing FLAT_OUT=$(FLAT_DRY) \
 		FLAT_TOP_NETLIST=$(FLAT_DRY)/top/estimate.v FLAT_TOP_SPEF=$(FLAT_DRY)/top/estimate.spef FLAT_CLOCKS=ideal
 
-.PHONY: slice-layer-rc top-layer-rc layer-rc-broken flat-timing flat-timing-dry
+# CELL COUNT
+# The final netlists of both levels by kind of instance, and the whole
+# block's placed cells.
+CELL_COUNT_OUT ?= build/cell_count
+
+cell-count:
+	$(call inputs_present,$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST),cell_count)
+	@mkdir -p $(CELL_COUNT_OUT)
+	@python3 checks/cell_count.py $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) | tee $(CELL_COUNT_OUT)/cell_count.txt; \
+		exit $${PIPESTATUS[0]}
+
+.PHONY: slice-layer-rc top-layer-rc layer-rc-broken flat-timing flat-timing-broken flat-timing-dry cell-count
 
 endif
