@@ -137,8 +137,8 @@ every 10 um. It expects a bump for each net on a 50 um grid, VDD at
 (25 + 50i, 25 + 50j) um and VSS offset by 25 um in both directions, with
 16 um pads. The block's drop analysis takes each bump as an ideal source at
 the two M9 straps of its net under its pad. ``flow/qpc_cache/bumps.tcl``
-(``make top-bumps``) writes these source points from the floorplan: 216 for
-VDD and 192 for VSS, from the pads that lie wholly inside the L.
+(``make top-bumps``) writes these source points from the floorplan: 226 for
+VDD and 202 for VSS, from the 113 and 101 pads that lie wholly inside the L.
 
 The static IR-drop limit is 2.5% of the supply, shared as 0.5% inside each
 slice and 2.0% in the top from the bumps down. Drop above the bumps, in the

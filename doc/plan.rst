@@ -576,15 +576,15 @@ Power plan
 * Top. In the band and under the notch, M1 and M2 rails feed M5 straps
   (0.12 um, a pair every 10.8 um), which rise through via stacks landing on
   M6 and M7 to an M8 and M9 mesh. The M5 straps stop at least 1.08 um short
-  of every slice, so that no stack stands at a slice edge (run 113). The mesh straps are 1.6 um wide, each net
-  every 10 um, VDD on multiples of 10 um and VSS halfway. The slices' M6
+  of every slice, so that no stack stands at a slice edge (run 113). The mesh straps are
+  1.6 um wide, each net every 10 um, VDD on multiples of 10 um and VSS halfway. The slices' M6
   supply pins reach M8 through M7 straps over each slice (0.544 um, each net
   every 20 um).
 * Bumps. Each net has a bump on a 50 um grid, VDD at (25 + 50i, 25 + 50j) um
   and VSS offset by 25 um in both directions, with a 16 um pad. Each pad
   covers two M9 straps of its net, and each becomes a source point at the
   pad's centre line. Pads that would leave the L are dropped, which gives
-  216 VDD and 192 VSS source points.
+  113 VDD and 101 VSS bumps, or 226 and 202 source points.
 
 The static drop limit of 2.5% is shared between the levels, since their drops
 add. The top carries every slice's current from the bumps, so it takes the
@@ -594,7 +594,7 @@ larger share.
 Level  Share  At 0.7 V       Current (estimate)
 =====  =====  =============  ===================================================
 slice  0.5%   3.5 mV         25 mA from its own M6 straps
-top    2.0%   14 mV          207 mA from 108 VDD and 96 VSS bumps
+top    2.0%   14 mV          554 mA from 113 VDD and 101 VSS bumps (run 113)
 =====  =====  =============  ===================================================
 
 The SRAMs draw 4 x 2.0 + 2 x 1.0 + 4 x 0.3 = 11.2 mW in a slice. With about
@@ -612,6 +612,63 @@ M5 grid of their own (0.216 um straps every 1.08 um), which brings the
 solver's figure to 0.32% on the same placement (*Physical flow, Power
 grid*). A whole sign-off with that grid is still to be run (*Design review*,
 R15).
+
+Top grid sizing
+~~~~~~~~~~~~~~~
+
+Sign-off's power analysis of run 113 gives 388 mW, so each net carries
+554 mA. Each slice draws 45.2 mW (64.6 mA), and the top's own cells draw
+37.8 mA, most of it in the band at 0.4 uA/um2 on average. The scheduler's
+output drivers at the band's lower edge, beside the channel between slices
+1 and 2, draw 1.8 mA in the two bottom rows of a 25 um window, about 30
+times that average. Each VDD bump then carries 4.9 mA and each VSS bump
+5.5 mA.
+
+The drop of run 113 was split by solving again with one part of the grid
+made ideal at a time. The parts overlap, so the shares do not add up.
+
+==============================  ===================  ===================
+Part made ideal                 worst cell, VSS      slices 1 and 2, VSS
+==============================  ===================  ===================
+none (run 113)                  31.3 mV              23.5 and 23.7 mV
+M8, M9 and their vias           27.1 mV              13.7 mV
+M5-to-M8 stacks, M6 and M7      24.9 mV              4.8 and 5.1 mV
+rails, M2-to-M5 vias and M5     3.2 mV               23.4 and 23.5 mV
+==============================  ===================  ===================
+
+* At the worst cells the drop lies in the band's own grid. The nearest
+  stacks each carry up to 0.65 mA through two cuts per level (about 14 ohm
+  from M5 to M8, so 9 mV), the M2-to-M5 via stacks at the rails up to
+  0.23 mA through about 20 ohm (5 mV), and the 0.018 um rails carry the rest
+  over up to 5.4 um to the nearest M5 strap of their net.
+* At the slices the drop lies in the mesh and in the M7 straps. The solver
+  draws a slice's whole current from its M6 straps at the slice's vertical
+  centre line, so the drop at a slice depends on how far its nearest M7
+  strap of each net stands from that line. Over slices 1, 2, 4 and 5 the
+  straps are 20 um apart, and the slices read 18 to 24 mV, against 13 to
+  15 mV over the other four.
+* VSS drops more than VDD because it has fewer bumps where the current is.
+  Over the bottom row of slices VSS has three bump rows (y = 50, 100 and
+  150 um) against four of VDD (y = 25 to 175 um), and above the notch's
+  corner the VSS column at x = 300 um leaves the L, so the upper-left
+  quarter has five VSS columns against six of VDD. The L holds 101 VSS
+  bumps against 113 of VDD.
+
+M8 and M9 carry no signal, so widening the mesh costs no track. M9 straps of
+4.0 um, the widest that keeps 1.0 um to the other net at a 5 um offset, were
+laid out with run 113's placement (+16.1 ps placed), but their drop was not
+solved, and even an ideal mesh leaves 27.1 mV at the worst cells, where the
+band's own grid is the larger part. They are not taken until a drop figure
+shows their gain. Halving the M5 pitch to 5.4 um doubles the band's stacks
+and via stacks and halves the rail length, but it took 5% of the M5 tracks,
+moved the placement and cost 227 ps of setup at global route (-414.6 ps
+against -187.3 ps, 12 gcell edges over capacity against 5), so it is not
+taken either. Widening the M7 straps over slices 1, 2, 4 and 5 takes the
+tracks that the scheduler's and the far slices' wires use. The static drop
+therefore remains open. Since run 115 the scheduler's output buffers
+(BUFx12f) stand together in the band's lowest rows over slice 2, where the
+drop was worst, so a local reinforcement of the band's grid there is the
+next step.
 
 Timing plan
 -----------

@@ -234,6 +234,16 @@ $(TOP_PNR)/5_1_groute_congestion.png: $(TOP_PNR)/5_1_groute.odb $(TOP_FLOW_DIR)/
 		$(TOP_PNR)/5_1_groute.geometry $(TOP_PNR)/5_1_groute.segments $@)
 	@cat $(TOP_LOGS)/5_1_groute_congestion.log
 
+# DROP MAP
+# Static drop of both nets over the die from the sign-off run's solver output, with the
+# slices outlined. The limit is the top's share of the supply.
+TOP_IR_MAP = $(TOP_OUT)/checks/ir_map.png
+
+top-ir-map:
+	@mkdir -p $(dir $(TOP_IR_MAP))
+	python3 checks/ir_map.py $(dir $(TOP_SIGNOFF_REPORT)) $(TOP_SLICE_VIEWS)/qpc_slice.lef $(TOP_IR_MAP) --limit 2.0 \
+		| tee $(TOP_OUT)/checks/ir_map.log
+
 # EARLY SIGN-OFF
 # Constraints of both modes judged on the synthesized netlist.
 top-early: $(TOP_NETLIST)
@@ -256,6 +266,6 @@ top-gds: $(TOP_FINAL)/$(TOP_TOP).gds
 top-abstract: $(TOP_ABSTRACT)/$(TOP_TOP).lef $(foreach corner,SS TT FF,$(TOP_ABSTRACT)/$(TOP_TOP)_$(corner).lib)
 top-views: top-gds $(TOP_FINAL_VIEWS) top-abstract
 
-.PHONY: top-synth top-floorplan top-bumps top-place top-groute top-pictures top-early top-cts top-route-global \
+.PHONY: top-synth top-floorplan top-bumps top-place top-groute top-pictures top-early top-cts top-route-global top-ir-map \
 	top-route top-eco top-final top-gds top-abstract top-views top-signoff top-signoff-only \
 	top-slvt top-stage-margin top-clock-check top-own-checks top-routed-pictures
