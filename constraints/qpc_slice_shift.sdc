@@ -62,10 +62,14 @@ set_input_delay {*}$core_reference -max $input_budget $agent_inputs
 set_input_delay {*}$core_reference -min $input_hold $agent_inputs
 
 # OUTPUT STREAM
-set stream_outputs [get_ports {ret_* wb_* out_*} -filter "direction == output"]
+set stream_outputs [get_ports {ret_* wb_*} -filter "direction == output"]
+set line_outputs [get_ports out_* -filter "direction == output"]
+set line_budget 650
 set stream_grants [get_ports {ret_grant wb_grant wb_done}]
 set_output_delay {*}$core_reference -max $output_budget $stream_outputs
 set_output_delay {*}$core_reference -min $output_hold $stream_outputs
+set_output_delay {*}$core_reference -max $line_budget $line_outputs
+set_output_delay {*}$core_reference -min $output_hold $line_outputs
 set_input_delay {*}$core_reference -max $input_budget $stream_grants
 set_input_delay {*}$core_reference -min $input_hold $stream_grants
 
