@@ -308,7 +308,7 @@ and ordering*.
      - every bench run (the reset and CSR runs included). The crossing check
        on runs 112 and 113 no longer names ``wb_done``, but still takes
        ``csr_reset`` as a first stage of ``rst_n``, whose input also joins
-       ``csr_rst_n`` and the test-mode bypass of both pins. Open.
+       ``csr_rst_n`` and the test-mode bypass of both pins (R32).
    * - R31
      - Detailed routing of run 111 leaves 3,028 violations, 2,582 of them
        where every wire between the left half and the hub crosses the band
@@ -323,6 +323,24 @@ and ordering*.
        the repair round, 37 of them beside grid stacks at the near slices'
        edge), run 113 (the core grid kept 1.08 um off the slices: 4 router
        violations, all inside the supply grid)
+   * - R32
+     - The crossing check on runs 112 and 113 still took ``csr_reset`` as a
+       first stage of ``rst_n`` after R30. Its data input joined the
+       ``csr_clk`` synchronizers of ``rst_n`` and ``csr_rst_n`` and the
+       test-mode bypass of both pins, so the check found a raw pin at a flop
+       that drives 49 loads. A ``gated_by`` entry did not change the
+       verdict.
+     - serious
+     - The slave has one synchronizer in place of two, cleared by either
+       pin, with the test-mode bypass after its last stage. ``csr_reset`` loads its
+       output alone, as each distribution register of ``clk`` loads the core
+       synchronizer's. Release and test mode are unchanged at the ports.
+     - every bench run (the reset run with ``test_mode_csr_reset`` and
+       ``reset_write``, and the CSR run) and the four-state reset check in
+       both modes. The crossing check, run alone on the synthesized top,
+       passes ``reset/rst_n`` with 21 crossings, and on the synthesized RTL
+       before the fix it fails as on run 113. Open until the top is laid
+       out on this RTL.
 
 Second review
 -------------

@@ -42,6 +42,12 @@ CSR reset (``csr_rst_n`` low) returns the AXI4-Lite slave to idle and aborts a
 transfer in progress without a response. The registers, counters, error log
 and the cache are untouched. While ``csr_rst_n`` is low, or ``rst_n`` is low or
 the sweep runs, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low.
+Either pin asserts the slave's reset, which is released through one two-stage
+synchronizer on ``csr_clk`` once both pins are high.
+
+In test mode (``test_mode`` high) each synchronizer is bypassed after its last
+stage, and the domains follow the pins: ``rst_n`` the core, and either pin the
+AXI4-Lite slave.
 
 Scheduler ports
 ---------------

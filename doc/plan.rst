@@ -313,10 +313,17 @@ Clocks, resets and modes
   Crossings between the two are synchronous paths of one core period and need
   no synchronizer.
 * ``rst_n`` resets the core domain (slices, hub and the CSR registers).
-  ``csr_rst_n`` resets only the AXI4-Lite slave. Each is asserted
-  asynchronously, released through a two-stage synchronizer and then
-  distributed as a registered synchronous reset, since the kit's scan flops
-  have no reset pin.
+  ``csr_rst_n`` resets only the AXI4-Lite slave, which ``rst_n`` idles as
+  well. Each is asserted asynchronously, released through a two-stage
+  synchronizer and then distributed as a registered synchronous reset, since
+  the kit's scan flops have no reset pin.
+* Each clock domain has one reset synchronizer. The one on ``clk`` is
+  cleared by ``rst_n``. The slave's, on ``csr_clk``, is cleared by either
+  pin and loads ``csr_reset``, so the slave leaves reset once both pins are
+  high. The test-mode bypass joins after the last stage, so with
+  ``test_mode`` low a raw pin acts on no flop but through the clears of its
+  synchronizers. Two synchronizers whose outputs and bypasses met ahead of
+  one flop would make that flop a first stage of both pins (review row R32).
 * The core reset synchronizer sits at the band's left end. It loads one
   distribution register for each hub unit and one for each slice, all in the
   same cycle, so hub and slices leave reset together.
@@ -445,7 +452,7 @@ which makes the L 582.768 x 675.54 um with the notch's corner at
 (297.648, 338.04) um (review row R31, run 112). The slice outline is
 unchanged.
 
-Three RTL changes have been made since, each with its reason:
+Four RTL changes have been made since, each with its reason:
 
 * The hub's skid buffers and far-pair repeaters (review row R29), from the
   top's layout of the frozen RTL, which missed setup at SS by 299 ps at
@@ -457,6 +464,10 @@ Three RTL changes have been made since, each with its reason:
   run 111). The hub's ``wb_done`` pulse now follows the ungated writeback
   valid register rather than the port copy that ``rst_n`` gates, and the
   core reset reaches the csr_clk domain through a synchronizer of its own.
+* One reset synchronizer for the AXI4-Lite slave (review row R32), from the
+  crossing check of run 113, which still took ``csr_reset`` as a first stage
+  of ``rst_n``. Both pins now clear it, in place of the two synchronizers
+  that R30 had joined ahead of ``csr_reset``.
 
 Rows stop 1.08 um from every macro edge. Along each pin edge a soft blockage
 of 1.08 + 3.24 um keeps placement out and leaves room for about five hold

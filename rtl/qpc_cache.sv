@@ -75,7 +75,6 @@ module qpc_cache (
   // distributed from registers: one per hub unit and one per slice.
   logic       core_reset;
   logic       csr_reset_raw;
-  logic       csr_core_reset_raw;
   logic       lookup_reset;
   logic       return_reset;
   logic       agent_in_reset;
@@ -96,18 +95,16 @@ module qpc_cache (
     .reset     (core_reset)
   );
 
-  reset_sync u_csr_reset_sync (
+  // The AXI4-Lite slave is idled by either reset, because its registers are in the core domain.
+  // Both pins clear one synchronizer. With one for each pin, their outputs and test-mode
+  // bypasses met ahead of csr_reset, which made that flop a first stage of rst_n.
+  reset_sync #(
+    .RESETS (2)
+  ) u_csr_reset_sync (
     .clk       (csr_clk),
-    .rst_n     (csr_rst_n),
+    .rst_n     ({rst_n, csr_rst_n}),
     .test_mode (test_mode),
     .reset     (csr_reset_raw)
-  );
-
-  reset_sync u_csr_core_reset_sync (
-    .clk       (csr_clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (csr_core_reset_raw)
   );
 
   always_ff @(posedge clk) begin
@@ -119,11 +116,8 @@ module qpc_cache (
     slice_rst_n <= {8{~core_reset}};
   end
 
-  // The AXI4-Lite slave is idled by either reset, because its registers are in the core domain.
-  // The core reset reaches csr_clk through a synchronizer of its own, not from core_reset,
-  // because a csr_clk flop fed by core_reset would be the first stage of a crossing.
   always_ff @(posedge csr_clk) begin
-    csr_reset <= csr_reset_raw | csr_core_reset_raw;
+    csr_reset <= csr_reset_raw;
   end
 
   // Ports drop ready and valid as soon as a reset pin falls, and rise again with
