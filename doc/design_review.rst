@@ -477,10 +477,21 @@ We wrote a directed run for each and ran it on the design as it stands.
 Open misses
 ~~~~~~~~~~~
 
-No run fails on the design as it stands. The last open one,
-``+test=evict_cross`` (R24), passes since the slice keeps its evict entry
-until ``wb_done``. It runs in the bench with evict, and ``make bench-cases``
-still runs it alone.
+One run fails on the design as it stands, ``+test=flush_evict_stall``,
+which ``make bench-cases`` runs apart from the bench. Slice 0 holds 64
+clean lines, and the agent takes one request in ten while they are
+flushed, so the flush runs out of tracker entries. A flush operation that
+finds no free entry rewinds the walk to its own way. The flush operations
+issued behind it find none either and each rewind the walk again, so the
+walk resumes after the last of them and never returns to the ways of the
+earlier ones. The lines in those ways stay valid and owned after STATUS
+shows the flush done, although a flush must invalidate every valid line
+(*Interface of the QP context cache, CSR port (AXI4-Lite)*). In the run,
+QP 000470 and 000670 are still owned when lookups resume and hit
+afterwards.
+
+``+test=evict_cross`` (R24) passes since the slice keeps its evict entry
+until ``wb_done`` and runs in the bench with evict.
 
 Mutants that no test reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,14 +540,41 @@ Two more survivors of the top's draw in that CI run have since been read:
 With that case in the bench, the top's check caught 27 of 30 mutants and
 17 of 20 in control logic from the same draw. On the RTL with the changes
 of review row R30 the draw moves, and a CI dry run of that code caught 26
-of 30 and 17 of 20. Three of its survivors have not been read against the
-RTL: the parity term of ``way_valid`` in the tag compare held at 1
-(slice 4), the victim match of ``flush_retry`` in the tracker held at 1
-(slice 7), which may be the case of a pending way chosen as victim in the
-list above, and the update term of ``port_ops_in_flight`` inverted
-(slice 2), which counts every other kind of operation and no update. The
-reading of ``port_ops_in_flight`` in the list above is of an earlier
-draw's change to the same line.
+of 30 and 17 of 20. Its three survivors that had no reading have since
+been read:
+
+* ``!way_parity_bad[way]`` held at 1 in ``way_valid`` for way 3 (slice 4)
+  lets a way with a tag parity error hit. This was a gap in the bench,
+  whose parity cases only ever injected into way 0. The csr run now injects
+  an error into each line of a full set in every slice
+  (``parity_each_way``) and fails on the mutant with a hit where the
+  parity loss must give a miss.
+* The ``KIND_FLUSH`` case match held at 1 in the logic of ``flush_retry``
+  (slice 7) raises ``flush_retry`` for any operation that finds a valid way
+  with no entry pending while no tracker entry is free. A hit on a full
+  tracker then starts a flush walk from its set. This is not the case of a
+  pending way chosen as victim above. The bench allows an eviction at any
+  time and never checked that a hit on a full tracker leaves the cache
+  alone. The flush_pending run, now in the bench with csr, does
+  (``hit_full_tracker``), and fails on the mutant with STATUS showing a
+  flush and the hit lines missing afterwards.
+* ``op.kind == KIND_UPDATE`` inverted in the S2 term of
+  ``port_ops_in_flight`` (slice 2) drops an update in S2 from the count
+  and adds every other operation in S2 that did not come from the waiting
+  list. An update in S2 writes tags, so no lookup or update can issue at
+  S0 in that cycle and dropping it admits nothing. The added sends,
+  snoops, installs and flushes only raise the count, so the replay queue
+  still cannot overrun. A lookup or update can wait a cycle longer at S0
+  while the replay queue holds entries, which shows at the ports only as a
+  later response under contention, or as a snoop to its line taken first.
+  The interface allows both, so no bench case is written for it. The
+  reading of the S2 term in the list above still holds for this change.
+
+With the first two cases in the bench, the same draw is caught at 26 of 30
+and 19 of 20 in control logic. Of the 30, the ``port_ops_in_flight``
+change above, ``staged != 2'd0`` in ``update_behind``, the array read on a
+send and the ``error_valid`` guard of the S2 parity flag survive, and of
+the 20 the lost reset of ``snoop_skid``, all of them read above.
 
 Not reached
 -----------

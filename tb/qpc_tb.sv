@@ -1882,6 +1882,29 @@ module qpc_tb;
       csr_expect(CSR_ERRLOG, 32'h0000_0000, $sformatf("ERRLOG cleared while slice %0d is idle after its parity error", s));
     end
 
+    // parity_each_way: a parity error on each line of a full set in every slice, so
+    // that every way of the tag compare sees one
+    info("case parity_each_way");
+    for (int s = 0; s < 8; s++) begin
+      lines.delete();
+      for (int w = 0; w < 4; w++)
+        lines.push_back(qp(s, 33, w));
+      warm(lines, OP_READ);
+      foreach (lines[i]) begin
+        csr_write(CSR_ERRINJ, {25'h0, 3'(s), 4'h1});
+        update(lines[i], pattern(lines[i], 13));
+        drain();
+        expect_parity_loss(lines[i], 1);
+        lookup(lines[i], OP_CREDIT_ADD, 24'd1, 1);
+        drain();
+        if (entry(lines[i]).parity_loss)
+          fail($sformatf("no read own after the tag parity error on QP %06h", lines[i]));
+        expect_parity_loss(lines[i], 0);
+        csr_expect(CSR_ERRLOG, {25'h0, 3'(s), 4'h3}, $sformatf("ERRLOG after a tag parity error on QP %06h", lines[i]));
+        clear_error_log();
+      end
+    end
+
     // fill with error status for a miss with lookups and an update waiting
     qe = qp(0, 31, 0);
     fail_next_fill(qe);
@@ -2605,6 +2628,96 @@ module qpc_tb;
     csr_expect(CSR_ERRLOG, 32'h0, "ERRLOG after a second core reset alone");
   endtask
 
+  // FLUSH WITH THE TRACKER FULL
+  // Every tracker entry of every slice is held by a line in fill or refetch pending, and
+  // no other line is valid. Nothing is left to evict, so the flush must end while the
+  // fills are still withheld. Then hits while every entry is held, which must start no
+  // flush and leave their lines resident.
+  task automatic test_flush_pending();
+    int lines[$];
+    int hits[$];
+    int none[$];
+
+    power_on();
+    set_base(20'h00052, 2'b10);
+    fill_delay_min = 20;
+    fill_delay_max = 20;
+    for (int s = 0; s < 8; s++)
+      for (int set = 48; set < 50; set++)
+        lines.push_back(qp(s, set, 0));
+    warm(lines, OP_READ);
+
+    hold_fills = 1;
+    for (int s = 0; s < 8; s++)
+      for (int set = 50; set < 62; set++)
+        lookup(qp(s, set, 1), OP_SSN_ADD, 24'd1, 1);
+    wait_fills_queued(96);
+    tick(20);
+    foreach (lines[i])
+      snoop(lines[i], 1);
+    wait_fills_queued(112);
+    while (snoop_unanswered())
+      tick();
+    flush_and_check(none);
+
+    foreach (lines[i])
+      lookup(lines[i], OP_READ, 0, 0);
+    drain();
+
+    info("case hit_full_tracker");
+    for (int s = 0; s < 8; s++)
+      for (int set = 40; set < 42; set++)
+        hits.push_back(qp(s, set, 0));
+    warm(hits, OP_READ);
+    hold_fills = 1;
+    for (int s = 0; s < 8; s++)
+      for (int set = 20; set < 32; set++)
+        lookup(qp(s, set, 1), OP_SSN_ADD, 24'd1, 1);
+    wait_fills_queued(96);
+    tick(20);
+    foreach (lines[i])
+      snoop(lines[i], 1);
+    wait_fills_queued(112);
+    while (snoop_unanswered())
+      tick();
+    foreach (hits[i])
+      lookup(hits[i], OP_SSN_ADD, 24'd1, 0);
+    wait_lookups_taken();
+    tick(40);
+    csr_expect(CSR_STATUS, 32'h1, "STATUS after hits with every tracker entry held");
+    hold_fills = 0;
+    drain();
+    foreach (hits[i])
+      lookup(hits[i], OP_READ, 0, 0);
+    drain();
+    check_counters("flush_pending");
+  endtask
+
+  // FLUSH WITH SLOW EVICT REQUESTS
+  // Clean lines in every way of 16 sets of slice 0, flushed while the agent takes few
+  // requests, so that the flush runs out of tracker entries with later ways in flight.
+  task automatic test_flush_evict_stall();
+    int lines[$];
+    int none[$];
+
+    power_on();
+    set_base(20'h00053, 2'b01);
+    fill_delay_min = 20;
+    fill_delay_max = 20;
+    for (int set = 0; set < 16; set++)
+      for (int w = 0; w < 4; w++)
+        lines.push_back(qp(0, set, w));
+    warm(lines, OP_READ);
+
+    req_ready_pct = 10;
+    flush_and_check(none);
+    req_ready_pct = 100;
+    foreach (lines[i])
+      lookup(lines[i], OP_READ, 0, 1);
+    drain();
+    check_counters("flush_evict_stall");
+  endtask
+
   // RUN CONTROL
   string       test_name;
   string       order_rule;
@@ -2665,6 +2778,8 @@ module qpc_tb;
       "upd_order":   test_upd_order();
       "lkp_order":   test_lkp_order();
       "replay_fill": test_replay_fill();
+      "flush_pending": test_flush_pending();
+      "flush_evict_stall": test_flush_evict_stall();
       default:    fail($sformatf("unknown test %0s", name));
     endcase
   endtask

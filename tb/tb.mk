@@ -44,11 +44,14 @@ endef
 TB_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
 # OPEN CASES
-# Runs that fail on the design stay here, out of design.json, until it keeps
-# them (Design review, open misses). evict_cross passes now and also runs in
-# the bench.
-TB_CASE_PLUSARGS = printf '%s\n' \
-  '+test=evict_cross'
+# A run that fails on the design goes in TB_CASES, one quoted plusargs entry
+# each, and stays out of the bench in design.json until the design passes
+# it. It then moves to the bench's plusargs. flush_evict_stall fails because
+# a flush that runs out of tracker entries skips valid lines (Design review,
+# open misses).
+TB_CASES := \
+  '+test=flush_evict_stall'
+TB_CASE_PLUSARGS = printf '%s\n' $(TB_CASES)
 
 .PHONY: bench bench-build bench-run bench-cases bench-tracker bench-sim bench-sim-all
 
@@ -63,8 +66,13 @@ bench: $(TB_BUILD)/obj/$(TB_TOP)
 bench-run: $(TB_BUILD)/obj/$(TB_TOP)
 	$(call tb_runs,$<,$(TB_BUILD)/logs,echo '$(BENCH_RUN)')
 
+ifeq ($(strip $(TB_CASES)),)
+bench-cases:
+	@echo "bench-cases: no open case, every bench run is in design.json"
+else
 bench-cases: $(TB_BUILD)/obj/$(TB_TOP)
 	$(call tb_runs,$<,$(TB_BUILD)/case_logs,$(TB_CASE_PLUSARGS))
+endif
 
 # TRACKER SIZES
 # The bench cannot override parameters, so the tracker case runs on a copy of
