@@ -10,8 +10,8 @@ finding in R1 to R16, and *Architecture plan* carries the fixes. Later
 findings follow under their own heading.
 
 Coverage names the runs of the top-level testbench by their test (smoke,
-latency, workload, order, evict, tracker, snoop, wbstall, reset, csr,
-random with seeds 1 and 2, snoop_hold, s4_stall, upd_order and lkp_order
+latency, workload, order, evict, tracker, snoop, wbstall, reset, csr
+with flush_pending, random with seeds 1 and 2, snoop_hold, s4_stall, upd_order and lkp_order
 in one run, replay_fill, and evict_cross with evict) and the cases by the
 label that the bench prints when it starts them (``r1_same_qp``). Every run checks each response and
 each writeback against the reference model. The pipeline model and the
@@ -575,6 +575,102 @@ and 19 of 20 in control logic. Of the 30, the ``port_ops_in_flight``
 change above, ``staged != 2'd0`` in ``update_behind``, the array read on a
 send and the ``error_valid`` guard of the S2 parity flag survive, and of
 the 20 the lost reset of ``snoop_skid``, all of them read above.
+
+Line budget and scheduler crossings
+-----------------------------------
+
+The line-output budget, the scheduler's output buffers in their pins'
+columns, the core grid's halo at slice ends and the repair stage after
+routing (runs 019 and 114 to 116) were reviewed by one reviewer who had no
+part in them, given only the requirements and the changed plan. Rows
+R34 to R42 hold the findings, with the runs that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R34
+     - A far slice's line output leaves through the slice's ``BUFx2`` port
+       buffer, sized for 5 fF, into the 196 um crossing of the near slice,
+       where no repeater can stand.
+     - serious
+     - Not a fault of the layout: the far channel has rows, and the top's
+       repair puts a repeater (``BUFx5`` to ``BUFx10``) at each far slice
+       pin, which drives the crossing. The crossing itself stays the top's
+       worst stage (next rows).
+     - runs 114 and 115 (the repeaters stand in the far channel)
+   * - R35
+     - With the core grid's M5 straps stopped 2.16 um from the slice ends,
+       the first row of the band at 2.16 um has rails reached only from the
+       channels, up to 142 um apart.
+     - serious
+     - The straps stop 2.0 um off the slice ends, so they cross the first
+       row's rails and still end outside every M8 strap along a slice edge
+       of this outline.
+     - runs 115 and 116 (grid connected at the floorplan, no router
+       violation on the supply nets)
+   * - R36
+     - The plan gave the slice 350 ps under the line budget, where 1,000 ps
+       less 30 ps of uncertainty and 650 ps leaves 320 ps, and the top's
+       607 ps leaves 13 ps, not 43 ps, once the 30 ps skew allowance is
+       counted. A bit whose slice share was smaller may need more than
+       607 ps at the top.
+     - minor
+     - The plan states 320 ps and both margins, and leaves the per-bit
+       share to the top's timing with the new views.
+     - run 115 (far lines still miss, *Runs*, 115)
+   * - R37
+     - The input budget's 130 ps for 250 um of M7 from a ``BUFx4`` is below
+       an Elmore estimate of 176 to 209 ps with derate, so far-slice inputs
+       miss by up to 50 ps.
+     - serious
+     - Open. The top's paths into the far slices' inputs miss at global
+       route in runs 114 to 116 (about -190 ps on ``wr_data``). The budget
+       and the far pair's registers need a new derivation.
+     - runs 114 to 116
+   * - R38
+     - Whether the cleared line register loads or clears when its line
+       leaves in the cycle that the next line arrives.
+     - moderate
+     - The load wins: the register's clock gate opens on load or leave,
+       and its input is the new line on load and zero otherwise, with
+       ``s6_valid`` following the same rule.
+     - every bench run of run 019 (back-to-back hits in workload and
+       latency, grants refused in wbstall)
+   * - R39
+     - In the first reset cycle the gate opens and the register could take
+       the S5 line while the valid clears, so ``out_data`` would show a
+       stale line for a cycle.
+     - minor
+     - The register's input is zero while reset is asserted.
+     - the reset run of run 019
+   * - R40
+     - The scheduler inputs are driven by the outside's ``BUFx4`` over
+       about 188 um of M7, which no repair can buffer, and may exceed the
+       slew limit at the buffer in the band.
+     - moderate
+     - The inputs are left to the placer (only the outputs' buffers are
+       held). The electrical check of run 115 reads the slew at those
+       buffers.
+     - run 115 sign-off, electrical
+   * - R41
+     - Setup repair after routing would move the route stage's figure
+       more than 50 ps from sign-off and break the stage-margin target.
+     - moderate
+     - The repair after routing holds setup as routed and mends hold,
+       slew and capacitance only.
+     - run 115 (setup -136.3 ps before the stage, -132.4 ps after)
+   * - R42
+     - Without the valid gate, a near slice's line reaches its band
+       register about 150 ps sooner at FF, so hold there has no margin.
+     - minor
+     - Left to the top's hold repair, which pads those paths in the band.
+     - run 115 (hold +8.1 ps at FF on the flow's extraction)
 
 Not reached
 -----------
