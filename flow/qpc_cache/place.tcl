@@ -67,7 +67,7 @@ source $flow_common/port_buffers.tcl
 # buffers held there drew their registers to the band's edge and put 317 hold
 # buffers on those short paths (run 114, first trial).
 set crossing_y [expr {$band_bottom + round($design(macro_halo) * $dbu)}]
-set crossing_master [[ord::get_db] findMaster $design(crossing_output_buffer)]
+set crossing_master [[ord::get_db] findMaster $design(crossing_buffer)]
 set crossing_buffers {}
 foreach bterm [$block getBTerms] {
     if {![string match sch_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue

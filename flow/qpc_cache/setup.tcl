@@ -39,7 +39,7 @@ set design(cut_margin) 4.0              ;# um left of slice 1's right edge
 set design(cut_strip_low) 0.3           ;# share of the band height
 set design(cut_strip_high) 0.7
 set design(port_buffer) BUFx4_ASAP7_75t_L
-set design(crossing_output_buffer) BUFx12f_ASAP7_75t_L   ;# drives a scheduler output over a slice
+set design(crossing_buffer) BUFx12f_ASAP7_75t_L   ;# drives a scheduler output over a slice
 
 # GLOBAL ROUTE
 # The top's last overflow, a few edges at the scheduler pins and at the band's cut, is
