@@ -71,7 +71,7 @@
       "+test=snoop,snoop_hold",
       "+test=wbstall,s4_stall",
       "+test=reset",
-      "+test=csr,flush_pending",
+      "+test=csr,flush_pending,flush_evict_stall",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

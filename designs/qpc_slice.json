@@ -59,7 +59,7 @@
       "+test=snoop,snoop_hold",
       "+test=wbstall,s4_stall",
       "+test=reset",
-      "+test=csr",
+      "+test=csr,flush_evict_stall",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

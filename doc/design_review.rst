@@ -10,9 +10,10 @@ finding in R1 to R16, and *Architecture plan* carries the fixes. Later
 findings follow under their own heading.
 
 Coverage names the runs of the top-level testbench by their test (smoke,
-latency, workload, order, evict, tracker, snoop, wbstall, reset, csr
-with flush_pending, random with seeds 1 and 2, snoop_hold, s4_stall, upd_order and lkp_order
-in one run, replay_fill, and evict_cross with evict) and the cases by the
+latency, workload, order, evict, tracker, snoop, wbstall, reset, csr,
+random with seeds 1 and 2, snoop_hold, s4_stall, upd_order and lkp_order
+in one run, replay_fill, evict_cross with evict, and flush_pending and
+flush_evict_stall with csr) and the cases by the
 label that the bench prints when it starts them (``r1_same_qp``). Every run checks each response and
 each writeback against the reference model. The pipeline model and the
 message model are described in *Coherence and ordering*.
@@ -341,6 +342,29 @@ and ordering*.
        passes ``reset/rst_n`` with 21 crossings, and on the synthesized RTL
        before the fix it fails as on run 113. Open until the top is laid
        out on this RTL.
+   * - R33
+     - Slice 0 holds 64 clean lines in 16 sets, and the agent takes one
+       request in ten while they are flushed, so the flush runs out of
+       tracker entries. A flush operation that finds no free entry rewinds
+       the walk to its own line. The flush operations issued behind it find
+       none either and each rewind the walk again, so the walk resumes after
+       the last of them and never returns to the earlier lines. Those lines
+       stay valid and owned after STATUS shows the flush done, and QP 000470
+       and 000670 hit afterwards. With the walk mended, the evict requests
+       of the last two lines (QP 000670 and 000678) still waited in the
+       hub's request registers when the slice dropped ``sts_flush_busy``,
+       and lookups resumed 16 cycles before ``agt_req`` carried them.
+     - serious
+     - A rewind moves the walk back only to a line before its current
+       position, or restarts it on that line once the walk has ended, so
+       the walk returns to the earliest line that still needs a retry. The
+       hub keeps a slice's flush busy after ``sts_flush_busy`` falls until
+       no request of that slice is left in its request registers.
+     - flush_evict_stall, now run with csr and flush_pending (with csr in
+       the slice's bench), which passes in both simulators. Before the fix
+       12 lines were still owned when lookups resumed. With the walk
+       mended alone 2 were (QP 000670 and 000678), and with the hub's
+       change alone 11.
 
 Second review
 -------------
@@ -477,18 +501,9 @@ We wrote a directed run for each and ran it on the design as it stands.
 Open misses
 ~~~~~~~~~~~
 
-One run fails on the design as it stands, ``+test=flush_evict_stall``,
-which ``make bench-cases`` runs apart from the bench. Slice 0 holds 64
-clean lines, and the agent takes one request in ten while they are
-flushed, so the flush runs out of tracker entries. A flush operation that
-finds no free entry rewinds the walk to its own way. The flush operations
-issued behind it find none either and each rewind the walk again, so the
-walk resumes after the last of them and never returns to the ways of the
-earlier ones. The lines in those ways stay valid and owned after STATUS
-shows the flush done, although a flush must invalidate every valid line
-(*Interface of the QP context cache, CSR port (AXI4-Lite)*). In the run,
-QP 000470 and 000670 are still owned when lookups resume and hit
-afterwards.
+No run fails on the design as it stands. ``+test=flush_evict_stall``
+passes since the fix of R33 and runs in the bench with csr and
+flush_pending, so ``make bench-cases`` has no open case.
 
 ``+test=evict_cross`` (R24) passes since the slice keeps its evict entry
 until ``wb_done`` and runs in the bench with evict.

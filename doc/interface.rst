@@ -262,7 +262,8 @@ Offset        Name     Access  Reset       Fields
   again.
 * Flush writes back every valid dirty line, invalidates every valid line,
   and holds lookups and updates off (ready low) until done. Lines in a
-  pending state are left to complete.
+  pending state are left to complete. The flush is done once the evict
+  request of every line it invalidated has been accepted on ``agt_req``.
 * The error log keeps the first error until cleared.
 
 Slice partition ports
@@ -385,3 +386,8 @@ hub therefore raises ``wb_done`` from a register in the cycle after
 pulses follow the order of the slice's evict grants. Snoop data raises no
 pulse. The slice keeps a dirty evict's tracker entry until its pulse, and a
 snoop to the line until then is answered with data from the parked copy.
+
+A slice drops ``sts_flush_busy`` once the hub has taken the evict request of
+the last line it flushed, while that request can still wait in the hub. The
+hub therefore keeps the flush busy until no request of that slice is left in
+its request registers.

@@ -452,7 +452,7 @@ which makes the L 582.768 x 675.54 um with the notch's corner at
 (297.648, 338.04) um (review row R31, run 112). The slice outline is
 unchanged.
 
-Four RTL changes have been made since, each with its reason:
+Six RTL changes have been made since, each with its reason:
 
 * The hub's skid buffers and far-pair repeaters (review row R29), from the
   top's layout of the frozen RTL, which missed setup at SS by 299 ps at
@@ -468,6 +468,14 @@ Four RTL changes have been made since, each with its reason:
   crossing check of run 113, which still took ``csr_reset`` as a first stage
   of ``rst_n``. Both pins now clear it, in place of the two synchronizers
   that R30 had joined ahead of ``csr_reset``.
+* The slice's line outputs driven straight from their data register, which
+  now clears when its line leaves (review rows R36 to R42), from run 113's
+  worst paths, whose slice arc spent 340 ps in the valid gate's buffers
+  (run 019).
+* The flush walk and the hub's flush busy (review row R33), from the
+  failing run flush_evict_stall. A rewind now returns the walk only to an
+  earlier line, and the hub keeps a slice's flush busy until no request of
+  that slice is left in its request registers.
 
 Rows stop 1.08 um from every macro edge. Along each pin edge a soft blockage
 of 1.08 + 3.24 um keeps placement out and leaves room for about five hold

@@ -12,6 +12,7 @@ module hub_agent_out (
   input  logic [7:0][1:0]   req_op,
   input  logic [7:0][23:0]  req_qpn,
   input  logic [7:0][4:0]   req_entry,
+  output logic [7:0]        req_pending,      // a request of the slice still in the hub
 
   // AGENT REQUESTS
   output logic              agt_req_valid,
@@ -200,6 +201,10 @@ module hub_agent_out (
   end
 
   assign agt_req_valid = request_out_valid & port_enable;
+
+  for (genvar s = 0; s < 8; s++) begin : g_pending
+    assign req_pending[s] = request_held[s] | (request_out_valid & (request_out_slice == 3'(s)));
+  end
 
   // SNOOP RESPONSE CAPTURE
   // Source 8 is the queue of snoops answered outside the table.

@@ -29,6 +29,7 @@ module hub_csr (
   // SLICE STATUS AND EVENTS
   input  logic [7:0]        sts_ready,
   input  logic [7:0]        sts_flush_busy,
+  input  logic [7:0]        req_pending,
   input  logic [7:0]        evt_lookup,
   input  logic [7:0]        evt_hit,
   input  logic [7:0]        evt_miss,
@@ -195,6 +196,9 @@ module hub_csr (
   // The two clocks share rising edges, so csr_clk registers are read here directly.
 
   // SLICE STATUS
+  // A slice drops its busy once the hub has taken its last evict request. The flush
+  // stays busy until that request has left on agt_req, so the agent has seen it before
+  // lookups resume.
   logic [7:0] swept;
   logic [7:0] flushing;
 
@@ -205,7 +209,7 @@ module hub_csr (
       core_ready <= 1'b0;
     end else begin
       swept <= sts_ready;
-      flushing <= sts_flush_busy;
+      flushing <= sts_flush_busy | (flushing & req_pending);
       core_ready <= &swept;
     end
   end

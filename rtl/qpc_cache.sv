@@ -168,6 +168,7 @@ module qpc_cache (
   logic [7:0][1:0]   req_op;
   logic [7:0][23:0]  req_qpn;
   logic [7:0][4:0]   req_entry;
+  logic [7:0]        req_pending;
   logic [7:0]        srsp_valid;
   logic [7:0]        srsp_ready;
   logic [7:0][7:0]   srsp_sid;
@@ -304,6 +305,7 @@ module qpc_cache (
     .req_op         (req_op),
     .req_qpn        (req_qpn),
     .req_entry      (req_entry),
+    .req_pending    (req_pending),
     .agt_req_valid  (agt_req_valid),
     .agt_req_ready  (agt_req_ready),
     .agt_req_op     (agt_req_op),
@@ -365,6 +367,7 @@ module qpc_cache (
     .axi_rresp      (axi_rresp),
     .sts_ready      (sts_ready),
     .sts_flush_busy (sts_flush_busy),
+    .req_pending    (req_pending),
     .evt_lookup     (evt_lookup),
     .evt_hit        (evt_hit),
     .evt_miss       (evt_miss),

@@ -171,11 +171,19 @@ module qpc_slice
   logic       flush_taken;
   logic       flush_retry;
   logic       flush_in_flight;
+  logic [7:0] retry_index;
+  logic       rewind;
   logic       evict_live;
   logic       inject_armed;
   logic       inject_used;
   logic       advance;
   op_t        resolve_op;
+
+  // A flush that finds no free entry rewinds the walk to its own line, unless the walk
+  // already stands at or before that line. Flushes issued behind it must not move the
+  // walk forward again, past a line that is still valid.
+  assign retry_index = {resolve_op.way, resolve_op.qpn[8:3]};
+  assign rewind = flush_retry && advance && (!flush_walking || retry_index < flush_index);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -187,9 +195,9 @@ module qpc_slice
       if (cfg_flush && running) begin
         flush_walking <= 1'b1;
         flush_index <= 8'd0;
-      end else if (flush_retry && advance) begin
+      end else if (rewind) begin
         flush_walking <= 1'b1;
-        flush_index <= {resolve_op.way, resolve_op.qpn[8:3]};
+        flush_index <= retry_index;
       end else if (flush_taken) begin
         flush_index <= flush_index + 8'd1;
         flush_walking <= flush_index != 8'd255;

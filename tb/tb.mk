@@ -46,11 +46,8 @@ TB_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("design.js
 # OPEN CASES
 # A run that fails on the design goes in TB_CASES, one quoted plusargs entry
 # each, and stays out of the bench in design.json until the design passes
-# it. It then moves to the bench's plusargs. flush_evict_stall fails because
-# a flush that runs out of tracker entries skips valid lines (Design review,
-# open misses).
-TB_CASES := \
-  '+test=flush_evict_stall'
+# it. It then moves to the bench's plusargs.
+TB_CASES :=
 TB_CASE_PLUSARGS = printf '%s\n' $(TB_CASES)
 
 .PHONY: bench bench-build bench-run bench-cases bench-tracker bench-sim bench-sim-all
