@@ -29,6 +29,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 016  layer-rc-rules            GDS            +47.7       0         +6.1        724           0      --      --
 017  slice-wb-done-signoff     sign-off       +64.3       0         +5.1        0 (1,809)     0      29,607  4,383 (55.26%)
 018  slice-signoff-top-rtl     sign-off       +64.3       0         +5.1        0 (1,809)     0      29,607  4,383 (55.26%)
+019  slice-line-outputs        sign-off       +55.4       0         +8.6        0 (1,341)     0      30,255  4,396 (55.31%)
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 
 Overflow is the router's final figure, with that of its first routes in
@@ -41,7 +42,7 @@ at 14 entries (22,097 cells), as does run 012. Run 014 synthesized the
 frozen RTL and laid out its floorplan only; its area is cell area after the
 scan swap. Run 015 laid out the frozen RTL to GDS and passed the whole
 sign-off run. Run 016 gives its sign-off timing only (the run was
-stopped), and run 017 adds the slice input ``wb_done`` (review row R24). Run 018 signed off run 017's layout again on the RTL and bench of run 113. The worst path of run 006
+stopped), and run 017 adds the slice input ``wb_done`` (review row R24). Run 018 signed off run 017's layout again on the RTL and bench of run 113. Run 019 drives the line outputs from their registers with a 650 ps budget and mends the tag SRAMs' via pads; its figures are the sign-off command's. The worst path of run 006
 at placement was +52.2 ps.
 
 Top (qpc_cache)
@@ -70,6 +71,9 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 111  top-hub-stages-cut        repair round   -181.7      -31,837   +10.1       22                  3,028  75,094  10,612
 112  top-band-108              repair round   -133.5      -17,019   +10.0       10                  72     79,171  10,913
 113  top-grid-halo             sign-off       -171.0      -3,529    +7.6        28                  4      71,534  10,358
+114  top-crossing-trial        global route   -212.1      --        --          4,545 edges         --     --      --
+115  top-line-budget           sign-off       -132.4      -1,325    +8.1        38 edges            0      71,408  10,363
+116  top-reset-rtl             repair round   -214.7      -8,536    +10.0       9 edges             3,587  --      --
 ===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
 
 Runs 102 to 104 used the hub as it stood before commit e6d5b8a, and run
@@ -100,3 +104,11 @@ those of run 111's kind; its extraction refused 10 nets. Run 113, with the
 core grid kept off the slices, gives the flow's extracted final figures
 at SS (setup) and FF (hold), and the router's count after detailed
 routing, all 4 inside the supply grid.
+
+Runs 114 to 116 use run 019's slice views. Run 114 held every scheduler
+port buffer in its pin's column and was stopped at the global route behind
+the tree. Run 115, with the RTL of run 113 at commit 046a0f4, gives the
+flow's extracted final figures after the repair stage on extracted wires,
+and the router left no violation after one repair round. Run 116 used the
+RTL with one CSR reset synchronizer (review row R32); its figures are the
+global route's, and its route repair stopped on 3,587 violations.
