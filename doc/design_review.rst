@@ -591,6 +591,14 @@ change above, ``staged != 2'd0`` in ``update_behind``, the array read on a
 send and the ``error_valid`` guard of the S2 parity flag survive, and of
 the 20 the lost reset of ``snoop_skid``, all of them read above.
 
+A CI dry run of commit ef832cc, with the RTL of review rows R32 and R33,
+draws again: the top's check catches 26 of 30 and 18 of 20, the slice's
+28 of 30 and 18 of 20. Two survivors of that draw have not been read
+against the RTL: at the top, ``~far_update_taken[f]`` held at 1 in the
+valid of the far repeater for slice 7 (``hub_agent_in``), and in the
+slice, the term ``installed && waiters == 0`` of ``entry_next`` inverted
+(``slice_tracker``). The others are read above.
+
 Line budget and scheduler crossings
 -----------------------------------
 
