@@ -17,6 +17,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRIDS
+# The core grid's straps stop 0.81 um off each SRAM, short of the 1.08 um where
+# the rows stop, so that they cross the rails of the row next to the SRAM. At
+# 1.08 um they ended on that rail, and a clock buffer there dropped 3.53 mV
+# against 3.5 mV (run 020).
 # Each SRAM carries its supply on M4 rails across the macro. Over the data
 # SRAMs and the line buffers the core's M5 straps drop onto those rails.
 set tag_masters {fakeram7_64x28}
@@ -28,7 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
-    -halo [lrepeat 4 $design(macro_halo)]
+    -halo [lrepeat 4 $design(grid_halo)]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # The tag SRAMs draw about 3 mW each on 88 um2, and the static solver feeds
@@ -36,7 +40,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # dropped 7.5 mV, so they get M5 straps of their own every 1.08 um, tied
 # down to the rails and up to the M6 pins.
 define_pdn_grid -name tag -voltage_domains CORE -macro -cells $tag_masters \
-    -halo [lrepeat 4 $design(macro_halo)]
+    -halo [lrepeat 4 $design(grid_halo)]
 add_pdn_stripe -grid tag -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid tag -layers {M4 M5}
 add_pdn_connect -grid tag -layers {M5 M6}

@@ -10,6 +10,7 @@ set design(core_margin) 1.08            ;# die to core, on every side
 set design(pin_band) 10.8               ;# logic band between the SRAM columns and the pin edge
 set design(macro_gap) 2.16              ;# between macros that stand in one column
 set design(macro_halo) 1.08             ;# rows kept off every macro edge
+set design(grid_halo) 0.81              ;# core grid straps kept off every macro edge
 set design(macro_grid_y) 2.16           ;# multiple of the M4 pitch and of the row height
 set design(hold_room) 3.24              ;# strip at each SRAM pin edge kept free for hold buffers
 set design(tap_distance) 25
