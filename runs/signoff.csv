@@ -18,15 +18,15 @@ qpc_cache,wire_length_um,2.85929e+06
 qpc_slice,bench_hit_latency_cycles,11
 qpc_slice,bench_lookup_rate_pct,100
 qpc_slice,bench_snoop_rate_pct,100
-qpc_slice,cell_area_um2,4362.96
+qpc_slice,cell_area_um2,4394.15
 qpc_slice,core_area_um2,24525
 qpc_slice,die_area_um2,25214
 qpc_slice,excepted_endpoints,0
 qpc_slice,exceptions,2
-qpc_slice,hold_slack_ns,0.007481
+qpc_slice,hold_slack_ns,0.008158
 qpc_slice,period_ns,1
-qpc_slice,power_mw,45.4007
-qpc_slice,setup_slack_ns,0.079593
+qpc_slice,power_mw,45.4535
+qpc_slice,setup_slack_ns,0.078652
 qpc_slice,synth_cells,22578
 qpc_slice,timed_endpoints,32741
-qpc_slice,wire_length_um,386760
+qpc_slice,wire_length_um,382457

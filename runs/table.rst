@@ -31,6 +31,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 018  slice-signoff-top-rtl     sign-off       +64.3       0         +5.1        0 (1,809)     0      29,607  4,383 (55.26%)
 019  slice-line-outputs        sign-off       +55.4       0         +8.6        0 (1,341)     0      30,255  4,396 (55.31%)
 020  slice-flush-walk          sign-off       +79.6       0         +7.5        0             0      --      4,363
+021  slice-grid-halo           sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 
 Overflow is the router's final figure, with that of its first routes in
@@ -43,7 +44,7 @@ at 14 entries (22,097 cells), as does run 012. Run 014 synthesized the
 frozen RTL and laid out its floorplan only; its area is cell area after the
 scan swap. Run 015 laid out the frozen RTL to GDS and passed the whole
 sign-off run. Run 016 gives its sign-off timing only (the run was
-stopped), and run 017 adds the slice input ``wb_done`` (review row R24). Run 018 signed off run 017's layout again on the RTL and bench of run 113. Run 019 drives the line outputs from their registers with a 650 ps budget and mends the tag SRAMs' via pads, and run 020 adds the flush fix of review row R33; their figures are the sign-off command's, and run 020's sign-off fails on its static drop. The worst path of run 006
+stopped), and run 017 adds the slice input ``wb_done`` (review row R24). Run 018 signed off run 017's layout again on the RTL and bench of run 113. Run 019 drives the line outputs from their registers with a 650 ps budget and mends the tag SRAMs' via pads, run 020 adds the flush fix of review row R33, and run 021 stops the core grid 0.81 um off each SRAM; their figures are the sign-off command's, and run 020's sign-off fails on its static drop. The worst path of run 006
 at placement was +52.2 ps.
 
 Top (qpc_cache)
