@@ -189,6 +189,36 @@ check band {
     format "%.2f um from %.2f to %.2f um, %d rows" $height [um $bottom_top] [um $near_bottom] $rows
 }
 
+# AGENT CORNER
+# The hub rows across the margin beside slice 5, from the band's top to the
+# notch, hold no row and no cell: the agent's request and snoop wires come
+# down there.
+check agent_corner {
+    if {$notch eq ""} { error "no notch" }
+    lassign $notch notch_x notch_y
+    set x0 [expr {[lindex [slice_box u_slice5] 2]}]
+    set y0 [lindex [slice_box u_slice5] 1]
+    set faults {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] < $notch_x && [$box xMax] > $x0 && [$box yMin] < $notch_y && [$box yMax] > $y0} {
+            lappend faults "row [$row getName] at [format %.3f [um [$box xMin]]] um"
+        }
+    }
+    set cells 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < $notch_x && [$box xMax] > $x0 && [$box yMin] < $notch_y && [$box yMax] > $y0} {
+            incr cells
+            if {$cells <= 3} { lappend faults "cell [$inst getName]" }
+        }
+    }
+    if {$cells > 3} { lappend faults "[expr {$cells - 3}] more cells" }
+    fail_on $faults
+    format "no row or cell from (%.3f, %.3f) to (%.3f, %.3f) um" [um $x0] [um $y0] [um $notch_x] [um $notch_y]
+}
+
 # UTILISATION
 # Global placement needs a target density above the utilisation.
 check utilisation {

@@ -98,6 +98,31 @@ foreach row [$block getRows] {
     if {!$in_band && !$under_notch && !$far_channel} { odb::dbRow_destroy $row }
 }
 
+# AGENT CORNER
+# The margin beside slice 5 ends at the notch's corner in the hub rows. The agent's
+# request and snoop wires come down it from the notch's left edge, and so do the far
+# slices' lines that the global route takes round slice 5. Left to the placer, the hub
+# rows across the margin's width held 1,548 cells in run 116 (473 timing repeaters, 300
+# slew and 198 hold buffers among the agent's port registers), and the router left 1,380
+# violations there. The hub rows start at the notch's left edge instead, so that the
+# corner carries only those wires.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [microns [$box yMin]]
+    set x [microns [$box xMin]]
+    if {$y < $band_top || $y >= $notch_y || $x >= $notch_x} continue
+    set site [$row getSite]
+    set spacing [$row getSpacing]
+    set sites_cut [expr {int(ceil(($notch_x - $x) * $dbu / double($spacing) - 1e-6))}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set count [expr {[$row getSiteCount] - $sites_cut}]
+    set new_x [expr {[$box xMin] + $sites_cut * $spacing}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $new_x [$box yMin] $orient HORIZONTAL $count $spacing
+}
+puts [format "floorplan: hub rows start at the notch's left edge, %.3f um" $notch_x]
+
 # The channel's rows are for the tree and for repair buffers at the far pins. A soft
 # blockage keeps global placement out, which otherwise filled them with logic that
 # then crowded the vertical channel down to the band.
