@@ -54,12 +54,12 @@
       "+test=latency",
       "+test=workload",
       "+test=order,upd_order,lkp_order",
-      "+test=evict",
+      "+test=evict,evict_cross",
       "+test=tracker,replay_fill",
       "+test=snoop,snoop_hold",
       "+test=wbstall,s4_stall",
       "+test=reset",
-      "+test=csr,flush_evict_stall",
+      "+test=csr,flush_pending,flush_evict_stall",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
