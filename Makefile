@@ -37,12 +37,22 @@ ci-early-top: top-synth
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS and its views, the sign-off command on each,
 # and the project's own checks. Each step runs whatever the last one failed on, and the
-# target fails at the end if any step failed.
-SIGNOFF_STEPS := slice-views slice-signoff slice-own-checks slice-layer-rc scan-shift-slice scan-shift-broken \
-	top-views top-signoff top-own-checks top-layer-rc scan-shift-top flat-timing reset-x reset-x-broken
+# target fails at the end if any step failed. The slice's sign-off and checks run beside
+# the top's layout, which needs only the slice's views; the top's sign-off reads the
+# slice's report, so it comes last.
+SIGNOFF_SLICE_STEPS := slice-signoff slice-own-checks slice-layer-rc scan-shift-slice scan-shift-broken
+SIGNOFF_TOP_STEPS := top-signoff top-own-checks top-layer-rc scan-shift-top flat-timing reset-x reset-x-broken
 
 signoff:
-	checks/ci.sh $(SIGNOFF_STEPS)
+	@mkdir -p build/ci
+	@status=0; \
+	checks/ci.sh slice-views || status=1; \
+	checks/ci.sh $(SIGNOFF_SLICE_STEPS) > build/ci/signoff_slice_steps.log 2>&1 & slice_steps=$$!; \
+	checks/ci.sh top-views || status=1; \
+	wait $$slice_steps || status=1; \
+	cat build/ci/signoff_slice_steps.log; \
+	checks/ci.sh $(SIGNOFF_TOP_STEPS) || status=1; \
+	exit $$status
 
 # TOP PLACEMENT
 # The top from a clean folder through placement with its scan chains, and the floorplan
