@@ -294,7 +294,9 @@ and ordering*.
        cycles without an accept). Laid out on this RTL (run 111), the top
        misses by 39.5 ps placed, 113.9 ps after the clock tree and 181.7 ps
        at global route, on a layout whose detailed route still holds 3,028
-       violations at the band's cut. Open.
+       violations at the band's cut. The latest whole sign-off of the top
+       (run 115) misses by 129.0 ps at SS, on the far slices' inputs and
+       lines (R37). Open.
    * - R30
      - The top's sign-off run on run 111 finds ``rst_n`` at the data input of
        two kinds of register with no synchronizer before them. The hub's
@@ -341,7 +343,8 @@ and ordering*.
        both modes. The crossing check, run alone on the synthesized top,
        passes ``reset/rst_n`` with 21 crossings, and on the synthesized RTL
        before the fix it fails as on run 113. Open until the top is laid
-       out on this RTL.
+       out on this RTL. Run 116, on it, stopped in its route repair on
+       3,587 violations.
    * - R33
      - Slice 0 holds 64 clean lines in 16 sets, and the agent takes one
        request in ten while they are flushed, so the flush runs out of
@@ -593,11 +596,34 @@ the 20 the lost reset of ``snoop_skid``, all of them read above.
 
 A CI dry run of commit ef832cc, with the RTL of review rows R32 and R33,
 draws again: the top's check catches 26 of 30 and 18 of 20, the slice's
-28 of 30 and 18 of 20. Two survivors of that draw have not been read
-against the RTL: at the top, ``~far_update_taken[f]`` held at 1 in the
-valid of the far repeater for slice 7 (``hub_agent_in``), and in the
-slice, the term ``installed && waiters == 0`` of ``entry_next`` inverted
-(``slice_tracker``). The others are read above.
+28 of 30 and 18 of 20. The others are read above, and the two survivors
+that had no reading have since been read. Neither changes an output, so no
+bench case is written for them:
+
+* ``~far_update_taken[f]`` held at 1 in the valid of the far repeater for
+  slice 7 (``hub_agent_in``) keeps the repeater valid for one cycle after
+  slice 7 takes an update from it, with the same update and ``wr_fill``
+  low. This differs from the design only when the stream register still
+  held that update, not a fill that replaced it. The slice clears
+  ``wr_ready`` in the cycle after every update it accepts, so it takes
+  nothing in that cycle, the hub sees no take, and ``upd_take`` and the
+  stream register stay as in the design. In the next cycle the repeater
+  loads from the stream register again and the two agree. The repeater
+  drives only the slice's ``wr_valid``. Because fills go ahead of updates
+  on the write stream, the design itself drops an offered update from
+  ``wr_valid`` untaken when a fill replaces it. With the change in a
+  copy of the RTL the twelve bench runs pass, and the 125 extra offers they
+  make all meet ``wr_ready`` low. The CI run of commit 0c49bd1 draws the
+  same mutant and proves it equivalent.
+* The inverted term ``installed && waiters == 0`` of ``entry_next``
+  (``slice_tracker``) lands on entry 13, the only entry whose register it
+  feeds in the mutated netlist. The term frees only an entry of kind miss,
+  and entry 13 never holds one (see the reading above). A miss takes the
+  lowest free entry and needs three free entries, so the highest entry it
+  can take is 11, and no later step turns another kind into a miss. With
+  the inversion on entry 13 of all eight slices in a copy of the RTL the
+  twelve runs pass. The bench places misses in entries up to 11, and with
+  the inversion on every entry all twelve runs fail.
 
 Line budget and scheduler crossings
 -----------------------------------
@@ -653,8 +679,9 @@ R34 to R42 hold the findings, with the runs that followed.
        miss by up to 50 ps.
      - serious
      - Open. The top's paths into the far slices' inputs miss at global
-       route in runs 114 to 116 (about -190 ps on ``wr_data``). The budget
-       and the far pair's registers need a new derivation.
+       route in runs 114 to 116 (about -190 ps on ``wr_data``), and by up
+       to 129.0 ps at sign-off in run 115 (``u_slice7/lkp_qpn[7]``). The
+       budget and the far pair's registers need a new derivation.
      - runs 114 to 116
    * - R38
      - Whether the cleared line register loads or clears when its line
@@ -678,8 +705,9 @@ R34 to R42 hold the findings, with the runs that followed.
        slew limit at the buffer in the band.
      - moderate
      - The inputs are left to the placer (only the outputs' buffers are
-       held). The electrical check of run 115 reads the slew at those
-       buffers.
+       held). The case holds. In run 115 ten input buffers of
+       ``sch_upd_data`` break the 0.32 ns slew limit at SS, worst 0.467 ns
+       on bit 203. Open, with the rest of ``qpc_cache:electrical``.
      - run 115 sign-off, electrical
    * - R41
      - Setup repair after routing would move the route stage's figure
