@@ -145,7 +145,7 @@ model needs them, with the additions marked (new).
 * The replay queue is kept in acceptance order. A lookup or update replays at
   S2 while an older operation on its QP is in the replay queue or in S1 (new).
 * S0 takes the fill and snoop queue first, then the replay queue, then
-  scheduler operations (new, the plan has replay first).
+  scheduler operations (new).
 * A write (lookup, update, fill or merge) replays at S2 while a write to
   another way is in S3 to S5 or in the write buffer (new). Fills can replay
   because their line waits in the line buffer.
@@ -391,8 +391,8 @@ Decisions
   entry is freed, and then misses again. Its read own is queued behind the
   dirty evict.
 * The snoop response is held while an evict of the same line waits in the
-  request queue. *Interface of the QP context cache* does not state this
-  rule or the agent assumption on request order, and must gain both.
+  request queue. *Interface of the QP context cache, Agent ports* states
+  this rule and the agent assumption on request order.
 * A snoop to a line in refetch pending is answered invalid without data, as
   the interface states, but the models treat it as an error and never reach
   it. Against a host that handles one transaction per line, the second snoop
@@ -423,10 +423,13 @@ Decisions
 * Victim exclusion is needed for progress as well as for data. Without it
   two QPs that share a set can take each other's filled line before the
   waiting operations replay.
-* S0 priority differs from *Architecture plan, Slice units and pipeline*,
-  which puts the replay queue first. That order livelocks, and the plan must
-  change to fills and snoops first.
-* The plan gives no rule for a second write arriving at a full write buffer.
+* The plan first put the replay queue ahead of fills at S0. That order
+  livelocks, and the plan and the RTL now take fill installs ahead of the
+  replay queue (R18). The RTL takes snoops after the replay queue and holds
+  a snoop at S0 while an arrived fill waits to be installed, where the
+  models take snoops with the fills. That order is checked in simulation
+  only.
+* The plan gave no rule for a second write arriving at a full write buffer.
   We replay a write at S2 while another way has a write in flight. At the
   slice's share of the load (one lookup in eight, one update in 32) this
   costs little.

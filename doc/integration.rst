@@ -2,193 +2,358 @@ Integration notes
 =================
 
 The QP context cache ``qpc_cache`` is delivered as one hard block for ASAP7
-at 1.0 GHz. It contains eight copies of the hardened slice ``qpc_slice``
-(``u_slice0`` to ``u_slice7``) and the top's own logic in a band between
-them. The outline is an L, and the CXL.cache agent sits in the notch that
-takes the upper-right quarter of the bounding box. The block routes signals
-on M1 to M7 and uses M8 and M9 for power only.
+at 1.0 GHz. It holds eight placements of the hardened slice ``qpc_slice``
+(``u_slice0`` to ``u_slice7``) and the top's own logic, the hub, in a band
+between them and in an area under the agent's notch. The outline is an L,
+and the CXL.cache agent sits in the notch, which takes the upper-right
+quarter of the bounding box.
 
 What is seen at the ports and registers is specified in *Interface of the QP
-context cache*. How the block is built is in *Architecture plan*.
+context cache*, and how the block is built in *Architecture plan*. These
+notes give what the chip needs to place, connect, time, power and test the
+block. Every figure names the run that made it, and the runs are described
+in *Runs*.
 
-Views
------
+Outline and slices
+------------------
 
-The Makefile builds every view from a clean checkout. The chip needs the
-views of ``qpc_cache``. The slice views come along for flat timing.
+The die is 582.768 x 675.54 um. The notch takes the box from the corner at
+(297.648, 338.04) um to the upper-right corner, 285.12 x 337.5 um, so the L
+covers 297,444 um2. Each slice is 136.728 x 184.41 um (run 014), and the
+band between the bottom row and the upper block is 108.54 um high (review
+row R31, run 112). Sizes are derived in *Architecture plan, Floorplan*.
 
-=========  ==================================================  ==============================
-View       ``qpc_cache``                                       ``qpc_slice``
-=========  ==================================================  ==============================
-GDS        merged, with the eight slices and their SRAMs        slice with its ten SRAMs
-LEF        abstract of the L outline with its pins              abstract, placed eight times
-Liberty    SS, TT and FF                                       SS, TT and FF
-netlist    final Verilog, slices as instances                  final Verilog
-SPEF       the kit's one RC corner                             the kit's one RC corner
-SDC        ``func`` and ``shift`` modes                        ``func`` and ``shift`` modes
-=========  ==================================================  ==============================
+============================  ==================================  ================  ===========
+Object                        x (um)                              y (um)            Orientation
+============================  ==================================  ================  ===========
+``u_slice0`` to ``u_slice3``  0, 148.608, 297.216, 445.824        2.16              R0
+band                          0 to 582.768                        186.57 to 295.11
+``u_slice4``, ``u_slice5``    0, 148.608                          295.11            MX
+``u_slice6``, ``u_slice7``    0, 148.608                          491.13            MX
+hub area under the notch      287.496 to 582.768                  295.11 to 338.04
+notch                         297.648 to 582.768                  338.04 to 675.54
+============================  ==================================  ================  ===========
 
-The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
-Each corner's Liberty view is written on its own, from an SDC without
-driving cells, to keep one corner's delays out of another corner's view. The SRAMs have a typical timing view only, so every view's
-timing through them rests on that view with a 10% derate and is an estimate.
+The bottom row has its pins up, toward the band. The near pair (4 and 5)
+and the far pair (6 and 7) are mirrored so that their pins face down. The
+channels between columns are 11.88 um wide and the channel between the near
+and far pairs 11.61 um. The margin of 12.31 um between slices 5 and 7 and
+the notch's left edge holds no cells.
 
-The outline is a bounding box of 582.768 x 675.54 um with a notch of
-285.12 x 337.5 um, from (297.648, 338.04) um to the upper-right corner.
-It follows the slice outline, 136.728 x 184.41 um at 14 tracker entries
-(run 011), and a 108.54 um band (*Architecture plan*, Floorplan). The slice
-outline was fixed at RTL freeze (run 014), and the band grew after freeze
-to route the wires that cross it (run 112). The agent pins on the notch's
-two edges stand 0.096 um inside the outline, because the router treats the
-notch as an obstruction.
+Standard cells stand only in the band, in the hub area and in the channel
+between the near and far pairs, which keeps its rows for the clock tree and
+the repeaters at the far slices' pins. The hub rows stop one row pair below
+the notch.
+
+Below the notch's corner the hub rows start at the notch's left edge,
+297.648 um, rather than 2.16 um off slice 5, so that no cell of any kind
+stands between slice 5 and the notch from the band's top to the notch
+(287.496 to 297.648 um across, 295.11 to 338.04 um up). The agent's request
+and snoop wires come down the margin from the notch's left edge, and so do
+the far slices' lines that the global route takes round slice 5. In run 116,
+with rows there, the placer put 1,548 cells on them, and the router left
+1,380 violations in that corner. The top's floorplan check holds the corner
+free of rows and cells.
+
+Pins
+----
+
+Every signal pin is a 0.2 um stub on a routing track, at least 1 um from any
+supply strap. Pins of one group are spread evenly over their stretch of
+edge, with the layers taken in turn. Within a group the ports are in
+alphabetical order and each bus runs from bit 0 up, left to right on a
+horizontal edge and bottom to top on a vertical one.
+
+==========================================  =====  =============================  ======  ======================================
+Ports                                       Pins   Edge and stretch (um)          Layers  Order
+==========================================  =====  =============================  ======  ======================================
+``sch_lkp_*``                               61     bottom, x 150.608 to 283.336   M7      arg, op, qpn, ready, tag, valid
+``sch_rsp_*``, then ``sch_upd_*``           1,061  bottom, x 299.216 to 431.944   M7      rsp data, status, tag, valid, then
+                                                                                          upd data, qpn, ready, valid
+``clk``, ``csr_clk``                        2      bottom, x 290.276 to 292.276   M5      ``clk`` first
+``agt_fill_*``                              523    notch bottom, x 299.648 to     M5, M7  data, id, ready, status, valid
+                                                   439.208
+``agt_wb_*``                                523    notch bottom, x 441.208 to     M5, M7  data, id, ready, snp, valid
+                                                   580.768
+``agt_req_*``, ``agt_snp_*``,               125    notch left, y 340.04 up,       M4, M6  req, snp, srsp, each in port order
+``agt_srsp_*``                                     0.192 um apart
+``scan_in``, ``scan_out``, ``scan_en``,     414    left, y 188.57 to 293.11       M4, M6  scan_in, scan_out, scan_en,
+``test_mode``, ``rst_n``, ``csr_rst_n``,                                                  test_mode, rst_n, csr_rst_n, then
+``axi_*``                                                                                 ``axi_*``
+==========================================  =====  =============================  ======  ======================================
+
+The scheduler's pins stand over slices 1 and 2, on M7, the one layer that
+crosses a slice. Lookups, returns and updates therefore run from left to
+right, so that the scheduler's own pin order meets them without crossing.
+The agent's data pins stand on the notch's bottom edge straight above the
+hub's agent logic, and its request and snoop pins on the notch's left edge
+from its foot up. Pins on the notch stand 0.096 um inside the outline,
+because the router treats the notch as an obstruction and a pin on its edge
+broke the end-of-line spacing there (run 107). The CSR, reset and test pins
+cover the band's height on the left edge, where the band's left end holds
+their logic. The pin positions are set in the floorplan from the slice's
+LEF, so they follow the outline.
 
 Clocks
 ------
 
-====================  =========  ==================================================
-Clock                 Period     Source
-====================  =========  ==================================================
-``clk``               1.0 ns     the chip's core clock
-``csr_clk``           2.0 ns     ``clk`` divided by two outside the block
-====================  =========  ==================================================
+============  ========================  =====================================================
+Clock         Period                    Source
+============  ========================  =====================================================
+``clk``       1.0 ns (10 ns in shift)   the chip's core clock
+``csr_clk``   2.0 ns (10 ns in shift)   ``clk`` divided by two outside the block
+============  ========================  =====================================================
 
-Both clocks enter as ports at the bottom centre of the block. ``csr_clk``
-must be made from ``clk`` with its rising edges on rising edges of ``clk``.
-The block times every crossing between the two as a synchronous path of one
-core period and has no synchronizer on them. An offset between the two at
-the block's pins therefore comes out of the 30 ps setup and 8 ps hold
-uncertainty that the block is timed with.
+``csr_clk`` must be made from ``clk`` with its rising edges on rising edges
+of ``clk``. The two are timed as related clocks, and every crossing between
+them is a synchronous path of one core period with no synchronizer. An
+offset between the two at the block's pins must therefore fit inside the
+30 ps of setup and 8 ps of hold uncertainty that the block is timed with.
 
-Inside, the tree of ``clk`` waits for the slices' own insertion and reaches
-the top's registers about 724 ps after the pin at SS (run 108). ``csr_clk``
-passes a chain of twelve buffers at its pin so that its registers meet
-``clk``'s within a few picoseconds. The chip's clock tree sees two pins of
-equal load and balances them to each other; the block's Liberty views carry
-the insertion.
+The tree of ``clk`` drives the slices' clock pins early by their own
+insertion, which their timing views carry, and reaches the top's registers
+at a mean of 706.1 ps at SS and 418.6 ps at FF after the pin (run 115). The
+slices' pins see the clock 220 to 260 ps before that mean at SS. ``csr_clk``
+has about ninety registers, so a chain of ``BUFx4`` at its pin delays it
+until its registers meet the mean of ``clk`` (15 buffers in run 115). The
+chip's tree sees two pins and must balance them to each other. The block's
+Liberty views carry the insertion.
+
+The routed skew among the top's registers was 90.4 ps at SS in run 115,
+against the project's own bar of 40 ps (``signoff/pending``, row
+``top_clock_tree``).
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``csr_rst_n`` only the AXI4-Lite slave.
-Both are active low, may be asserted asynchronously and are released
-synchronously inside.
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer inside. Assertion is bounded at 2.0 ns, one period of
+``csr_clk``, and has no hold check.
 
-A core reset drops every line, dirty ones too, and forgets every open agent
-transaction and every scheduler tag. The agent's cache side and the scheduler
-must therefore take the same core reset as the block. Otherwise a fill or a
-response for a forgotten transaction can arrive after release. After
-``rst_n`` rises the block sweeps its tags for 64 cycles behind a two-stage
-synchronizer, and every ready stays low until the sweep ends.
+``rst_n`` resets the core domain: the slices, the hub and the CSR registers.
+It drops every line, dirty ones too, and forgets every open agent
+transaction and every scheduler tag. The agent's cache side and the
+scheduler must therefore take the same core reset as the block, or a fill or
+a response for a forgotten transaction can arrive after release. After
+release each slice sweeps its tags for 64 cycles, and every ready and valid
+stays low until the sweep ends. ``STATUS.ready`` then reads 1.
+
+``csr_rst_n`` resets only the AXI4-Lite slave. It aborts a transfer in
+progress without a response and leaves the registers, the counters, the
+error log and the cache untouched. The slave's synchronizer is cleared by
+either pin, so ``rst_n`` idles the slave as well, and the slave leaves reset
+once both pins are high.
 
 Every ready and valid output drops as soon as its reset pin falls, without
-waiting for a clock. A CSR reset alone leaves the cache and its registers
-untouched. Both cases are
+a clock, because each port copy is gated by the raw pin. Both cases are
 specified in *Interface of the QP context cache, Clocks and resets*.
 
 Agent
 -----
 
 The block is verified against an agent that keeps the rules in *Coherence
-and ordering, Agent assumptions*. In short, the host handles one transaction
-per line at a time, handles a slice's requests in the order it accepted
-them, and delivers a fill and a snoop for one line in the order it granted
-them. The writeback channel may refuse for any number of cycles but must
-take data eventually. An agent that breaks one of these rules can leave a
-line owned twice.
+and ordering, Agent assumptions*. The host handles one transaction per line
+at a time and a slice's requests in the order it accepted them, the agent
+delivers a fill and a snoop for one line in the order the host granted
+them, and the writeback channel may refuse for any number of cycles but
+must take data eventually. An agent that breaks one of these rules can
+leave a line owned twice.
 
-Ports
------
+Port budgets
+------------
 
-Every port is registered inside the block. Budgets are input and output
-delays counted from the mean clock arrival at the block's port registers,
-with a minimum of 0. The block is timed with a ``BUFx4_ASAP7_75t_L`` driving
-each input and a 5 fF load on each output.
+Every port path starts or ends at a register inside the block, and the
+port copies of readies and valids pass one gate with the reset pin.
+Budgets are input and output delays counted from the mean clock arrival at
+the block's registers, with a minimum of 0, a ``BUFx4_ASAP7_75t_L`` driving
+each input and 5 fF on each output. The shift mode keeps the same budgets.
 
-============================================  =====  ==========================================  =================  ===========
-Ports                                         Pins   Side and layers                             Budget             Clock
-============================================  =====  ==========================================  =================  ===========
-``sch_lkp_*``                                  61     bottom, over slice 1, M7                    400 ps             ``clk``
-``sch_upd_*``, ``sch_rsp_*``                  1,061  bottom, over slice 2, M7                    400 ps             ``clk``
-``agt_fill_*``, ``agt_wb_*``                  1,046  notch, bottom edge, M5 and M7               350 ps             ``clk``
-``agt_req_*``, ``agt_snp_*``, ``agt_srsp_*``  125    notch, left edge from its foot, M4 and M6   350 ps             ``clk``
-``axi_*``                                     106    left, across the band, M4 and M6            1.0 ns             ``csr_clk``
-``scan_in``, ``scan_out``                     304    left, across the band, M4 and M6            100 ps, shift      ``clk``
-``scan_en``                                   1      left, across the band, M4 and M6            100 ps             ``clk``
-``rst_n``, ``csr_rst_n``                      2      left, across the band, M4 and M6            asynchronous
-``test_mode``                                 1      left, across the band, M4 and M6            static
-``clk``, ``csr_clk``                          2      bottom, channel of slices 1 and 2, M5
-============================================  =====  ==========================================  =================  ===========
+==============================  ======================  ===========  ================================================
+Ports                           Budget                  Clock        Run 115 at SS, setup and hold slack
+==============================  ======================  ===========  ================================================
+``sch_*`` inputs                400 ps                  ``clk``      +102.1 ps, -6.8 ps (``sch_upd_qpn[11]``)
+``sch_*`` outputs               400 ps                  ``clk``      +143.1 ps, +126.0 ps
+``agt_*`` inputs                350 ps                  ``clk``      +5.0 ps (``agt_srsp_ready``), +22.8 ps
+``agt_*`` outputs               350 ps                  ``clk``      +143.4 ps, +156.6 ps
+``axi_*`` inputs                1.0 ns                  ``csr_clk``  +479.0 ps, +21.9 ps
+``axi_*`` outputs               1.0 ns                  ``csr_clk``  +734.3 ps, +88.5 ps
+``scan_in``, ``scan_out``       100 ps                  ``clk``      +144.6 ps, +30.8 ps (inputs)
+``scan_en``                     100 ps, and 2.0 ns max  ``clk``      +229.2 ps on the 2.0 ns bound
+``test_mode``                   2.0 ns max, static
+``rst_n``, ``csr_rst_n``        2.0 ns max              --           asynchronous
+==============================  ======================  ===========  ================================================
 
-The scheduler pins run lookup, update and return from left to right, bit 0
-first, so that the scheduler's own pin order meets them without crossing.
-``scan_en`` and ``test_mode`` are held at 0 in functional mode. The scan
-ports get only 100 ps from outside, because the eight slices spend about half
-the period on their own ``scan_en`` trees. ``scan_en`` changes only between
-shift and capture at the 10 ns shift rate, so the functional constraints bound
-it by 2 ns rather than by the period, and its hold stays timed. Reset assertion is bounded at
-2.0 ns, one ``csr_clk`` period.
+``scan_en`` and ``test_mode`` are held at 0 in functional mode. ``scan_en``
+changes only between shift and capture at the 10 ns shift rate, so the
+functional constraints bound it by 2.0 ns rather than by the period, and its
+hold stays timed. The scan ports get only 100 ps from outside, because they
+run straight into the chains.
+
+The latest whole sign-off of the top is run 115, which fails setup at SS by
+129.0 ps on 49 of 43,436 endpoints. None of them is on a port path. The
+worst paths run from the hub into the far slices' inputs and from the far
+slices' lines into the band registers. Every port group meets its setup
+budget, the scheduler's outputs among them (198.2 ps short in run 113).
+The group figures above come from timing the final netlist and the flow's
+extraction of run 115 again at SS, which gives the flow's own -132.3 ps
+overall. Hold misses at SS on one scheduler input, by 6.8 ps there and by
+5.9 ps on sign-off's extraction. The agent inputs meet setup with only
+5.0 ps to spare.
+
+The scheduler's inputs cross slice 2 on about 188 um of M7, where the block
+can place no buffer, so the assumed ``BUFx4`` drives the whole crossing. In
+run 115 ten input buffers of ``sch_upd_data`` see more than the 0.32 ns slew
+limit at SS, worst 0.467 ns on bit 203. The chip should drive these pins
+harder than the budget assumes, or give them a slew budget.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its power mesh
-is on M8 (horizontal) and M9 (vertical), with straps 1.6 um wide, each net
-every 10 um. It expects a bump for each net on a 50 um grid, VDD at
-(25 + 50i, 25 + 50j) um and VSS offset by 25 um in both directions, with
-16 um pads. The block's drop analysis takes each bump as an ideal source at
-the two M9 straps of its net under its pad. ``flow/qpc_cache/bumps.tcl``
-(``make top-bumps``) writes these source points from the floorplan: 226 for
-VDD and 202 for VSS, from the 113 and 101 pads that lie wholly inside the L.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at SS,
+0.77 V at FF). Its mesh is on M8 (horizontal) and M9 (vertical), with
+straps 1.6 um wide, each net every 10 um, VDD on multiples of 10 um and VSS
+halfway between. The block expects one bump for each net on a 50 um grid,
+VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um, each with
+a 16 um pad. Pads that would leave the L are dropped, which gives 113 VDD
+and 101 VSS bumps. Each pad covers two M9 straps of its net, and the drop
+analysis takes each as an ideal source, 226 points for VDD and 202 for VSS.
+``make top-bumps`` writes these points from the floorplan.
 
-The static IR-drop limit is 2.5% of the supply, shared as 0.5% inside each
-slice and 2.0% in the top from the bumps down. Drop above the bumps, in the
-package and bump network, is outside this share and belongs to the chip. We
-estimate the block at about 145 mW and 207 mA. The estimate rests on the
-SRAM powers that the specification gives and on an assumed logic activity.
-The slice's sign-off power analysis puts each tag SRAM at about 3.1 mW
-rather than 0.3 mW, so this estimate is low and will be replaced by the
-sign-off figures.
+The static drop limit of 2.5% of the supply is shared as 0.5% inside each
+slice and 2.0% in the top from the bumps down. Drop in the package and in
+the bumps themselves belongs to the chip.
+
+=====  =====  ==============================================  ===
+Level  Share  Result                                          Run
+=====  =====  ==============================================  ===
+slice  0.5%   0.345% on VDD, 0.364% on VSS (pass)             021
+top    2.0%   2.81% on VDD (19.6 mV), 4.08% on VSS (28.6 mV)  115
+=====  =====  ==============================================  ===
+
+The sign-off power of run 115 is 389.7 mW, 363.4 mW of it in the slices, so
+each net carries about 557 mA. The top's drop is worst at the scheduler's
+output buffers at the band's lower edge over slice 2, and VSS has fewer bumps
+where the current is (*Architecture plan, Top grid sizing*).
+
+Layers
+------
+
+=========  ===============================================================
+Layer      Use over the block
+=========  ===============================================================
+M1, M2     rails under every row, M2 signals
+M2 to M6   the slices' own routing, with their M6 supply straps
+M2 to M7   the top's signals, and its clocks on M4 to M7
+M5         the top's core straps in the band and the hub area
+M7         straps over each slice, joining its M6 straps to the mesh
+M8, M9     the supply mesh
+=========  ===============================================================
+
+The top crosses a slice only on M7. The block leaves no layer free over the
+L, so the chip routes no signal over it and reaches its supply through the
+bumps alone. The notch is the chip's, on every layer.
 
 Scan
 ----
 
 The block is full scan with clock gating throughout. In ``shift`` mode
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
-``test_mode`` also hands the resets to the ``rst_n`` and ``csr_rst_n`` pins.
+``test_mode`` also hands the resets to the ``rst_n`` and ``csr_rst_n`` pins,
+past the synchronizers, whose flops stay out of the chains.
 
-``scan_in`` and ``scan_out`` are 152 bits wide, one chain per bit, each
-chain on one clock and at most 600 flops long. Bits ``16s`` to ``16s + 15``
-belong to slice ``s`` and bits 128 to 151 to the top.
+``scan_in`` and ``scan_out`` are 152 bits wide, one chain per bit. Bits
+``16s`` to ``16s + 15`` belong to slice ``s`` and pass straight through the
+top. Bits 128 to 151 are the top's own. A chain holds one clock and at most
+600 flops.
 
-=====  ======  ===============  ==========================================
-Level  Chains  Bits             Flops per chain
-=====  ======  ===============  ==========================================
-slice  16      16s to 16s + 15  356 or 357, stitched (run 011 layout)
-top    24      128 to 151       about 456 (estimate, not stitched yet)
-=====  ======  ===============  ==========================================
+=====  ================  ===========  ===============  ===
+Level  Bits              Clock        Flops per chain  Run
+=====  ================  ===========  ===============  ===
+slice  16s to 16s + 15   ``clk``      361 or 362       021
+top    128 to 150        ``clk``      544 or 545       115
+top    151               ``csr_clk``  88               115
+=====  ================  ===========  ===============  ===
 
-The kit's scan flop has only an inverting output, so every stage of a chain
-inverts, and a chain's polarity follows from its length. The top's chains
-will be listed once they are stitched.
+The chains are stitched by location after the first global placement, and
+the flow writes each chain's flops in order (``scan_chains.txt`` among the
+placement reports). The kit's scan flop has only an inverting output, so
+every stage inverts, and a chain of odd length gives its input back
+inverted. ``make scan-shift-slice`` and ``make scan-shift-top`` shift a
+flush and a pattern through every chain of a routed netlist. They passed on
+the top of run 113 (152 chains of 88 to 545 flops) and were not run on run
+115.
+
+Views
+-----
+
+``make views`` builds the hand-off views of both levels. The chip needs
+those of ``qpc_cache``, and the slice's come along for flat timing. The
+names below are those the flow writes today, under ``build/top/`` and
+``build/slice/``.
+
+================  =========================================  ==========================================
+View              ``qpc_cache``                              Content
+================  =========================================  ==========================================
+GDS               ``final/qpc_cache.gds``                    merged with the eight slices, SRAMs empty
+LEF               ``abstract/qpc_cache.lef``                 the L, its pins and supply straps
+Liberty           ``abstract/qpc_cache_SS.lib``, ``_TT``,    one corner a file, with the clock tree
+                  ``_FF``
+netlist           ``final/qpc_cache.v``                      final Verilog, slices as instances
+SPEF              ``final/qpc_cache.spef``                   one a corner
+SDC               ``final/qpc_cache.sdc``                    one a mode (``func``, ``shift``), each
+                                                             self-contained
+================  =========================================  ==========================================
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+Each Liberty view is written in a session that loads only its own corner,
+from constraints without driving cells, so that no corner's delays enter
+another's view.
+
+The LEF that the flow writes today closes every layer, M1 to M9 and the
+pad layer, over the whole bounding box (run 115's abstract has one
+rectangle of 582.768 x 675.54 um a layer). That covers the notch, so the
+chip could neither place the agent there nor reach the notch's pins from
+it, and it covers the pad layer over the block, where the bumps land. The
+obstructions must be cut to the L before the LEF is used.
+
+The flow today writes one SPEF, since the kit has one set
+of extraction rules, and one SDC, the functional mode as the final stage
+read it. ``make views`` writes them by corner and by mode. The views of run
+115 were built on run 019's slice.
+
+The SRAMs have a typical timing and power view only. The flow uses it at
+every corner with a derate of 10% on the SRAM cells (0.90 early, 1.10
+late), on top of the 5% on every cell and net. Every timing and power figure
+through an SRAM, the slice's views and the top's among them, is therefore an
+estimate.
 
 Status
 ------
 
-Nothing is signed off, at either level.
+The slice is signed off. ``signoff run signoff/qpc_slice.toml`` on run 021,
+on the present RTL and flow, gave ``SIGNOFF PASS``, with setup +78.7 ps at
+SS, hold +8.2 ps at FF and a static drop of 0.364%.
 
-* The slice's whole sign-off (run 011) ended OPEN, with every layout,
-  timing and deck check passed and the checks that need a testbench open,
-  because the testbench did not build at the time. The testbench has since
-  been fixed. What remains open at the slice is the mutant score and the
-  static IR drop, 1.08% against 0.5% (*Design review*, R15).
-* The top is placed and globally routed only (run 105), with ideal clocks.
-  Its global route ends with no overflow. Its placed timing failed only on
-  paths from the core reset synchronizer, by 189 ps to the AXI4-Lite
-  outputs and by 0.6 ps to ``sch_rsp_valid``. The RTL now gates each
-  interface with its own reset register, and the AXI4-Lite outputs with
-  ``csr_clk`` registers and the reset pins. No top run with that RTL is recorded yet.
-  Clock tree, hold repair, scan, detailed routing and drop analysis have
-  not been run at the top.
+The top is not signed off. Run 115, on the RTL before review rows R32 and
+R33, ended ``SIGNOFF FAIL``. Run 116, on the RTL of R32, stopped in its
+route repair on 3,587 violations, and the top has not been laid out on the
+RTL of R33. The open items stand in ``signoff/pending``:
 
-Every figure in these notes that rests on the SRAMs' typical-only views, on
-the slice's abstract or on ideal clocks is an estimate.
+========================  ======================================================================
+Row                       Figure
+========================  ======================================================================
+``qpc_cache:slack``       setup -129.0 ps at SS (49 endpoints), hold -5.9 ps at SS and -3.0 ps
+                          at FF on six scan paths (run 115)
+``qpc_cache:electrical``  259 pins over the slew limit at SS, worst 0.623 ns in the return
+                          stream's column merge beside slice 1 (run 115)
+``qpc_cache:ir``          2.81% on VDD and 4.08% on VSS against 2.0% (run 115)
+``qpc_cache:crossings``   ``csr_reset`` taken as a first stage of ``rst_n`` on the RTL before
+                          review row R32 (runs 112, 113 and 115)
+``top_layout``            the top on the RTL of R32 and R33 is not routed (run 116)
+``stage_margin_place``    slice placement 8.7 ps above the sign-off figure (run 019)
+``layer_rc_correlation``  69.3% (slice, run 019) and 69.1% (top, run 115) of long nets within
+                          15%, against 90%
+``top_stage_margin``      placement 215.8 ps above and global route 174.4 ps below the sign-off
+                          figure (run 115)
+``top_clock_tree``        routed skew 90.4 ps at SS against 40 ps (run 115)
+========================  ======================================================================

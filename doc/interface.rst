@@ -74,7 +74,11 @@ Port                  Dir    Width  Description
 ``sch_rsp_data``      out    512    The line before the lookup's field operation
 ====================  =====  =====  =================================================
 
-An update produces no response.
+An update produces no response. Lookups and updates are accepted only
+while ``CTRL.enable`` is 1, no flush runs and the sweep after reset has
+ended. The block does not check tags. A tag reused while its lookup is in
+flight gives two responses with one tag, in an order that is free unless
+both lookups are on one QP.
 
 Agent ports
 -----------
@@ -138,6 +142,21 @@ Port                   Dir    Width  Description
   ``agt_wb``.
 * Taking a snoop never waits for a fill. A snoop the slice cannot answer at
   once waits only for ``agt_req``, ``agt_srsp`` or ``agt_wb`` to accept.
+* A snoop response is never offered before an evict request (dirty or clean)
+  of its line that the block made earlier. The block presents a slice's
+  snoop response only after every request of that slice made before it.
+  The host must handle a request accepted on ``agt_req`` before a snoop
+  response accepted on ``agt_srsp`` in that order.
+* Requests from one slice leave ``agt_req`` in the order the slice made
+  them, and the host must handle them in that order. Between slices the
+  order is free (round robin).
+* An id is never reused on ``agt_req`` while writeback data with that id is
+  still inside the block, so no id is open twice at the agent.
+* Writeback data of one slice leaves in the order it was parked. Between
+  slices the order is free (round robin).
+* Fills and snoops are taken once the sweep after reset has ended, whatever
+  ``CTRL.enable`` and the flush show. The block does not check snoop ids and
+  returns each as given.
 
 Context line
 ------------
@@ -230,12 +249,32 @@ Ordering and outcomes
 CSR port (AXI4-Lite)
 --------------------
 
-A 32-bit AXI4-Lite slave with a 12-bit address, on ``csr_clk``. ``axi_*``
-ports: ``awvalid``, ``awready``, ``awaddr[11:0]``, ``wvalid``, ``wready``,
-``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``,
-``arvalid``, ``arready``, ``araddr[11:0]``, ``rvalid``, ``rready``,
-``rdata[31:0]``, ``rresp[1:0]``. Responses are OKAY; an unmapped address reads
-zero and ignores writes. Byte strobes are honoured on RW registers.
+A 32-bit AXI4-Lite slave with a 12-bit address, on ``csr_clk``.
+
+================  =====  =====  ===================================================
+Port              Dir    Width  Description
+================  =====  =====  ===================================================
+``axi_awvalid``   in     1      Write address
+``axi_awready``   out    1
+``axi_awaddr``    in     12     Byte address, bits 1:0 ignored
+``axi_wvalid``    in     1      Write data
+``axi_wready``    out    1
+``axi_wdata``     in     32     Bits 29:20 are used by no register
+``axi_wstrb``     in     4
+``axi_bvalid``    out    1      Write response
+``axi_bready``    in     1
+``axi_bresp``     out    2      Always 0 (OKAY)
+``axi_arvalid``   in     1      Read address
+``axi_arready``   out    1
+``axi_araddr``    in     12     Byte address, bits 1:0 ignored
+``axi_rvalid``    out    1      Read data
+``axi_rready``    in     1
+``axi_rdata``     out    32
+``axi_rresp``     out    2      Always 0 (OKAY)
+================  =====  =====  ===================================================
+
+An unmapped address reads zero and ignores writes. Byte strobes are honoured
+on RW registers.
 
 ============  =======  ======  ==========  ==================================================================================================================
 Offset        Name     Access  Reset       Fields
@@ -245,9 +284,9 @@ Offset        Name     Access  Reset       Fields
 0x008         BASE_LO  RW      0x00000000  bits 31:30 are ``CTX_BASE[31:30]``, other bits read 0
 0x00C         BASE_HI  RW      0x00000000  bits 19:0 are ``CTX_BASE[51:32]``
 0x010         STATUS   RO      --          bit 0 ready (sweep done), bit 1 flush busy
-0x014         ERRINJ   RW      0x00000000  bit 0 arm (write 1, reads 0 once used), bits 6:4 slice: the next tag write in that slice stores a wrong parity bit
+0x014         ERRINJ   RW      0x00000000  bit 0 arm (write 1, reads 0), bits 6:4 slice: the next tag write in that slice stores a wrong parity bit
 0x018         ERRLOG   RW1C    0x00000000  bit 0 valid, bits 2:1 kind (1 tag parity, 2 fill error), bits 6:4 slice; write 1 to bit 0 to clear
-0x01C         ERRQPN   RO      0x00000000  QP number of the logged error
+0x01C         ERRQPN   RO      0x00000000  QP number of the logged error, 0 while ``ERRLOG`` bit 0 is 0
 0x100 + 16*s  LKP_s    RO      0x00000000  Lookups accepted by slice s, wrapping
 0x104 + 16*s  HIT_s    RO      0x00000000  Lookup hits in slice s
 0x108 + 16*s  MISS_s   RO      0x00000000  Lookup misses in slice s
@@ -264,7 +303,26 @@ Offset        Name     Access  Reset       Fields
   and holds lookups and updates off (ready low) until done. Lines in a
   pending state are left to complete. The flush is done once the evict
   request of every line it invalidated has been accepted on ``agt_req``.
-* The error log keeps the first error until cleared.
+* The error log keeps the first error until cleared, and later errors are
+  not recorded. When several slices report in one cycle, the lowest slice is
+  logged. An error that arrives in the cycle of a clear is logged, and
+  ``ERRLOG`` bit 0 stays 1. ``ERRLOG`` reads 0 in every field while bit 0 is
+  0.
+* The slave holds one write and one read at a time. A read accepted after a
+  write's response sees that write. A read and a write in flight together
+  may take effect in either order.
+* Writing the flush bit while a flush runs restarts the walk of every slice
+  from its first line. ``STATUS.flush busy`` stays 1 until the restarted
+  walk is done. An enable bit and a flush bit written together both take
+  effect.
+* Each slice keeps its own arm from ``ERRINJ`` until its next tag write, so
+  arms for different slices are independent and a repeated arm for one slice
+  corrupts one write.
+* Cached lines are held by QP number and requests carry ``CTX_BASE``, so
+  ``BASE_LO`` and ``BASE_HI`` must be changed only while no line is cached,
+  that is after reset before the first lookup, or after a flush with
+  ``CTRL.enable`` at 0. The block does not check this. A line cached before
+  the change is evicted, and matched against snoops, at the new base.
 
 Slice partition ports
 ---------------------

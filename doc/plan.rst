@@ -35,8 +35,8 @@ the default is hardened. Modes are ``func`` and ``shift``. Clocks are ``clk``
 The specification plans 22,000 cells for the slice, the estimate that
 ``TRACKER_ENTRIES`` = 14 meets, and 35,000 for the top, the synthesized hub
 with its per-slice and per-column stream registers. Synthesis may reach one
-and a half times the planned figure. The slice synthesizes to 22,311 cells
-(run 017) and the top, with the slices as black boxes, to 35,027 (run 113).
+and a half times the planned figure. The slice synthesizes to 22,588 cells
+(run 021) and the top, with the slices as black boxes, to 35,066 (run 116).
 Cell counts are taken from synthesis as they come and are neither padded nor
 cut to meet a figure.
 
@@ -297,12 +297,15 @@ until that lookup has issued. A lookup or update replays at S2 while an
 older operation on its QP is in the replay queue, so the order holds
 through replays as well.
 
-Synthesis of this hub gives 30,858 cells and 10,951 registers (run 105).
+Synthesis of this hub gave 30,858 cells and 10,951 registers (run 105).
 The first hub, with one lookup path and one write stream register for all
 slices and flat merges, gave 24,629 cells and 8,849 registers (run 102).
-The per-slice and per-column registers account for the difference. Both
-counts are above the 15,000 cells first estimated for the top, and the later
-one is within the specification's allowance for synthesis.
+The per-slice and per-column registers account for the difference. With
+the skid buffers, the far pair's repeaters and the reset changes since
+freeze, the hub now gives 35,066 cells and 12,609 registers (run 116). Every
+count is above the 15,000 cells first estimated for the top. The present
+one is within the specification's allowance of one and a half times the
+35,000 planned for the synthesized hub.
 
 Clocks, resets and modes
 ------------------------
@@ -369,20 +372,22 @@ The scan ports are 152 bits wide. Each slice has 16 chains, on bits 16s to
 ======  ===============  =======================  ======  ===========================
 Level   Tracker entries  Flops                    Chains  Flops per chain
 ======  ===============  =======================  ======  ===========================
-slice   14               5,700 (run 010)          16      356 or 357, stitched (run 011)
+slice   14               5,789 (run 021)          16      361 or 362, stitched (run 021)
 slice   24               6,937 (run 001)          16      about 434 (estimate)
-top                      10,951 (run 105)         24      about 456 (estimate)
+top                      12,605 (run 115)         24      23 of 544 or 545 on ``clk``, one of
+                                                          88 on ``csr_clk`` (run 115)
 ======  ===============  =======================  ======  ===========================
 
 The 24-entry count comes from an earlier revision of the RTL and serves only
-to show that the largest tracker still fits 16 chains. The top chains are
-not stitched yet. The reset synchronizer flops will stay out of them, which
-shortens the top chains slightly.
+to show that the largest tracker still fits 16 chains. The top's count
+leaves out the six reset synchronizer flops. The chains are shared out over
+the two clocks by their flop counts, so ``csr_clk`` gets one chain.
 
 Floorplan
 ---------
 
-Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical in
+Partitions route signals on M2 to M6 and the top on M2 to M7, with M1 left
+to rails and cell pins. M7 is vertical in
 ASAP7, so the top can cross a partition only vertically, and every horizontal
 top-level wire runs outside the partitions. M8 and M9 carry power.
 
@@ -560,10 +565,16 @@ notch                           297.648 to 582.768                  338.04 to 67
 
 Slice corners sit on 0.432 um in x, a common multiple of the site and of the
 M3 and M5 pitches, so the pins of every copy fall on tracks, and on two rows
-(0.54 um) in y. Rows exist only in the band and under the notch. The
-channels and the 12.31 um margin beside slices 5 and 7 hold no rows, because
+(0.54 um) in y. Rows exist only in the band, under the notch and in the
+channel between the near and far pairs. The vertical channels and the
+12.31 um margin beside slices 5 and 7 hold no rows of their own, because
 rows under 14 um beside a macro get no taps. The hub rows stop one row pair
-below the notch, where the grid would clip the rail on the die edge.
+below the notch, where the grid would clip the rail on the die edge. Below
+the notch's corner they start at the notch's left edge rather than 2.16 um
+off slice 5, so the margin stays free of cells from the band's top to the
+notch. The agent's request and snoop wires and the far slices' lines come
+down that margin, and in run 116, with rows there, the placer put 1,548
+cells on them, where the router then left 1,380 violations.
 
 Over a slice only M7 is free, so a scheduler pin whose M7 column is taken
 can step aside only in the margin under the bottom row. Without that margin
@@ -594,11 +605,14 @@ Power plan
   MX copies present their straps at the same places.
 * Top. In the band and under the notch, M1 and M2 rails feed M5 straps
   (0.12 um, a pair every 10.8 um), which rise through via stacks landing on
-  M6 and M7 to an M8 and M9 mesh. The M5 straps stop at least 1.08 um short
-  of every slice, so that no stack stands at a slice edge (run 113). The mesh straps are
-  1.6 um wide, each net every 10 um, VDD on multiples of 10 um and VSS halfway. The slices' M6
-  supply pins reach M8 through M7 straps over each slice (0.544 um, each net
-  every 20 um).
+  M6 and M7 to an M8 and M9 mesh. The M5 straps stop 1.08 um off each
+  slice's sides, so that no stack stands at a slice edge (run 113), and
+  2.0 um off its ends, so that they still cross the rails of the first row
+  (review row R35, run 115). The mesh straps are 1.6 um wide, each net every
+  10 um, VDD on multiples of 10 um and VSS halfway. The slices' M6 supply
+  pins reach M8 through M7 straps over each slice (0.544 um), each net every
+  20 um over slices 1, 2, 4 and 5, which the top's wires cross, and every
+  5 um over the other four.
 * Bumps. Each net has a bump on a 50 um grid, VDD at (25 + 50i, 25 + 50j) um
   and VSS offset by 25 um in both directions, with a 16 um pad. Each pad
   covers two M9 straps of its net, and each becomes a source point at the
@@ -629,8 +643,9 @@ the static drop reached 1.08% against its 0.5% share, almost all of it
 between a tag SRAM and the nearest M6 strap. The tag SRAMs therefore get an
 M5 grid of their own (0.216 um straps every 1.08 um), which brings the
 solver's figure to 0.32% on the same placement (*Physical flow, Power
-grid*). A whole sign-off with that grid is still to be run (*Design review*,
-R15).
+grid*). With that grid, and with the core straps stopped 0.81 um off each
+SRAM so that they cross the outer rail of the row beside it, the slice's
+sign-off gives 0.345% on VDD and 0.364% on VSS (run 021).
 
 Top grid sizing
 ~~~~~~~~~~~~~~~
@@ -686,7 +701,8 @@ taken either. Widening the M7 straps over slices 1, 2, 4 and 5 takes the
 tracks that the scheduler's and the far slices' wires use. The static drop
 therefore remains open. Since run 115 the scheduler's output buffers
 (BUFx12f) stand together in the band's lowest rows over slice 2, where the
-drop was worst, so a local reinforcement of the band's grid there is the
+drop was worst. Run 115 gives 2.81% on VDD and 4.08% on VSS, still worst at
+those buffers, so a local reinforcement of the band's grid there is the
 next step.
 
 Timing plan
@@ -700,7 +716,7 @@ Timing plan
   project keeps its own don't-use, clock and hold-fix cell lists. They are
   deliverables.
 * Every top port is registered. Top port budgets are the specification's and
-  are listed in *Integration notes, Ports*.
+  are listed in *Integration notes, Port budgets*.
 * SRAM clock pins join the register tree of their slice rather than a tree
   of their own, so that clock skew does not add to the 50 ps of hold at
   their inputs.
@@ -782,22 +798,29 @@ The slice keeps 320 ps (1,000 ps less the uncertainty and the budget) for
 its register skew (about 30 ps), clock to output (about 70 ps) and a port
 buffer at the pin edge, so those registers must stand by the pins. The
 other outputs and every input keep 250 ps. The 607 ps is the top's share of
-the worst whole path of run 113; a bit whose slice share was smaller may
-need more at the top, which only the top's timing with the new views shows.
+the worst whole path of run 113, and a bit whose slice share was smaller
+may need more at the top. The top's timing with the new views shows that
+it does. In run 115 the far slices' lines still miss their band registers
+by up to 115.5 ps at SS, through repeaters whose wires go round the near
+slice (*Runs*, 115).
 
 The budgets count from the mean clock arrival at the slice's port registers,
 with a ``BUFx4_ASAP7_75t_L`` driving each input and a 5 fF load on each
 output. Apart from the line outputs, the slice keeps 720 ps of each port
 path (1,000 ps less 30 ps of uncertainty and the budget), so no such path is
-near critical inside it.
-``scan_in`` and ``scan_out`` are timed in ``shift`` mode only.
+near critical inside it. ``rst_n``, ``scan_en``, ``test_mode`` and the scan
+ports take the same budgets in the functional mode, so that hold is also
+repaired on the shift paths.
 
 The request and grant loop (*Design review*, R16) is split by the registers
 on both sides. The slice raises ``ret_req`` from a register, and the grant
 comes back from a hub register one cycle later, so each leg is one port
-path within these budgets. In the placed top every endpoint on these paths
-meets with ideal clocks (run 105), which remains an estimate until the top
-has a clock tree.
+path within these budgets. With ideal clocks every endpoint on these paths
+met in the placed top (run 105). With the clock tree and extracted wires of
+run 115, on the flow's extraction, the grants to slice 6 miss by 65.5 ps
+(``ret_grant``) and 66.5 ps (``wb_grant``), and the far slices' inputs by up
+to 132.3 ps (``u_slice7/lkp_qpn[7]``). The input budget of 250 ps is below what that
+route takes, and it needs a new derivation (*Design review*, R37).
 
 Known long paths
 ~~~~~~~~~~~~~~~~
