@@ -67,6 +67,10 @@ ci-top-place:
 	@$(MAKE) --no-print-directory TOP_OUT=$(TOP_CI) TOP_SLICE_VIEWS=$(SLICE_CI)/abstract_placed THREADS=$(THREADS) \
 		top-place top-check
 
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from their routed databases.
+views: slice-views top-views
+
 CI_STEPS := ci-function-slice ci-function-top ci-slice-place ci-slice-equiv ci-early-slice ci-early-top ci-top-place
 
 ci:
@@ -75,8 +79,9 @@ ci:
 help:
 	@echo "make ci            what CI runs: function checks, slice flow through global placement, equivalence, early checks"
 	@echo "make signoff       every level to GDS, the sign-off command and the project's own checks"
+	@echo "make views         hand-off views of the slice and the top: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make slice-groute  slice through global route; make top-groute likewise for the top"
 	@echo "make bench         every bench run in the bench simulator outside sign-off"
 	@echo "make model         the protocol models (needs the Debian package rumur)"
 
-.PHONY: signoff ci ci-top-place ci-function-slice ci-function-top ci-early-slice ci-early-top help
+.PHONY: signoff views ci ci-top-place ci-function-slice ci-function-top ci-early-slice ci-early-top help

@@ -10,8 +10,30 @@ KIT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 KIT_DIR := build/kit
 KIT_TCL := $(KIT_DIR)/kit.tcl
 
+# Every kit file that the set-up reads is held to its SHA-256 in KIT_SUMS.
+# After a deliberate kit update, make kit-sums records the new sums.
+KIT_SUMS := $(FLOW_DIR)/kit/kit_files.sha256
+
 $(KIT_TCL): FORCE
-	@tclsh $(FLOW_DIR)/kit/make_kit.tcl $(KIT_PLATFORM) $(KIT_DIR)
+	@tclsh $(FLOW_DIR)/kit/make_kit.tcl $(KIT_PLATFORM) $(KIT_DIR) $(KIT_SUMS)
+
+kit-sums:
+	tclsh $(FLOW_DIR)/kit/make_kit.tcl -record $(KIT_PLATFORM) $(KIT_DIR) $(KIT_SUMS)
+
+# BROKEN KIT
+# A copy of the platform with one byte added to the layer RC script must stop
+# the set-up with a message that names that file.
+KIT_BROKEN = build/kit_broken
+
+kit-broken:
+	@rm -rf $(KIT_BROKEN) && mkdir -p $(KIT_BROKEN)
+	@cp -r $(KIT_PLATFORM) $(KIT_BROKEN)/platform
+	@echo >> $(KIT_BROKEN)/platform/setRC.tcl
+	@tclsh $(FLOW_DIR)/kit/make_kit.tcl $(KIT_BROKEN)/platform $(KIT_BROKEN)/kit $(KIT_SUMS) > $(KIT_BROKEN)/make_kit.log 2>&1; \
+		status=$$?; cat $(KIT_BROKEN)/make_kit.log; \
+		test $$status -ne 0 || { echo "FAIL kit_broken: the changed kit passed"; exit 1; }; \
+		grep -q 'setRC.tcl changed' $(KIT_BROKEN)/make_kit.log || { echo "FAIL kit_broken: setRC.tcl not named"; exit 1; }
+	@echo "PASS kit_broken: the changed setRC.tcl stopped the set-up"
 
 # STAMPS
 # $(call stamp,FILE,INPUTS,WORDS) keeps in FILE the hash of the contents of
@@ -32,6 +54,29 @@ define run_logged
 endef
 
 FORCE:
+
+# $(call handoff_sdc,ENV,SOURCE,WRITTEN,PREFIX) writes the mode's
+# constraints with the arrival helper's calls expanded, from a timer
+# session on the final netlist and SPEF that reads the source file. A fresh
+# session then reads the written file. The step fails when that file warns
+# as it is read, or when the two sessions differ in the constraints that
+# the timer writes back or in their worst paths.
+SDC_HELPER := /opt/signoff/sdc.tcl
+VIEWS_SDC_TCL := $(FLOW_DIR)/common/views_sdc.tcl
+
+define handoff_sdc
+	$(call run_logged,$(4)_source.log,$(1) VIEWS_SDC=$(2) VIEWS_REPORT=$(4)_source VIEWS_OUT=$(3) \
+		sta -no_splash -exit $(VIEWS_SDC_TCL))
+	@grep '^views: .* counts from' $(4)_source.log || true
+	$(call run_logged,$(4)_written.log,$(1) VIEWS_SDC=$(3) VIEWS_REPORT=$(4)_written sta -no_splash -exit $(VIEWS_SDC_TCL))
+	@for side in source written; do grep -q '^views: done' $(4)_$$side.log \
+		|| { tail -n 20 $(4)_$$side.log; echo "failed: see $(4)_$$side.log"; exit 1; }; done
+	@! sed -n '/^views: reading/,/^views: read /p' $(4)_written.log | grep -E 'Warning|Error' \
+		|| { echo "failed: $(3) warns as it is read"; exit 1; }
+	@for suffix in constraints txt; do cmp -s $(4)_source.$$suffix $(4)_written.$$suffix || { \
+		diff $(4)_source.$$suffix $(4)_written.$$suffix | head -n 20; echo "failed: $(3) differs from $(2)"; exit 1; }; done
+	@grep -E '^[a-z_]+: ' $(4)_written.txt | tr '\n' ' '; echo
+endef
 
 # SLICE DESIGN
 SLICE_TOP := qpc_slice
@@ -151,19 +196,42 @@ $(SLICE_FINAL)/$(SLICE_TOP).gds: $(SLICE_PNR)/6_final.odb $(SLICE_GDS_TOOLS) $(S
 	@grep '^gds_merge' $(SLICE_LOGS)/6_gds.log
 
 # HAND-OFF VIEWS
-# The routed DEF, netlist, SPEF and SDC of the final stage go to final/
-# under the design's name. The abstract (LEF and one timing view a corner)
-# goes to abstract/, where the top reads it. Each timing view is written in
-# a session that loads only its corner, with the final SPEF and the clock
-# tree. Rules that use a stage's side files depend on its database, since
-# make would not see those files change.
+# The routed DEF and netlist of the final stage go to final/ under the
+# design's name, with a SPEF for each corner and an SDC for each mode. The
+# abstract (LEF and one timing view a corner) goes to abstract/, where the
+# top reads it. Each timing view is written in a session that loads only
+# its corner, with the final SPEF and the clock tree. Rules that use a
+# stage's side files depend on its database, since make would not see those
+# files change.
 SLICE_ABSTRACT = $(SLICE_OUT)/abstract
 SLICE_VIEW_CORNERS := SS TT FF
-SLICE_FINAL_VIEWS := $(foreach suffix,def v spef sdc,$(SLICE_FINAL)/$(SLICE_TOP).$(suffix))
+SLICE_MODES := func shift
+SLICE_VIEWS_WORK = $(SLICE_OUT)/views
+SLICE_FINAL_VIEWS := $(foreach suffix,def v spef,$(SLICE_FINAL)/$(SLICE_TOP).$(suffix))
+SLICE_CORNER_SPEFS = $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_FINAL)/$(SLICE_TOP)_$(corner).spef)
+SLICE_MODE_SDCS = $(foreach mode,$(SLICE_MODES),$(SLICE_FINAL)/$(SLICE_TOP)_$(mode).sdc)
 
 $(SLICE_FINAL)/$(SLICE_TOP).%: $(SLICE_PNR)/6_final.odb
 	@mkdir -p $(SLICE_FINAL)
 	cp $(SLICE_PNR)/6_final.$* $@
+
+# The kit has one set of extraction rules and no RC corners, so every
+# corner's SPEF is the same extraction under the corner's name.
+$(SLICE_CORNER_SPEFS): $(SLICE_FINAL)/$(SLICE_TOP)_%.spef: $(SLICE_PNR)/6_final.odb
+	@mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_PNR)/6_final.spef $@
+
+# The mode's constraints with the arrival helper's calls written out on the
+# final layout (see handoff_sdc). The timer's sessions stay in views/.
+$(SLICE_VIEWS_WORK)/inputs.sha: $(KIT_TCL) FORCE
+	$(call stamp,$@,$(SLICE_SDC) $(SDC_HELPER) $(VIEWS_SDC_TCL) $(SLICE_CONFIG) $(KIT_TCL),$(SLICE_VIEW_CORNERS))
+
+$(SLICE_MODE_SDCS): $(SLICE_FINAL)/$(SLICE_TOP)_%.sdc: constraints/$(SLICE_TOP)_%.sdc $(SLICE_PNR)/6_final.odb \
+		$(SLICE_VIEWS_WORK)/inputs.sha
+	@mkdir -p $(SLICE_FINAL) $(SLICE_VIEWS_WORK)
+	$(call handoff_sdc,KIT_TCL=$(KIT_TCL) DESIGN_CONFIG=$(SLICE_CONFIG) CORNERS="$(SLICE_VIEW_CORNERS)" \
+		VIEWS_NETLIST=$(SLICE_PNR)/6_final.v VIEWS_SPEF=$(SLICE_PNR)/6_final.spef,$<,$(SLICE_VIEWS_WORK)/$(SLICE_TOP)_$*.sdc,$(SLICE_VIEWS_WORK)/$*)
+	cp $(SLICE_VIEWS_WORK)/$(SLICE_TOP)_$*.sdc $@
 
 $(SLICE_ABSTRACT)/$(SLICE_TOP).lef: $(SLICE_PNR)/6_final.odb $(FLOW_DIR)/common/abstract.tcl
 	$(call run_logged,$(SLICE_LOGS)/abstract_lef.log,$(SLICE_PNR_ENV) CORNERS=SS ABSTRACT_STAGE=6_final \
@@ -282,7 +350,7 @@ slice-groute: $(SLICE_PNR)/5_1_groute.odb
 slice-route: $(SLICE_PNR)/5_2_route.odb
 slice-final: $(SLICE_PNR)/6_final.odb
 slice-gds: $(SLICE_FINAL)/$(SLICE_TOP).gds
-slice-views: slice-gds $(SLICE_FINAL_VIEWS) slice-abstract
+slice-views: slice-gds $(SLICE_FINAL_VIEWS) $(SLICE_CORNER_SPEFS) $(SLICE_MODE_SDCS) slice-abstract
 slice-pictures: $(SLICE_PICTURES)
 slice-abstract: $(SLICE_ABSTRACT)/$(SLICE_TOP).lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_ABSTRACT)/$(SLICE_TOP)_$(corner).lib)
 
@@ -306,7 +374,7 @@ ci-slice-equiv:
 	@test -f $(SLICE_CI)/pnr/3_1_gplace.v || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ci-slice-place
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SLICE_OUT=$(SLICE_CI) THREADS=$(THREADS) slice-equiv
 
-.PHONY: FORCE slice-synth slice-floorplan slice-gplace slice-place slice-cts slice-groute slice-route slice-final \
+.PHONY: FORCE kit-sums kit-broken slice-synth slice-floorplan slice-gplace slice-place slice-cts slice-groute slice-route slice-final \
 	slice-gds slice-views slice-pictures slice-abstract slice-signoff slice-signoff-only slice-check slice-equiv \
 	slice-slvt slice-stage-margin slice-clock-check slice-own-checks slice-abstract-placed \
 	ci-slice-place ci-slice-equiv

@@ -152,14 +152,35 @@ $(TOP_FINAL)/$(TOP_TOP).gds: $(TOP_PNR)/6_final.odb $(SLICE_GDS_TOOLS) $(TOP_CON
 	@grep '^gds_merge' $(TOP_LOGS)/6_gds.log
 
 # HAND-OFF VIEWS
-# As for the slice: the final DEF, netlist, SPEF and SDC, and an abstract with one
-# timing view a corner, each written in a session of its own.
+# As for the slice: the final DEF and netlist, a SPEF for each corner, an SDC for each
+# mode, and an abstract with one timing view a corner, each written in a session of its
+# own.
 TOP_ABSTRACT = $(TOP_OUT)/abstract
-TOP_FINAL_VIEWS := $(foreach suffix,def v spef sdc,$(TOP_FINAL)/$(TOP_TOP).$(suffix))
+TOP_VIEW_CORNERS := SS TT FF
+TOP_MODES := func shift
+TOP_VIEWS_WORK = $(TOP_OUT)/views
+TOP_FINAL_VIEWS := $(foreach suffix,def v spef,$(TOP_FINAL)/$(TOP_TOP).$(suffix))
+TOP_CORNER_SPEFS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_FINAL)/$(TOP_TOP)_$(corner).spef)
+TOP_MODE_SDCS = $(foreach mode,$(TOP_MODES),$(TOP_FINAL)/$(TOP_TOP)_$(mode).sdc)
 
 $(TOP_FINAL)/$(TOP_TOP).%: $(TOP_PNR)/6_final.odb
 	@mkdir -p $(TOP_FINAL)
 	cp $(TOP_PNR)/6_final.$* $@
+
+# One extraction serves every corner, as for the slice.
+$(TOP_CORNER_SPEFS): $(TOP_FINAL)/$(TOP_TOP)_%.spef: $(TOP_PNR)/6_final.odb
+	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_PNR)/6_final.spef $@
+
+$(TOP_VIEWS_WORK)/inputs.sha: $(KIT_TCL) FORCE
+	$(call stamp,$@,$(TOP_SDC) $(SDC_HELPER) $(VIEWS_SDC_TCL) $(TOP_CONFIG) $(TOP_SLICE_FILES) $(KIT_TCL),$(TOP_VIEW_CORNERS))
+
+$(TOP_MODE_SDCS): $(TOP_FINAL)/$(TOP_TOP)_%.sdc: constraints/$(TOP_TOP)_%.sdc $(TOP_PNR)/6_final.odb \
+		$(TOP_VIEWS_WORK)/inputs.sha
+	@mkdir -p $(TOP_FINAL) $(TOP_VIEWS_WORK)
+	$(call handoff_sdc,KIT_TCL=$(KIT_TCL) DESIGN_CONFIG=$(TOP_CONFIG) SLICE_VIEWS=$(TOP_SLICE_VIEWS) CORNERS="$(TOP_VIEW_CORNERS)" \
+		VIEWS_NETLIST=$(TOP_PNR)/6_final.v VIEWS_SPEF=$(TOP_PNR)/6_final.spef,$<,$(TOP_VIEWS_WORK)/$(TOP_TOP)_$*.sdc,$(TOP_VIEWS_WORK)/$*)
+	cp $(TOP_VIEWS_WORK)/$(TOP_TOP)_$*.sdc $@
 
 $(TOP_ABSTRACT)/$(TOP_TOP).lef: $(TOP_PNR)/6_final.odb $(TOP_FLOW_DIR)/common/abstract.tcl
 	$(call run_logged,$(TOP_LOGS)/abstract_lef.log,$(TOP_PNR_ENV) CORNERS=SS ABSTRACT_STAGE=6_final \
@@ -263,8 +284,8 @@ top-route: $(TOP_PNR)/5_3_route_repair.odb
 top-eco: $(TOP_PNR)/5_4_eco.odb
 top-final: $(TOP_PNR)/6_final.odb
 top-gds: $(TOP_FINAL)/$(TOP_TOP).gds
-top-abstract: $(TOP_ABSTRACT)/$(TOP_TOP).lef $(foreach corner,SS TT FF,$(TOP_ABSTRACT)/$(TOP_TOP)_$(corner).lib)
-top-views: top-gds $(TOP_FINAL_VIEWS) top-abstract
+top-abstract: $(TOP_ABSTRACT)/$(TOP_TOP).lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_ABSTRACT)/$(TOP_TOP)_$(corner).lib)
+top-views: top-gds $(TOP_FINAL_VIEWS) $(TOP_CORNER_SPEFS) $(TOP_MODE_SDCS) top-abstract
 
 .PHONY: top-synth top-floorplan top-bumps top-place top-groute top-pictures top-early top-cts top-route-global top-ir-map \
 	top-route top-eco top-final top-gds top-abstract top-views top-signoff top-signoff-only \

@@ -1,10 +1,15 @@
 #!/usr/bin/env tclsh
 
-if {[llength $argv] != 2} {
-    puts stderr "usage: make_kit.tcl PLATFORM_DIR OUT_DIR"
+set record 0
+if {[lindex $argv 0] eq "-record"} {
+    set record 1
+    set argv [lrange $argv 1 end]
+}
+if {[llength $argv] != 3} {
+    puts stderr "usage: make_kit.tcl ?-record? PLATFORM_DIR OUT_DIR SUMS_FILE"
     exit 2
 }
-lassign $argv platform out_dir
+lassign $argv platform out_dir sums_file
 set platform [file normalize $platform]
 set out_dir [file normalize $out_dir]
 
@@ -32,8 +37,11 @@ proc write_if_changed {path text} {
     file rename -force $path.new $path
 }
 
+set read_files {}
+
 proc need_file {path} {
     if {![file isfile $path]} { fail "missing $path" }
+    lappend ::read_files $path
     return $path
 }
 
@@ -91,6 +99,59 @@ foreach macro $macros {
     dict set macro_lib $macro [need_file $platform/lib/NLDM/$macro.lib]
 }
 
+# PLATFORM SCRIPTS
+set tracks [need_file $platform/openRoad/make_tracks.tcl]
+set layer_rc [need_file $platform/setRC.tcl]
+set rcx_rules [need_file $platform/rcx_patterns.rules]
+set klayout_tech [need_file $platform/KLayout/asap7.lyt]
+set klayout_layers [need_file $platform/KLayout/asap7.lyp]
+
+# KIT FILE SUMS
+# Every file read above must match the committed SHA-256 list, so that a kit
+# changed in place stops the build instead of passing unseen. Paths in the
+# list are relative to the platform folder. -record rewrites the list after
+# a deliberate kit update.
+proc relative {path} {
+    set prefix $::platform/
+    if {[string first $prefix $path] == 0} { return [string range $path [string length $prefix] end] }
+    return $path
+}
+
+set actual [dict create]
+foreach line [split [exec sha256sum {*}[lsort -unique $read_files]] "\n"] {
+    regexp {^([0-9a-f]{64}) [ *](.*)$} $line -> sum path
+    dict set actual [relative $path] $sum
+}
+
+if {$record} {
+    set lines {}
+    foreach path [lsort [dict keys $actual]] { lappend lines "[dict get $actual $path]  $path" }
+    write_if_changed $sums_file "[join $lines \n]\n"
+}
+
+set listed [dict create]
+set number 0
+if {![file isfile $sums_file]} { fail "missing $sums_file" }
+set handle [open $sums_file]
+foreach line [split [read $handle] "\n"] {
+    incr number
+    if {$line eq ""} continue
+    if {![regexp {^([0-9a-f]{64})  (\S+)$} $line -> sum path]} { fail "$sums_file line $number: unparsed '$line'" }
+    dict set listed $path $sum
+}
+close $handle
+
+dict for {path sum} $actual {
+    if {![dict exists $listed $path]} { fail "[file join $platform $path] is read but has no sum in $sums_file" }
+    if {[dict get $listed $path] ne $sum} {
+        fail "[file join $platform $path] changed: its SHA-256 is $sum, $sums_file has [dict get $listed $path]"
+    }
+}
+dict for {path sum} $listed {
+    if {![dict exists $actual $path]} { fail "$sums_file lists $path, which the kit set-up does not read" }
+}
+
+# MACRO COPIES
 # OpenSTA keeps one library of a name, so a view read for a second corner
 # would be dropped. Each corner gets a run-time copy under its own name.
 file mkdir $out_dir/macros
@@ -108,17 +169,11 @@ foreach macro $macros {
     }
 }
 
-# PLATFORM SCRIPTS
-set tracks [need_file $platform/openRoad/make_tracks.tcl]
-set layer_rc [need_file $platform/setRC.tcl]
-set rcx_rules [need_file $platform/rcx_patterns.rules]
-set klayout_tech [need_file $platform/KLayout/asap7.lyt]
-set klayout_layers [need_file $platform/KLayout/asap7.lyp]
-
 # TCL SET-UP
 file mkdir $out_dir
 set lines {}
 lappend lines "set kit(platform) [list $platform]"
+lappend lines "set kit(sums) [lindex [exec sha256sum $sums_file] 0]"
 lappend lines "set kit(site) asap7sc7p5t"
 lappend lines "set kit(row_height) 0.270"
 lappend lines "set kit(site_width) 0.054"
