@@ -113,7 +113,7 @@ $(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/5_2_route.sha
 # REPAIR ROUND
 # The nets that the router left in violation lose their wires and are routed again.
 $(TOP_PNR)/5_3_route_repair.sha: $(TOP_PNR)/5_2_route.odb FORCE
-	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/common/route_repair.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(addprefix $(TOP_FLOW_DIR)/common/,route_repair.tcl nets_near.py) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
 
 $(TOP_PNR)/5_3_route_repair.odb: private override THREADS = $(ROUTE_THREADS)
 $(TOP_PNR)/5_3_route_repair.odb: $(TOP_PNR)/5_3_route_repair.sha

@@ -14,9 +14,21 @@ set rounds 1
 if {[info exists design(route_repair_rounds)]} { set rounds $design(route_repair_rounds) }
 set report $reports/5_2_route.drc
 
+# A net at a violation often cannot leave its track alone: over a slice it
+# has M7 only, and at the slice's edge it lands in a gcell that the slice
+# half covers (run 117, 69 violations left after three rounds). The nets
+# whose global route passes within a micron of a violation are therefore
+# routed again with it, so that the router can move the neighbours too.
+set margin 1.0
+set segments $results/5_1_groute.segments
+if {![file exists $segments]} { flow_error "route repair: no global route segments $segments" }
+
 for {set round 1} {$round <= $rounds} {incr round} {
     set names [signal_nets_in $report]
     if {![llength $names]} break
+    set near [split [string trim [exec python3 $flow_common/nets_near.py $segments $report $margin \
+        [$block getDbUnitsPerMicron]]] "\n"]
+    set names [lsort -unique [concat $names [lsearch -all -inline -not -regexp $near {^(VDD|VSS)$}]]]
     puts "route repair: round $round, [llength $names] nets to reroute"
 
     global_route -start_incremental
