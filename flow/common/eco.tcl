@@ -5,13 +5,13 @@ if {![info exists ::env(ROUTED_REPAIR)] || ![file exists $::env(ROUTED_REPAIR)]}
 }
 read_stage $design(eco_from)
 constrain 1
-free_hold_cells
 set report $reports/5_4_eco.drc
 file delete -force $report
 
 # ROUTED REPAIR
 # Hold, slew and capacitance are mended on extracted wires, so that the repair
-# sees what sign-off will. The touched nets are routed again.
+# sees what sign-off will. The touched nets are routed again. The repair
+# script frees the delay cells itself, for hold repair only.
 source $::env(ROUTED_REPAIR)
 check_placement
 
