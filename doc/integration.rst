@@ -286,40 +286,36 @@ the top of run 113 (152 chains of 88 to 545 flops) and were not run on run
 Views
 -----
 
-``make views`` builds the hand-off views of both levels. The chip needs
-those of ``qpc_cache``, and the slice's come along for flat timing. The
-names below are those the flow writes today, under ``build/top/`` and
-``build/slice/``.
+``make views`` builds the hand-off views of both levels from their routed
+databases, under ``build/top/`` and ``build/slice/``. The chip needs those
+of ``qpc_cache``, and the slice's come along for flat timing. None of them
+is kept in the repository.
 
-================  =========================================  ==========================================
-View              ``qpc_cache``                              Content
-================  =========================================  ==========================================
-GDS               ``final/qpc_cache.gds``                    merged with the eight slices, SRAMs empty
-LEF               ``abstract/qpc_cache.lef``                 the L, its pins and supply straps
-Liberty           ``abstract/qpc_cache_SS.lib``, ``_TT``,    one corner a file, with the clock tree
-                  ``_FF``
-netlist           ``final/qpc_cache.v``                      final Verilog, slices as instances
-SPEF              ``final/qpc_cache.spef``                   one a corner
-SDC               ``final/qpc_cache.sdc``                    one a mode (``func``, ``shift``), each
-                                                             self-contained
-================  =========================================  ==========================================
+=======  ================================================  ==================================================
+View     ``qpc_cache``                                     How it is made
+=======  ================================================  ==================================================
+GDS      ``final/qpc_cache.gds``                           the routed top with the eight slices merged in
+                                                           their outlines (SRAMs have no layout)
+LEF      ``abstract/qpc_cache.lef``                        abstract of the L with its pins and supply
+                                                           straps; each layer's obstruction is cut to the L,
+                                                           so the notch and the pad layer stay free
+Liberty  ``abstract/qpc_cache_SS.lib``, ``_TT``, ``_FF``   one corner a session, from the constraints
+                                                           without driving cells, with the routed tree
+netlist  ``final/qpc_cache.v``                             final Verilog, slices as instances
+SPEF     ``final/qpc_cache_SS.spef``, ``_TT``, ``_FF``     the flow's extraction; the kit has one set of
+                                                           extraction rules, so the three files are equal
+SDC      ``final/qpc_cache_func.sdc``, ``_shift.sdc``      the mode's constraints with the reference pins
+                                                           resolved to the final netlist's pins, read back
+                                                           in a fresh timer session and checked against
+                                                           the source's paths at every corner
+=======  ================================================  ==================================================
 
-The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
-Each Liberty view is written in a session that loads only its own corner,
-from constraints without driving cells, so that no corner's delays enter
-another's view.
-
-The LEF that the flow writes today closes every layer, M1 to M9 and the
-pad layer, over the whole bounding box (run 115's abstract has one
-rectangle of 582.768 x 675.54 um a layer). That covers the notch, so the
-chip could neither place the agent there nor reach the notch's pins from
-it, and it covers the pad layer over the block, where the bumps land. The
-obstructions must be cut to the L before the LEF is used.
-
-The flow today writes one SPEF, since the kit has one set
-of extraction rules, and one SDC, the functional mode as the final stage
-read it. ``make views`` writes them by corner and by mode. The views of run
-115 were built on run 019's slice.
+The slice's views have the same names with ``qpc_slice``. The corners are
+SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The SDC
+sources no file, but names pins of the final netlist as the port budgets'
+reference, so an ECO that renames those cells must write it again. It
+leaves the clocks ideal, as the source constraints do, and the chip
+propagates them.
 
 The SRAMs have a typical timing and power view only. The flow uses it at
 every corner with a derate of 10% on the SRAM cells (0.90 early, 1.10

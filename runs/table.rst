@@ -32,6 +32,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 019  slice-line-outputs        sign-off       +55.4       0         +8.6        0 (1,341)     0      30,255  4,396 (55.31%)
 020  slice-flush-walk          sign-off       +79.6       0         +7.5        0             0      --      4,363
 021  slice-grid-halo           sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
+022  slice-release             sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 
 Overflow is the router's final figure, with that of its first routes in
@@ -44,7 +45,7 @@ at 14 entries (22,097 cells), as does run 012. Run 014 synthesized the
 frozen RTL and laid out its floorplan only; its area is cell area after the
 scan swap. Run 015 laid out the frozen RTL to GDS and passed the whole
 sign-off run. Run 016 gives its sign-off timing only (the run was
-stopped), and run 017 adds the slice input ``wb_done`` (review row R24). Run 018 signed off run 017's layout again on the RTL and bench of run 113. Run 019 drives the line outputs from their registers with a 650 ps budget and mends the tag SRAMs' via pads, run 020 adds the flush fix of review row R33, and run 021 stops the core grid 0.81 um off each SRAM; their figures are the sign-off command's, and run 020's sign-off fails on its static drop. The worst path of run 006
+stopped), and run 017 adds the slice input ``wb_done`` (review row R24). Run 018 signed off run 017's layout again on the RTL and bench of run 113. Run 019 drives the line outputs from their registers with a 650 ps budget and mends the tag SRAMs' via pads, run 020 adds the flush fix of review row R33, and run 021 stops the core grid 0.81 um off each SRAM; their figures are the sign-off command's, and run 020's sign-off fails on its static drop. Run 022 is the slice of the first try at release 1.0, built by ``make signoff`` from a clean clone of commit 3e8aba1, and repeats run 021. The worst path of run 006
 at placement was +52.2 ps.
 
 Top (qpc_cache)
@@ -76,6 +77,8 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 114  top-crossing-trial        global route   -212.1      --        --          4,545 edges         --     --      --
 115  top-line-budget           sign-off       -132.4      -1,325    +8.1        38 edges            0      71,408  10,363
 116  top-reset-rtl             repair round   -214.7      -8,536    +10.0       9 edges             3,587  --      --
+117  top-corner-rows           final          -131.3      -2,706    +5.7        46 edges            0      75,441  10,662
+118  top-release               sign-off (*)   -178.8      -3,673    +5.0        46 edges            0      77,240  10,880
 ===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
 
 Runs 102 to 104 used the hub as it stood before commit e6d5b8a, and run
@@ -114,3 +117,14 @@ flow's extracted final figures after the repair stage on extracted wires,
 and the router left no violation after one repair round. Run 116 used the
 RTL with one CSR reset synchronizer (review row R32); its figures are the
 global route's, and its route repair stopped on 3,587 violations.
+
+Runs 117 and 118 use the present RTL (review rows R32 and R33) and run
+021's slice (run 022 for 118, which is the same layout), with the hub rows
+cut at the notch's corner and a route repair that reroutes each
+violation's neighbours. Their figures are the flow's extracted final ones,
+and DRC is the router's count after the one repair round that each needed.
+Run 118 is the top of the first try at release 1.0, built by ``make
+signoff`` from a clean clone of commit 3e8aba1; up to global routing it
+matches run 117 exactly, and its detailed route differs (470 violations
+against 433). Its sign-off (*) was cut off before it finished, so it has no
+verdict (its record lists what had finished).
