@@ -1,5 +1,8 @@
 # QP context cache: RTL, bench, layout and sign-off of qpc_slice and qpc_cache
 SHELL := /bin/bash
+
+# A stage that fails leaves no database for the next call to build on
+.DELETE_ON_ERROR:
 .DEFAULT_GOAL := help
 export TMPDIR := /tmp
 

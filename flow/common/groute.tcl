@@ -3,6 +3,7 @@ source $flow_common/reports.tcl
 source $flow_common/clock_report.tcl
 read_stage 4_cts
 constrain 1
+free_hold_cells
 
 # GLOBAL ROUTE
 # A level may accept overflow here and leave the last of it to detailed routing,
@@ -16,11 +17,8 @@ report_clock_tree $reports/5_1_groute_clock
 # TIMING REPAIR
 # The routes of the cells that repair touches are brought up to date at
 # the end of the incremental session.
-# The delay cells are freed only after setup repair, which would otherwise
-# take them as buffers (run 118: 700 of them on setup paths).
 global_route -start_incremental
 repair_timing -setup
-free_hold_cells
 repair_timing -hold -hold_margin $design(hold_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_groute.congestion
