@@ -33,6 +33,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 020  slice-flush-walk          sign-off       +79.6       0         +7.5        0             0      --      4,363
 021  slice-grid-halo           sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
 022  slice-release             sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
+023  slice-release-2           sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 
 Overflow is the router's final figure, with that of its first routes in
@@ -79,6 +80,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 116  top-reset-rtl             repair round   -214.7      -8,536    +10.0       9 edges             3,587  --      --
 117  top-corner-rows           final          -131.3      -2,706    +5.7        46 edges            0      75,441  10,662
 118  top-release               sign-off (*)   -178.8      -3,673    +5.0        46 edges            0      77,240  10,880
+119  top-late-hold-cells       repair round   -263.9      -8,344    --          46 edges            49,262 --      --
 ===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
 
 Runs 102 to 104 used the hub as it stood before commit e6d5b8a, and run
@@ -127,4 +129,7 @@ Run 118 is the top of the first try at release 1.0, built by ``make
 signoff`` from a clean clone of commit 3e8aba1; up to global routing it
 matches run 117 exactly, and its detailed route differs (470 violations
 against 433). Its sign-off (*) was cut off before it finished, so it has no
-verdict (its record lists what had finished).
+verdict (its record lists what had finished). Run 119 freed the delay
+cells after the global-route stage's setup repair; its global route
+crowded and its detailed route failed, and its figures are the global
+route's. Run 023 is the slice of the same build and repeats run 022.
