@@ -625,6 +625,15 @@ bench case is written for them:
   twelve runs pass. The bench places misses in entries up to 11, and with
   the inversion on every entry all twelve runs fail.
 
+A CI dry run of commit db05d64 draws again: the top's check catches 27 of
+30 and 18 of 20, the slice's 28 of 30 and 18 of 20. Every survivor has a
+reading above. The top's new one inverts bit 1 of the kind in the compare
+of ``array_read``, which then reads on every kind but the unused code 7,
+so it is the extra array read on a send. The slice's control survivor
+holds ``way_valid`` of way 1 at 0 in ``way_allowed``, which lets a valid
+way 1 that is not in state V be chosen as victim. Such a way is in fill
+or refetch and always blocked, as read above.
+
 Line budget and scheduler crossings
 -----------------------------------
 
