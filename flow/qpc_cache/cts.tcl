@@ -5,22 +5,6 @@ read_stage 3_place
 constrain
 set block [ord::get_db_block]
 
-# TREE
-# The slices' clock pins are sinks whose views carry their own insertion
-# delay, so the tree clocks them that much earlier than the top's registers.
-set_wire_rc -clock -layer $design(clock_rc_layer)
-set clock_buffers [lsearch -all -inline [cell_patterns $::env(CELLS_DIR)/clock.txt] BUF*]
-clock_tree_synthesis -root_buf [lindex $clock_buffers 0] -buf_list [lrange $clock_buffers 1 end] \
-    -max_skew $design(clock_max_skew) -max_sink_slew $design(clock_sink_slew)
-detailed_placement
-
-# CSR CLOCK DELAY
-# csr_clk has about ninety registers and gets a short tree, while the tree of clk waits
-# for the slices' own insertion. Every CSR write crosses between the two, so csr_clk is
-# delayed at its port by a chain of clock buffers until its registers meet the mean of
-# clk's. Without this, hold repair put about 7,000 buffers on the crossings.
-constrain 1
-estimate_parasitics -placement
 proc mean_arrival {pins} {
     set times {}
     foreach pin $pins {
@@ -30,6 +14,20 @@ proc mean_arrival {pins} {
     if {![llength $times]} { flow_error "no clock arrival found" }
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
+
+# TREE
+# A trunk of our own along the band, with the tree builder below its taps.
+set_wire_rc -clock -layer $design(clock_rc_layer)
+set clock_buffers [lsearch -all -inline [cell_patterns $::env(CELLS_DIR)/clock.txt] BUF*]
+source [file dirname [info script]]/clock_trunk.tcl
+
+# CSR CLOCK DELAY
+# csr_clk has about ninety registers and gets a short tree, while the tree of clk waits
+# for the slices' own insertion. Every CSR write crosses between the two, so csr_clk is
+# delayed at its port by a chain of clock buffers until its registers meet the mean of
+# clk's. Without this, hold repair put about 7,000 buffers on the crossings.
+constrain 1
+estimate_parasitics -placement
 set core_pins [lmap pin [all_registers -clock clk -clock_pins] {
     if {[string match ICG* [get_property [get_property [get_cells -of_objects $pin] liberty_cell] name]]} continue
     set pin

@@ -51,6 +51,12 @@ set design(clock_port) clk
 set design(clock_rc_layer) M5
 set design(clock_max_skew) 40           ;# ps among the top's own registers
 set design(clock_sink_slew) 50          ;# ps at SS
+set design(trunk_buffer) BUFx12f_ASAP7_75t_L   ;# root, quarters, taps and the far branch
+set design(trunk_rule) clock_trunk      ;# twice the width and spacing of the layer
+set design(balance_tolerance) 12        ;# ps at SS, half a delay buffer
+set design(balance_rounds) 6
+set design(far_launch_lead) 75          ;# ps at SS, registers that launch into the far pair
+set design(far_capture_lag) 75          ;# ps at SS, registers that capture from the far pair
 set design(hold_margin) 10              ;# ps at FF
 set design(sram_clock_pin) clk          ;# the slices' clock pin, reported with the tree
 
