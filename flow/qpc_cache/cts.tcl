@@ -16,10 +16,18 @@ proc mean_arrival {pins} {
 }
 
 # TREE
-# A trunk of our own along the band, with the tree builder below its taps.
+# The stock tree clocks the slices' pins earlier than the top's registers by
+# the insertion that their views carry. The trunk along the band (run 121)
+# has been taken to global route only, so it is not yet the default.
 set_wire_rc -clock -layer $design(clock_rc_layer)
 set clock_buffers [lsearch -all -inline [cell_patterns $::env(CELLS_DIR)/clock.txt] BUF*]
-source [file dirname [info script]]/clock_trunk.tcl
+if {$design(clock_trunk)} {
+    source [file dirname [info script]]/clock_trunk.tcl
+} else {
+    clock_tree_synthesis -root_buf [lindex $clock_buffers 0] -buf_list [lrange $clock_buffers 1 end] \
+        -max_skew $design(clock_max_skew) -max_sink_slew $design(clock_sink_slew)
+    detailed_placement
+}
 
 # CSR CLOCK DELAY
 # csr_clk has about ninety registers and gets a short tree, while the tree of clk waits

@@ -51,6 +51,7 @@ set design(clock_port) clk
 set design(clock_rc_layer) M5
 set design(clock_max_skew) 40           ;# ps among the top's own registers
 set design(clock_sink_slew) 50          ;# ps at SS
+set design(clock_trunk) 0              ;# 1 builds the band trunk of run 121 in place of the stock tree
 set design(trunk_buffer) BUFx12f_ASAP7_75t_L   ;# root, quarters, taps and the far branch
 set design(trunk_rule) clock_trunk      ;# twice the width and spacing of the layer
 set design(balance_tolerance) 12        ;# ps at SS, half a delay buffer
