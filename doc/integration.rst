@@ -112,16 +112,17 @@ offset between the two at the block's pins must therefore fit inside the
 
 The tree of ``clk`` drives the slices' clock pins early by their own
 insertion, which their timing views carry, and reaches the top's registers
-at a mean of 706.1 ps at SS and 418.6 ps at FF after the pin (run 115). The
-slices' pins see the clock 220 to 260 ps before that mean at SS. ``csr_clk``
+at a mean of 740.6 ps at SS and 441.1 ps at FF after the pin (run 120). The
+slices' pins see the clock 203 to 280 ps before that mean at SS. ``csr_clk``
 has about ninety registers, so a chain of ``BUFx4`` at its pin delays it
-until its registers meet the mean of ``clk`` (15 buffers in run 115). The
+until its registers meet the mean of ``clk`` (16 buffers in run 120). The
 chip's tree sees two pins and must balance them to each other. The block's
 Liberty views carry the insertion.
 
-The routed skew among the top's registers was 90.4 ps at SS in run 115,
+The routed skew among the top's registers was 101.8 ps at SS in run 120,
 against the project's own bar of 40 ps (``signoff/pending``, row
-``top_clock_tree``).
+``top_clock_tree``). A trunk along the band (run 121, not yet the default)
+would clock the slices' pins and the far pair's registers by design.
 
 Resets
 ------
@@ -189,16 +190,16 @@ functional constraints bound it by 2.0 ns rather than by the period, and its
 hold stays timed. The scan ports get only 100 ps from outside, because they
 run straight into the chains.
 
-The latest whole sign-off of the top is run 115, which fails setup at SS by
-129.0 ps on 49 of 43,436 endpoints. None of them is on a port path. The
-worst paths run from the hub into the far slices' inputs and from the far
-slices' lines into the band registers. Every port group meets its setup
-budget, the scheduler's outputs among them (198.2 ps short in run 113).
-The group figures above come from timing the final netlist and the flow's
-extraction of run 115 again at SS, which gives the flow's own -132.3 ps
-overall. Hold misses at SS on one scheduler input, by 6.8 ps there and by
-5.9 ps on sign-off's extraction. The agent inputs meet setup with only
-5.0 ps to spare.
+The latest whole sign-off of the top is run 120, which fails setup at SS
+by 153.6 ps on 76 of 43,435 endpoints. The worst paths run from the hub
+into the far slices' inputs. Hold misses at FF by up to 18.7 ps on 22
+paths from ``scan_en`` into the far repeater's scan enables, because the
+budget's reference register is clocked 93 ps before them. The group
+figures in the table come from timing the final netlist and the flow's
+extraction of run 115 again at SS, and were not measured again on run
+120. In run 115 every port group met its setup budget, the scheduler's
+outputs among them (198.2 ps short in run 113), and the agent inputs met
+setup with only 5.0 ps to spare.
 
 The scheduler's inputs cross slice 2 on about 188 um of M7, where the block
 can place no buffer, so the assumed ``BUFx4`` drives the whole crossing. In
@@ -226,12 +227,12 @@ the bumps themselves belongs to the chip.
 =====  =====  ==============================================  ===
 Level  Share  Result                                          Run
 =====  =====  ==============================================  ===
-slice  0.5%   0.345% on VDD, 0.364% on VSS (pass)             021
-top    2.0%   2.81% on VDD (19.6 mV), 4.08% on VSS (28.6 mV)  115
+slice  0.5%   0.345% on VDD, 0.364% on VSS (pass)             024
+top    2.0%   2.99% on VDD (20.9 mV), 4.16% on VSS (29.1 mV)  120
 =====  =====  ==============================================  ===
 
-The sign-off power of run 115 is 389.7 mW, 363.4 mW of it in the slices, so
-each net carries about 557 mA. The top's drop is worst at the scheduler's
+The sign-off power of run 120 is 390.4 mW (run 115: 389.7 mW, 363.4 mW of it
+in the slices), so each net carries about 558 mA. The top's drop is worst at the scheduler's
 output buffers at the band's lower edge over slice 2, and VSS has fewer bumps
 where the current is (*Architecture plan, Top grid sizing*).
 
@@ -287,7 +288,8 @@ Views
 -----
 
 ``make views`` builds the hand-off views of both levels from their routed
-databases, under ``build/top/`` and ``build/slice/``. The chip needs those
+databases, under ``build/top/`` and ``build/slice/``. Those of the release
+build come from runs 024 (slice) and 120 (top). The chip needs those
 of ``qpc_cache``, and the slice's come along for flat timing. None of them
 is kept in the repository.
 
@@ -326,30 +328,24 @@ estimate.
 Status
 ------
 
-The slice is signed off. ``signoff run signoff/qpc_slice.toml`` on run 021,
-on the present RTL and flow, gave ``SIGNOFF PASS``, with setup +78.7 ps at
-SS, hold +8.2 ps at FF and a static drop of 0.364%.
+The slice is signed off. ``signoff run signoff/qpc_slice.toml`` on run 024,
+the slice of the release build, gave ``SIGNOFF PASS``, with setup +78.7 ps
+at SS, hold +8.2 ps at FF and a static drop of 0.364%.
 
-The top is not signed off. Run 115, on the RTL before review rows R32 and
-R33, ended ``SIGNOFF FAIL``. Run 116, on the RTL of R32, stopped in its
-route repair on 3,587 violations, and the top has not been laid out on the
-RTL of R33. The open items stand in ``signoff/pending``:
+The top is not signed off. Its release build (run 120, commit e91b9ba)
+ended ``SIGNOFF OPEN`` with 25 checks passed and slack, electrical and
+ir open. The open items stand in ``signoff/pending``:
 
 ========================  ======================================================================
 Row                       Figure
 ========================  ======================================================================
-``qpc_cache:slack``       setup -129.0 ps at SS (49 endpoints), hold -5.9 ps at SS and -3.0 ps
-                          at FF on six scan paths (run 115)
-``qpc_cache:electrical``  259 pins over the slew limit at SS, worst 0.623 ns in the return
-                          stream's column merge beside slice 1 (run 115)
-``qpc_cache:ir``          2.81% on VDD and 4.08% on VSS against 2.0% (run 115)
-``qpc_cache:crossings``   ``csr_reset`` taken as a first stage of ``rst_n`` on the RTL before
-                          review row R32 (runs 112, 113 and 115)
-``top_layout``            the top on the RTL of R32 and R33 is not routed (run 116)
-``stage_margin_place``    slice placement 8.7 ps above the sign-off figure (run 019)
-``layer_rc_correlation``  69.3% (slice, run 019) and 69.1% (top, run 115) of long nets within
-                          15%, against 90%
-``top_stage_margin``      placement 215.8 ps above and global route 174.4 ps below the sign-off
-                          figure (run 115)
-``top_clock_tree``        routed skew 90.4 ps at SS against 40 ps (run 115)
+``qpc_cache:slack``       setup -153.6 ps at SS (76 endpoints), hold -18.7 ps at FF on 22
+                          ``scan_en`` paths into the far repeater's scan enables (run 120)
+``qpc_cache:electrical``  277 pins over the slew limit at SS, worst 0.739 ns (run 120)
+``qpc_cache:ir``          2.99% on VDD and 4.16% on VSS against 2.0% (run 120)
+``layer_rc_correlation``  72.1% (slice, run 024) and 68.8% (top, run 120) of long nets within 15%,
+                          against 90%
+``top_stage_margin``      placement 173.5 ps and the tree 39.4 ps above, global route 59.8 ps
+                          below the sign-off figure (run 120)
+``top_clock_tree``        routed skew 101.8 ps at SS against 40 ps (run 120)
 ========================  ======================================================================

@@ -34,6 +34,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 021  slice-grid-halo           sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
 022  slice-release             sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
 023  slice-release-2           sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
+024  slice-release-3           sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 
 Overflow is the router's final figure, with that of its first routes in
@@ -81,6 +82,8 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 117  top-corner-rows           final          -131.3      -2,706    +5.7        46 edges            0      75,441  10,662
 118  top-release               sign-off (*)   -178.8      -3,673    +5.0        46 edges            0      77,240  10,880
 119  top-late-hold-cells       repair round   -263.9      -8,344    --          46 edges            49,262 --      --
+120  top-release               sign-off       -153.6      -3,052    -18.7       46 edges            0      77,339  10,930
+121  top-clock-trunk           global route   -139.1      -10,253   +10.1       24 edges            --     --      --
 ===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
 
 Runs 102 to 104 used the hub as it stood before commit e6d5b8a, and run
@@ -133,3 +136,8 @@ verdict (its record lists what had finished). Run 119 freed the delay
 cells after the global-route stage's setup repair; its global route
 crowded and its detailed route failed, and its figures are the global
 route's. Run 023 is the slice of the same build and repeats run 022.
+Runs 024 and 120 are release 1.0's build, ``make signoff`` from a clean
+clone of commit e91b9ba. Run 120's figures are the sign-off command's,
+with hold at FF, and DRC is the router's count after its one repair
+round. Run 121 replaces the stock tree with a trunk along the band and
+was taken to global route only.
