@@ -24,7 +24,7 @@ cells without taps and fill     75,441          77,240
 
 The top's layout and views took 83 minutes. Its sign-off started 105
 minutes into the run and was cut off about 106 minutes later, when the
-session's machine stopped; that stop also lost the run's build folder, so
+machine it ran on stopped. That stop also lost the run's build folder, so
 the figures below are those read from the sign-off command's output while
 it ran, and the run has no layout picture. Routing, clocks, sdc,
 constrained, exceptions and levels had not finished, and the project's
