@@ -4,6 +4,14 @@ if {![info exists ::env(ROUTED_REPAIR)] || ![file exists $::env(ROUTED_REPAIR)]}
     flow_error "eco: ROUTED_REPAIR names no repair script"
 }
 read_stage $design(eco_from)
+# The port budgets count from the register nearest the mean clock arrival,
+# which is picked when the constraints are read. The parasitics therefore
+# come first, as in sign-off. Read on the unextracted wires, run 120's
+# reference was clocked 24 ps after the extracted mean at FF, and this stage
+# read +5.3 ps of hold on paths from scan_en that sign-off found 18.7 ps short.
+foreach corner $design(corners) {
+    read_spef -corner $corner $results/$design(eco_from).spef
+}
 constrain 1
 set report $reports/5_4_eco.drc
 file delete -force $report

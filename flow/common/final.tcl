@@ -5,7 +5,6 @@ source $flow_common/clock_report.tcl
 set routed_stage 5_2_route
 if {[info exists design(routed_stage)]} { set routed_stage $design(routed_stage) }
 read_stage $routed_stage
-constrain 1
 
 # FILL
 # Every gap in the rows gets a filler, so that each n-well runs through to
@@ -20,9 +19,12 @@ check_supplies
 save_stage 6_final
 write_def $results/6_final.def
 write_verilog $results/6_final.v
-write_sdc $results/6_final.sdc
 
 # EXTRACTED TIMING
+# The constraints come after the parasitics, as in sign-off, since the
+# register that the port budgets count from is picked when they are read.
 extract_to $results/6_final.spef
+constrain 1
+write_sdc $results/6_final.sdc
 report_clock_tree $reports/6_final_clock
 report_timing_stage $reports/6_final
