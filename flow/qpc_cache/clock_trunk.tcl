@@ -47,7 +47,9 @@ set far_channel_y [expr {([[[lindex $near_slices 0] getBBox] yMax] + $far_row) /
 # The far pair's ports are reached over a near slice, so the registers that launch into
 # the far slices take a clock that leads the rest, and those that capture from them one
 # that lags. A clock gate goes with a group when most of its registers do. A register
-# that both launches and captures stays with the rest.
+# that both launches and captures stays with the rest, and so does a register on a
+# budgeted port's path, or a gate with one behind it, since the port budgets and
+# sign-off hold those registers near the mean arrival.
 proc clock_source {inst} {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { return "" }
@@ -59,7 +61,7 @@ proc clock_source {inst} {
     return $clock_pin
 }
 
-proc group_sinks {cells} {
+proc group_sinks {cells excluded} {
     set counts [dict create]
     foreach cell $cells {
         set inst [[ord::get_db_block] findInst [get_full_name $cell]]
@@ -73,10 +75,13 @@ proc group_sinks {cells} {
         set inst [$source getInst]
         if {[string match ICG* [[$inst getMaster] getName]]} {
             set gated 0
+            set held 0
             foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-                if {[$iterm isInputSignal]} { incr gated }
+                if {![$iterm isInputSignal]} continue
+                incr gated
+                if {[dict exists $excluded [[$iterm getInst] getName]]} { set held 1 }
             }
-            if {2 * $count <= $gated} continue
+            if {$held || 2 * $count <= $gated} continue
         }
         lappend sinks $source
     }
@@ -91,11 +96,24 @@ set far_inputs [lmap pin [get_pins -of_objects $far_cells -filter "direction == 
 set far_outputs [get_pins -of_objects $far_cells -filter "direction == output"]
 set launch_cells [get_fanin -to $far_inputs -startpoints_only -only_cells]
 set capture_cells [get_fanout -from $far_outputs -endpoints_only -only_cells]
+set budget_inputs [get_ports $design(budget_ports) -filter "direction == input"]
+set budget_outputs [get_ports $design(budget_ports) -filter "direction == output"]
+set port_cells [concat [get_fanout -from $budget_inputs -endpoints_only -only_cells] \
+                    [get_fanin -to $budget_outputs -startpoints_only -only_cells]]
 set launch_names [lmap cell $launch_cells { get_full_name $cell }]
 set capture_names [lmap cell $capture_cells { get_full_name $cell }]
-set launch_sinks [group_sinks [lmap cell $launch_cells { if {[get_full_name $cell] in $capture_names} continue; set cell }]]
-set capture_sinks [group_sinks [lmap cell $capture_cells { if {[get_full_name $cell] in $launch_names} continue; set cell }]]
-puts [format "far pair: %d launch and %d capture clock sinks" [llength $launch_sinks] [llength $capture_sinks]]
+set port_names [dict create]
+foreach cell $port_cells { dict set port_names [get_full_name $cell] 1 }
+set launch_excluded $port_names
+foreach name $capture_names { dict set launch_excluded $name 1 }
+set capture_excluded $port_names
+foreach name $launch_names { dict set capture_excluded $name 1 }
+set launch_sinks [group_sinks [lmap cell $launch_cells {
+    if {[dict exists $launch_excluded [get_full_name $cell]]} continue; set cell }] $port_names]
+set capture_sinks [group_sinks [lmap cell $capture_cells {
+    if {[dict exists $capture_excluded [get_full_name $cell]]} continue; set cell }] $port_names]
+puts [format "far pair: %d launch and %d capture clock sinks, %d registers on budgeted port paths kept at the mean" \
+          [llength $launch_sinks] [llength $capture_sinks] [dict size $port_names]]
 
 proc centre {iterms} {
     set xs {}

@@ -58,6 +58,7 @@ set design(balance_tolerance) 12        ;# ps at SS, half a delay buffer
 set design(balance_rounds) 6
 set design(far_launch_lead) 75          ;# ps at SS, registers that launch into the far pair
 set design(far_capture_lag) 75          ;# ps at SS, registers that capture from the far pair
+set design(budget_ports) {sch_* agt_* axi_*}   ;# ports with budgets, whose registers stay at the mean
 set design(hold_margin) 10              ;# ps at FF
 set design(sram_clock_pin) clk          ;# the slices' clock pin, reported with the tree
 
