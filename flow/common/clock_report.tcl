@@ -10,12 +10,18 @@ proc clock_arrival {pin corner} {
     return ""
 }
 
-# Registers whose data comes from an input port or reaches an output port.
-# In the functional mode scan_en is a free input, so this is every register.
+# Registers whose data comes from an input port or reaches an output port
+# that has a budget. The scan ports, test_mode and the resets are left out,
+# because scan_en, free in the functional mode, reaches every register.
 proc port_registers {} {
+    global design
+    set unbudgeted [get_ports -quiet [list $design(scan_enable) $design(scan_in)* $design(scan_out)* \
+                                          test_mode rst_n csr_rst_n]]
+    set inputs [lmap port [all_inputs -no_clocks] { if {$port in $unbudgeted} continue; set port }]
+    set outputs [lmap port [all_outputs] { if {$port in $unbudgeted} continue; set port }]
     set names {}
-    foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
-                      [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                      [get_fanin -to $outputs -startpoints_only -only_cells]] {
         lappend names [get_full_name $cell]
     }
     lsort -unique $names
