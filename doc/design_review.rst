@@ -731,6 +731,30 @@ R34 to R42 hold the findings, with the runs that followed.
      - minor
      - Left to the top's hold repair, which pads those paths in the band.
      - run 115 (hold +8.1 ps at FF on the flow's extraction)
+   * - R43
+     - The band trunk of run 121 sets the registers that launch into the
+       far pair 75 ps before the mean and those that capture from it 75 ps
+       after. Its fan-in and fan-out queries also take 16 registers on the
+       top's port paths (``u_lookup.update_ready`` on ``sch_upd_valid`` and
+       ``sch_upd_ready``, ``request_held``, ``response_held``, ``ahead``
+       and ``older`` of slices 6 and 7 on ``agt_req_ready`` and
+       ``agt_srsp_ready``, ``wb_band_valid`` and ``wb_done[6:7]`` on
+       ``agt_wb_ready``). Sign-off holds registers on port paths within
+       50 ps of the mean, so its clocks check would fail, and the port
+       budgets, which count from the mean, would lose 75 ps. The clock
+       report's port-register offset counted every register, because
+       ``scan_en`` is free in the functional mode, so it repeated the skew.
+     - serious
+     - Registers on budgeted port paths, and clock gates with one behind
+       them, stay on the band taps. No offset is listed at sign-off, since
+       the ports count from the mean. The clock report counts only
+       registers on budgeted ports. The stock tree stays the default until
+       a routed and signed-off run of the trunk beats run 120 with the
+       clocks check passing and the drop, slew and router violations no
+       worse. The plan's 30 ps at slice ports, the partition budgets and the
+       integration notes' clock figures are derived again from that run.
+     - run 121 (offset 111.7 ps at SS after the tree); the trunk with the
+       groups changed is run 122
 
 Not reached
 -----------
@@ -750,4 +774,6 @@ test (``test_mode`` selects the reset pins), on reset skew (one distribution
 register for hub and slices), on strap alignment (a slice strap pattern
 symmetric under MX) and on skew between levels (30 ps at slice ports). These
 positions have not been reviewed. Later changes to the
-architecture get the same review.
+architecture get the same review. The top's clock trunk had one such pass,
+given the requirements, the plan, the flow's notes, the trunk's script and
+runs 120 and 121, which gave R43.
