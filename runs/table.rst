@@ -84,6 +84,8 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 119  top-late-hold-cells       repair round   -263.9      -8,344    --          46 edges            49,262 --      --
 120  top-release               sign-off       -153.6      -3,052    -18.7       46 edges            0      77,339  10,930
 121  top-clock-trunk           global route   -139.1      -10,253   +10.1       24 edges            --     --      --
+122  top-trunk-port-registers  global route   -409.3      -15,607   +10.0       6 edges             --     --      --
+123  top-hold-reference        sign-off (s)   -144.5      -3,741    +5.0        46 edges            0      77,260  10,923
 ===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
 
 Runs 102 to 104 used the hub as it stood before commit e6d5b8a, and run
@@ -140,4 +142,8 @@ Runs 024 and 120 are release 1.0's build, ``make signoff`` from a clean
 clone of commit e91b9ba. Run 120's figures are the sign-off command's,
 with hold at FF, and DRC is the router's count after its one repair
 round. Run 121 replaces the stock tree with a trunk along the band and
-was taken to global route only.
+was taken to global route only. Run 122 is that trunk with the registers
+on budgeted port paths kept at the mean, also to global route only. Run
+123 takes run 120's routed database through the ECO and final stages again
+with the parasitics read before the constraints; (s) marks a sign-off run
+of the slack and electrical checks only, whose figures are given.
