@@ -56,6 +56,10 @@ write_def $results/5_3_route_repair.def
 set violations [drc_markers $report]
 set names [signal_nets_in $report]
 if {[llength $names]} { flow_error "route repair: $violations router violations left on [llength $names] signal nets" }
-if {$violations} { puts "route repair: $violations router violations left, all on the supply nets" }
+if {$violations} {
+    puts "route repair: $violations router violations left, all on the supply nets"
+} else {
+    puts "route repair: no router violations left"
+}
 extract_to $results/5_3_route_repair.spef
 report_timing_stage $reports/5_3_route_repair
