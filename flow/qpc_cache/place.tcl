@@ -58,7 +58,7 @@ source $flow_common/port_buffers.tcl
 
 # SCHEDULER CROSSINGS
 # The scheduler's outputs cross slice 2 on M7, where no cell can stand. The
-# buffer of each output stands in its pin's column at the band's lower edge and
+# buffer of each output stands in its pin's column in the band's lowest rows and
 # stays there, so that the crossing runs straight along the pin's track and the
 # logic behind the buffer stays in the band. Left to the placer, the last
 # driver of sch_rsp_data[303] stood 47 um aside and its wire turned along the
@@ -66,11 +66,26 @@ source $flow_common/port_buffers.tcl
 # crossing nets as they are. The inputs are left to the placer, because their
 # buffers held there drew their registers to the band's edge and put 317 hold
 # buffers on those short paths (run 114, first trial).
+# The pins stand 0.064 um apart, so the buffers are staggered over
+# crossing_rows rows in the order of their pins along the edge. Each row's
+# rails and via stacks then carry a share of their current, and two buffers
+# of one row stand far enough apart to keep their columns.
 set crossing_y [expr {$band_bottom + round($design(macro_halo) * $dbu)}]
 set crossing_master [[ord::get_db] findMaster $design(crossing_buffer)]
-set crossing_buffers {}
+set crossing_width [$crossing_master getWidth]
+set row_height [$crossing_master getHeight]
+set crossing_pins {}
 foreach bterm [$block getBTerms] {
     if {![string match sch_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend crossing_pins [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $bterm]
+}
+
+set crossing_buffers {}
+set crossing_columns {}
+set order 0
+foreach pin [lsort -integer -index 0 $crossing_pins] {
+    lassign $pin pin_x bterm
     set net [$bterm getNet]
     set iterms [$net getITerms]
     set inst [[lindex $iterms 0] getInst]
@@ -78,19 +93,33 @@ foreach bterm [$block getBTerms] {
         flow_error "scheduler crossing: [$bterm getName] has no port buffer of its own"
     }
     $inst swapMaster $crossing_master
-    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $crossing_y
+    set row [expr {$order % $design(crossing_rows)}]
+    $inst setLocation [expr {$pin_x - $crossing_width / 2}] [expr {$crossing_y + $row * $row_height}]
     $inst setPlacementStatus PLACED
     lappend crossing_buffers $inst
+    lappend crossing_columns $pin_x
     set_dont_touch [$net getName]
+    incr order
+}
+set gap_min [expr {[lindex $crossing_columns end] - [lindex $crossing_columns 0]}]
+foreach left [lrange $crossing_columns 0 end-$design(crossing_rows)] right [lrange $crossing_columns $design(crossing_rows) end] {
+    set gap_min [expr {min($gap_min, $right - $left)}]
+}
+if {$gap_min < $crossing_width} {
+    flow_error "scheduler crossing: buffers of one row stand [expr {$gap_min / double($dbu)}] um apart, under their width"
 }
 detailed_placement
 foreach inst $crossing_buffers {
     $inst setPlacementStatus FIRM
     set_dont_touch [$inst getName]
 }
-puts "scheduler crossings: [llength $crossing_buffers] output buffers in their pins' columns"
+set offset_max 0
+foreach inst $crossing_buffers pin_x $crossing_columns {
+    set box [$inst getBBox]
+    set offset_max [expr {max($offset_max, abs(([$box xMin] + [$box xMax]) / 2 - $pin_x))}]
+}
+puts [format "scheduler crossings: %d output buffers over %d rows, at most %.3f um off their pins' columns" \
+    [llength $crossing_buffers] $design(crossing_rows) [expr {$offset_max / double($dbu)}]]
 
 global_placement -incremental -timing_driven -density $design(place_density)
 detailed_placement

@@ -40,6 +40,7 @@ set design(cut_strip_low) 0.3           ;# share of the band height
 set design(cut_strip_high) 0.7
 set design(port_buffer) BUFx4_ASAP7_75t_L
 set design(crossing_buffer) BUFx12f_ASAP7_75t_L   ;# drives a scheduler output over a slice
+set design(crossing_rows) 24              ;# rows that the scheduler's output buffers are staggered over
 
 # GLOBAL ROUTE
 # The top's last overflow, a few edges at the scheduler pins and at the band's cut, is
