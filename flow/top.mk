@@ -124,7 +124,7 @@ $(TOP_PNR)/5_3_route_repair.odb: $(TOP_PNR)/5_3_route_repair.sha
 # ROUTED REPAIR
 # Hold, slew and setup mended on extracted wires, with the touched nets routed again.
 $(TOP_PNR)/5_4_eco.sha: $(TOP_PNR)/5_3_route_repair.odb FORCE
-	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/common/eco.tcl $(ROUTED_REPAIR) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/common/eco.tcl $(TOP_FLOW_DIR)/qpc_cache/crossing_repeaters.tcl $(ROUTED_REPAIR) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
 
 $(TOP_PNR)/5_4_eco.odb: private override THREADS = $(ROUTE_THREADS)
 $(TOP_PNR)/5_4_eco.odb: $(TOP_PNR)/5_4_eco.sha
