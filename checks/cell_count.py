@@ -29,10 +29,11 @@ BY_NAME = (
     ("hold buffers", r"hold\d+$"),
     ("timing repeaters and remapped logic", r"(rebuffer|split|remap|clone)\d+$"),
     ("electrical buffers (slew, cap, length)", r"(load_slew|max_cap|max_length|wire|fanout)\d+$"),
+    ("crossing repeaters", r"crossing\d+$"),
     ("logic from synthesis", r"_\d+_$|u_|.*[$.]"),
 )
 ORDER = ("logic from synthesis", "clock gates", "hold buffers", "timing repeaters and remapped logic",
-         "electrical buffers (slew, cap, length)", "port buffers", "clock tree buffers", "tie cells",
+         "electrical buffers (slew, cap, length)", "crossing repeaters", "port buffers", "clock tree buffers", "tie cells",
          "taps and end caps", "fill", "SRAMs", "slices")
 PLACED_EXTRA = ("fill", "taps and end caps")
 
