@@ -193,8 +193,11 @@ run straight into the chains.
 The latest whole sign-off of the top is run 120, which fails setup at SS
 by 153.6 ps on 76 of 43,435 endpoints. The worst paths run from the hub
 into the far slices' inputs. Hold misses at FF by up to 18.7 ps on 22
-paths from ``scan_en`` into the far repeater's scan enables, because the
-budget's reference register is clocked 93 ps before them. The group
+paths from ``scan_en`` into the far repeater's scan enables. The flow
+picked the budget's reference register before reading its parasitics, and
+on extracted wires its register was clocked 24 ps after sign-off's, so its
+hold repair missed these paths. The flow after the release reads the
+parasitics first, and hold then passes at every corner (runs 123 and 124). The group
 figures in the table come from timing the final netlist and the flow's
 extraction of run 115 again at SS, and were not measured again on run
 120. In run 115 every port group met its setup budget, the scheduler's

@@ -699,11 +699,46 @@ moved the placement and cost 227 ps of setup at global route (-414.6 ps
 against -187.3 ps, 12 gcell edges over capacity against 5), so it is not
 taken either. Widening the M7 straps over slices 1, 2, 4 and 5 takes the
 tracks that the scheduler's and the far slices' wires use. The static drop
-therefore remains open. Since run 115 the scheduler's output buffers
-(BUFx12f) stand together in the band's lowest rows over slice 2, where the
-drop was worst. Run 115 gives 2.81% on VDD and 4.08% on VSS, still worst at
-those buffers, so a local reinforcement of the band's grid there is the
-next step.
+therefore remains open. Since run 115 the scheduler's 525 output buffers
+(BUFx12f) stand in their pins' columns at the band's lower edge over slice
+2, where the drop was worst: 2.81% on VDD and 4.08% on VSS in run 115,
+2.99% and 4.16% in run 120.
+
+The buffers draw 3.21 mA in sign-off's power of run 120, 0.53 mA in each
+10.8 um M5 pitch. The pins stand 0.064 um apart and a BUFx12f is 0.972 um
+wide, so the legalizer spread them over 11 rows, up to 2.5 um off their
+columns. They are now staggered over N rows in the order of their pins.
+Buffers i and i+N share a row, so N is at least 0.972 / 0.064, or 16. With
+N rows, a rail between two buffer rows carries 2 x 0.53 / N mA in each
+pitch through about 58 ohm (the M1 and M2 rails in parallel over half a
+pitch, and the M2-to-M5 via stack), or 61.5 / N mV. Each VSS M5 strap takes
+its pitch's 0.53 mA up to the M8 strap 6.27 um above the lowest row, at
+3.86 ohm/um. The grid above M5 already gives 14.3 mV at the cells beside
+that M8 strap, so no N brings the band under 14 mV:
+
+=========  ========  ==============  ===================  ==================
+Rows N     M5 (mV)   rails, vias     band worst, VSS      sign-off's solver
+                     (mV)            estimate (mV)        (mV)
+=========  ========  ==============  ===================  ==================
+11 (120)   9.8       about 7         31                   29.1
+16         8.4       3.8             26.5                 --
+24         6.2       2.6             23.1                 23.3
+32         4.7       1.9             20.9                 --
+=========  ========  ==============  ===================  ==================
+
+The solver column moves run 120's buffers alone and solves its grid again
+as sign-off does. We take N = 24, the smallest multiple of 8 that brings
+the band under slice 2, which then sets the figure on both nets: 23.9 mV on
+VSS and 19.2 mV on VDD at slice 2, 23.6 and 18.9 mV at slice 1. The drop
+over those slices lies in the M7 straps 20 um apart over them, so the next
+step is their grid, not the band's. A second M5 pair in each pitch over
+the buffers' columns took the band to about 13 mV in the flow's own solver
+and cost nothing at global route in one trial, but it cannot move the
+figure while slices 1 and 2 stand at 23.6 to 23.9 mV, so it is not taken.
+Built with 24 rows, the top reads 2.75% on VDD (19.2 mV over slice 2) and
+3.62% on VSS (25.3 mV) at sign-off (run 124). The VSS figure comes from one
+spot on the band's lowest VSS rail at x = 369 um, 4 to 5 mV above its
+neighbours, which has not been traced.
 
 Timing plan
 -----------

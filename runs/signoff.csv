@@ -2,19 +2,19 @@ name,figure,value
 qpc_cache,bench_hit_latency_cycles,11
 qpc_cache,bench_lookup_rate_pct,100
 qpc_cache,bench_snoop_rate_pct,100
-qpc_cache,cell_area_um2,10930.2
+qpc_cache,cell_area_um2,10725.6
 qpc_cache,core_area_um2,174970
 qpc_cache,die_area_um2,393683
 qpc_cache,excepted_endpoints,12962
 qpc_cache,exceptions,9
-qpc_cache,hold_slack_ns,-0.018673
+qpc_cache,hold_slack_ns,0.005887
 qpc_cache,max_delays_ns,2
 qpc_cache,period_ns,1
-qpc_cache,power_mw,390.43
-qpc_cache,setup_slack_ns,-0.153643
+qpc_cache,power_mw,389.951
+qpc_cache,setup_slack_ns,-0.151689
 qpc_cache,synth_cells,35356
 qpc_cache,timed_endpoints,76686
-qpc_cache,wire_length_um,2.90244e+06
+qpc_cache,wire_length_um,2.84992e+06
 qpc_slice,bench_hit_latency_cycles,11
 qpc_slice,bench_lookup_rate_pct,100
 qpc_slice,bench_snoop_rate_pct,100

@@ -86,6 +86,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 121  top-clock-trunk           global route   -139.1      -10,253   +10.1       24 edges            --     --      --
 122  top-trunk-port-registers  global route   -409.3      -15,607   +10.0       6 edges             --     --      --
 123  top-hold-reference        sign-off (s)   -144.5      -3,741    +5.0        46 edges            0      77,260  10,923
+124  top-crossings             sign-off       -151.7      -708      +5.9        34 edges            0      74,003  10,726
 ===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
 
 Runs 102 to 104 used the hub as it stood before commit e6d5b8a, and run
@@ -146,4 +147,7 @@ was taken to global route only. Run 122 is that trunk with the registers
 on budgeted port paths kept at the mean, also to global route only. Run
 123 takes run 120's routed database through the ECO and final stages again
 with the parasitics read before the constraints; (s) marks a sign-off run
-of the slack and electrical checks only, whose figures are given.
+of the slack and electrical checks only, whose figures are given. Run
+124 is the current flow's top (staggered output buffers and crossing
+repeaters), built on the release's slice in two folders rather than from a
+clean checkout.
