@@ -121,8 +121,9 @@ Liberty views carry the insertion.
 
 The routed skew among the top's registers was 101.8 ps at SS in run 120,
 against the project's own bar of 40 ps (``signoff/pending``, row
-``top_clock_tree``). A trunk along the band (run 121, not yet the default)
-would clock the slices' pins and the far pair's registers by design.
+``top_clock_tree``). A trunk along the band with useful skew for the far pair
+(run 121) was not taken, because the registers on port paths must stay at
+the mean arrival (review row R43, run 122).
 
 Resets
 ------
