@@ -65,7 +65,7 @@ set_input_delay {*}$core_reference -min $input_hold $agent_inputs
 set stream_outputs [get_ports {ret_* wb_*} -filter "direction == output"]
 set line_outputs [get_ports out_* -filter "direction == output"]
 set line_budget 650
-set stream_grants [get_ports {ret_grant wb_grant wb_done}]
+set stream_grants [get_ports {ret_grant wb_grant wb_done wb_open}]
 set_output_delay {*}$core_reference -max $output_budget $stream_outputs
 set_output_delay {*}$core_reference -min $output_hold $stream_outputs
 set_output_delay {*}$core_reference -max $line_budget $line_outputs

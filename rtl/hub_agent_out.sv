@@ -45,6 +45,7 @@ module hub_agent_out (
   output logic [7:0]        wb_claim,
   output logic [7:0]        wb_grant,
   output logic [7:0]        wb_done,
+  output logic [7:0]        wb_open,          // the stream has room for the slice's line
 
   // SLICE OUTPUTS
   input  logic [7:0]        out_valid,
@@ -436,22 +437,28 @@ module hub_agent_out (
   end
 
   // As for the return stream, the slice pin and the merge select have a flop each.
+  // The room flop tells the slice when a line it offers can be granted, so that it
+  // does not offer parked lines again while agt_wb stalls.
   for (genvar s = 0; s < 8; s++) begin : g_grant
     logic pin;
     logic select;
+    logic open;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         pin <= 1'b0;
         select <= 1'b0;
+        open <= 1'b0;
       end else begin
         pin <= wb_winner[s];
         select <= wb_winner[s];
+        open <= wb_room & ~data_pending[s];
       end
     end
 
     assign wb_grant[s] = pin;
     assign wb_select[s] = select;
+    assign wb_open[s] = open;
   end
 
   // COLUMN MERGES

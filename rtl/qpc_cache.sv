@@ -179,6 +179,7 @@ module qpc_cache (
   logic [7:0]        wb_req;
   logic [7:0]        wb_grant;
   logic [7:0]        wb_done;
+  logic [7:0]        wb_open;
   logic [7:0]        wb_claim;
   logic [7:0]        out_valid;
   logic [7:0]        out_wb;
@@ -328,6 +329,7 @@ module qpc_cache (
     .wb_claim       (wb_claim),
     .wb_grant       (wb_grant),
     .wb_done        (wb_done),
+    .wb_open        (wb_open),
     .out_valid      (out_valid),
     .out_wb         (out_wb),
     .out_id         (out_id),
@@ -422,6 +424,7 @@ module qpc_cache (
     .wb_req         (wb_req[0]),
     .wb_grant       (wb_grant[0]),
     .wb_done        (wb_done[0]),
+    .wb_open        (wb_open[0]),
     .out_valid      (out_valid[0]),
     .out_wb         (out_wb[0]),
     .out_tag        (out_tag[0]),
@@ -480,6 +483,7 @@ module qpc_cache (
     .wb_req         (wb_req[1]),
     .wb_grant       (wb_grant[1]),
     .wb_done        (wb_done[1]),
+    .wb_open        (wb_open[1]),
     .out_valid      (out_valid[1]),
     .out_wb         (out_wb[1]),
     .out_tag        (out_tag[1]),
@@ -538,6 +542,7 @@ module qpc_cache (
     .wb_req         (wb_req[2]),
     .wb_grant       (wb_grant[2]),
     .wb_done        (wb_done[2]),
+    .wb_open        (wb_open[2]),
     .out_valid      (out_valid[2]),
     .out_wb         (out_wb[2]),
     .out_tag        (out_tag[2]),
@@ -596,6 +601,7 @@ module qpc_cache (
     .wb_req         (wb_req[3]),
     .wb_grant       (wb_grant[3]),
     .wb_done        (wb_done[3]),
+    .wb_open        (wb_open[3]),
     .out_valid      (out_valid[3]),
     .out_wb         (out_wb[3]),
     .out_tag        (out_tag[3]),
@@ -654,6 +660,7 @@ module qpc_cache (
     .wb_req         (wb_req[4]),
     .wb_grant       (wb_grant[4]),
     .wb_done        (wb_done[4]),
+    .wb_open        (wb_open[4]),
     .out_valid      (out_valid[4]),
     .out_wb         (out_wb[4]),
     .out_tag        (out_tag[4]),
@@ -712,6 +719,7 @@ module qpc_cache (
     .wb_req         (wb_req[5]),
     .wb_grant       (wb_grant[5]),
     .wb_done        (wb_done[5]),
+    .wb_open        (wb_open[5]),
     .out_valid      (out_valid[5]),
     .out_wb         (out_wb[5]),
     .out_tag        (out_tag[5]),
@@ -770,6 +778,7 @@ module qpc_cache (
     .wb_req         (wb_req[6]),
     .wb_grant       (wb_grant[6]),
     .wb_done        (wb_done[6]),
+    .wb_open        (wb_open[6]),
     .out_valid      (out_valid[6]),
     .out_wb         (out_wb[6]),
     .out_tag        (out_tag[6]),
@@ -828,6 +837,7 @@ module qpc_cache (
     .wb_req         (wb_req[7]),
     .wb_grant       (wb_grant[7]),
     .wb_done        (wb_done[7]),
+    .wb_open        (wb_open[7]),
     .out_valid      (out_valid[7]),
     .out_wb         (out_wb[7]),
     .out_tag        (out_tag[7]),

@@ -51,6 +51,7 @@ module qpc_slice
   output logic         wb_req,
   input  logic         wb_grant,
   input  logic         wb_done,
+  input  logic         wb_open,
   output logic         out_valid,
   output logic         out_wb,
   output logic [7:0]   out_tag,
@@ -148,6 +149,19 @@ module qpc_slice
     end
   end
 
+  // WRITEBACK STREAM ROOM
+  // A parked line is offered only while the hub's writeback stream has room, so that a
+  // stalled agt_wb costs lookups no S0 slots.
+  logic wb_room;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wb_room <= 1'b0;
+    end else begin
+      wb_room <= wb_open;
+    end
+  end
+
   // SLICE NUMBER
   // Every operation carries the slice number in qpn[2:0]. Evictions by a flush
   // take it from here, and no line is valid before the first operation.
@@ -234,6 +248,7 @@ module qpc_slice
   tag_word_t   resolve_word;
   logic        resolve_victim_found;
   logic        resolve_parity_error;
+  logic        resolve_way_parity_error;
   action_t     action;
   logic        send_done;
   logic        send_dropped;
@@ -308,6 +323,7 @@ module qpc_slice
     .resolve_word         (resolve_word),
     .resolve_victim_found (resolve_victim_found),
     .resolve_parity_error (resolve_parity_error),
+    .resolve_way_parity_error (resolve_way_parity_error),
     .action               (action),
     .advance              (advance),
     .send_done            (send_done),
@@ -358,6 +374,7 @@ module qpc_slice
     .resolve_word         (resolve_word),
     .resolve_victim_found (resolve_victim_found),
     .resolve_parity_error (resolve_parity_error),
+    .resolve_way_parity_error (resolve_way_parity_error),
     .action               (action),
     .flush_retry          (flush_retry),
     .count_hit            (count_hit),
@@ -386,6 +403,7 @@ module qpc_slice
     .send_done            (send_done),
     .send_dropped         (send_dropped),
     .wb_done              (wb_done),
+    .wb_open              (wb_room),
     .req_valid            (req_valid),
     .req_ready            (req_ready),
     .req_op               (req_op),

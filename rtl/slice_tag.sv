@@ -25,6 +25,7 @@ module slice_tag (
   output logic [23:0] s2_word,            // tag word of s2_way
   output logic        s2_victim_found,
   output logic        s2_parity_error,
+  output logic        s2_way_parity_error,
 
   // S4 WRITE
   input  logic        write,
@@ -180,12 +181,14 @@ module slice_tag (
       s2_word <= 24'd0;
       s2_victim_found <= 1'b0;
       s2_parity_error <= 1'b0;
+      s2_way_parity_error <= 1'b0;
     end else if (!hold) begin
       s2_hit <= hit;
       s2_way <= chosen_way;
       s2_word <= way_word[chosen_way];
       s2_victim_found <= victim_found;
       s2_parity_error <= |way_parity_bad;
+      s2_way_parity_error <= way_parity_bad[chosen_way];
     end
   end
 

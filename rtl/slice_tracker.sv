@@ -21,6 +21,7 @@ module slice_tracker
   input  tag_word_t   resolve_word,
   input  logic        resolve_victim_found,
   input  logic        resolve_parity_error,
+  input  logic        resolve_way_parity_error,
   output action_t     action,
   output logic        flush_retry,
   output logic        count_hit,
@@ -55,6 +56,7 @@ module slice_tracker
   input  logic        send_done,
   input  logic        send_dropped,
   input  logic        wb_done,
+  input  logic        wb_open,        // the hub's writeback stream has room
 
   // AGENT REQUESTS
   output logic        req_valid,
@@ -345,7 +347,7 @@ module slice_tracker
   assign srsp_room = srsp_count < 2'd2;
   assign matched = entry[m_index];
   assign named = entry[resolve_op.entry];
-  assign victim_valid = resolve_word.state == STATE_V && !resolve_parity_error;
+  assign victim_valid = resolve_word.state == STATE_V && !resolve_way_parity_error;
   assign victim_dirty = victim_valid && resolve_word.dirty;
   assign victim_qpn = {resolve_word.tag, resolve_op.qpn[8:3], resolve_op.qpn[2:0]};
   assign op_writes = is_update || (resolve_op.op >= 3'd1 && resolve_op.op <= 3'd5);
@@ -520,12 +522,16 @@ module slice_tracker
         end
 
         KIND_SNOOP: begin
-          if (m_found && resolve_hit && resolve_word.state == STATE_V
+          // A clean evict of this line that the agent has not accepted comes first, whatever
+          // entry the line has now, because it may have missed again since.
+          if (m_clean_victim || !srsp_room) begin
+            to_aside = 1'b1;
+          end else if (m_found && resolve_hit && resolve_word.state == STATE_V
               && ((matched.kind == ENTRY_MISS && matched.installed && !matched.install_error)
                   || (matched.kind == ENTRY_REFETCH && matched.merged))) begin
             // the line is merged but its entry still drains waiting operations, so the
             // snoop turns that entry into the refetch entry and the line keeps one entry
-            if (!srsp_room || matched.snoop_wb) begin
+            if (matched.snoop_wb) begin
               to_aside = 1'b1;
             end else begin
               refetch_convert = 1'b1;
@@ -550,10 +556,9 @@ module slice_tracker
               action.tag_word.dirty = 1'b0;
             end
           end else if (m_found && (matched.kind == ENTRY_MISS || matched.kind == ENTRY_REFETCH)) begin
-            push_srsp = srsp_room;
-            to_aside = !srsp_room;
+            push_srsp = 1'b1;
           end else if (m_found && matched.kind == ENTRY_EVICT) begin
-            if (matched.evict_request || !srsp_room) begin
+            if (matched.evict_request) begin
               to_aside = 1'b1;
             end else if (matched.snoop_wb) begin
               push_srsp = 1'b1;
@@ -566,8 +571,6 @@ module slice_tracker
               wb_new.snoop = 1'b1;
               wb_new.entry = m_index;
             end
-          end else if (m_clean_victim || !srsp_room) begin
-            to_aside = 1'b1;
           end else if (resolve_hit && resolve_word.state == STATE_V) begin
             if (!first_found && !slot_found) begin
               to_aside = 1'b1;
@@ -682,7 +685,12 @@ module slice_tracker
         end
 
         KIND_FLUSH: begin
-          if (victim_valid && !m_pending_ways[resolve_way]) begin
+          // A way with a fill, a refetch or waiting operations still to come is walked
+          // again until its entry is free, so that no line is left cached behind the walk.
+          if (m_pending_ways[resolve_way] || (!resolve_way_parity_error
+              && (resolve_word.state == STATE_FILL || resolve_word.state == STATE_REFETCH))) begin
+            flush_retry = 1'b1;
+          end else if (victim_valid) begin
             if (!first_found) begin
               flush_retry = 1'b1;
             end else begin
@@ -1289,7 +1297,7 @@ module slice_tracker
 
   always_comb begin
     send_op = '0;
-    send_op.valid = wb_count != '0 && !send_busy && send_wait == 4'd0 && wb_ready;
+    send_op.valid = wb_count != '0 && !send_busy && send_wait == 4'd0 && wb_ready && wb_open;
     send_op.kind = KIND_SEND;
     send_op.qpn = wb_owner.qpn;
     send_op.op = {2'b00, send_head.snoop};
