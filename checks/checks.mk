@@ -14,7 +14,7 @@ SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MODELS := $(wildcard rtl/sim/*.v)
 SCAN_SLICE_NETLIST ?= build/slice/final/qpc_slice.v
 SCAN_SLICE_CHAINS ?= build/slice/pnr/reports/scan_chains.txt
-SCAN_TOP_NETLIST ?= build/top/pnr/3_1_gplace.v
+SCAN_TOP_NETLIST ?= build/top/final/qpc_cache.v
 SCAN_TOP_CHAINS ?= build/top/pnr/reports/scan_chains.txt
 SCAN_CUT ?= 5:178
 
@@ -37,8 +37,8 @@ endef
 scan-shift-slice:
 	$(call scan_shift,slice,--top qpc_slice --netlist $(SCAN_SLICE_NETLIST) --chains $(SCAN_SLICE_CHAINS))
 
-# The top's netlist holds the slices as black boxes, so the slice's netlist
-# and chain list are read with it.
+# Both levels shift their routed netlists as delivered. The top's netlist holds
+# the slices as black boxes, so the slice's netlist and chain list are read with it.
 scan-shift-top:
 	$(call scan_shift,top,--top qpc_cache --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_SLICE_NETLIST) \
 	  --chains $(SCAN_TOP_CHAINS) --slice-chains $(SCAN_SLICE_CHAINS))

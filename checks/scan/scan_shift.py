@@ -542,7 +542,8 @@ def prepare(options):
     with open(os.path.join(options.out, "sim.f"), "w") as handle:
         handle.write("-nospecify\n" + "".join(path + "\n" for path in sources))
 
-    setup = {"top": options.top, "width": width, "flush": flush, "pattern": pattern, "cycles": cycles,
+    setup = {"top": options.top, "netlists": [os.path.abspath(path) for path in options.netlist],
+             "width": width, "flush": flush, "pattern": pattern, "cycles": cycles,
              "gate_test_pins": {name: gate_test_pins(design, module) for name, module in modules.items()},
              "chains": chains}
     with open(os.path.join(options.out, "chains.json"), "w") as handle:
@@ -618,7 +619,7 @@ def check(options):
                   f"from cycle {first}; {found}")
     lengths = sorted({chain["length"] for chain in setup["chains"]})
     summary = (f"{len(setup['chains'])} chains of {lengths[0]} to {lengths[-1]} flops, "
-               f"{setup['cycles']} cycles a clock")
+               f"{setup['cycles']} cycles a clock, netlists {' '.join(setup['netlists'])}")
     if failures:
         print(f"SCAN FAIL {failures} of {len(setup['chains'])} chains, {summary}")
         sys.exit(1)
