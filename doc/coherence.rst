@@ -120,10 +120,11 @@ Each of these clears through ``agt_req``, ``agt_srsp`` or ``agt_wb`` alone.
 A snoop must never wait for a fill or for a tracker entry, because the hub
 holds the slice's next fill behind it, and with one fill register in the hub
 the fills of every slice would stop. The fill and snoop queue goes on behind
-a set-aside snoop, which is safe because no fill can be queued for a line
-that such a snoop is waiting on. A snoop is also held at S0 while a fill
-that has already arrived waits to be installed, so that it sees the line
-the fill installs.
+a set-aside snoop up to the next snoop of the slice, which waits in the hub
+with the fills behind it while ``snp_ready`` is low. Going on is safe
+because no fill can be queued for a line that such a snoop is waiting on. A
+snoop is also held at S0 while a fill that has already arrived waits to be
+installed, so that it sees the line the fill installs.
 
 Pipeline rules
 --------------
@@ -177,7 +178,9 @@ integration notes must hold the agent to the same rules.
 
 * The host handles one transaction per line at a time. It sends no snoop for
   a line while one is outstanding or while a dirty evict for it is
-  unresolved, and grants a read own only when neither is open.
+  unresolved, and grants a read own only when neither is open. A snoop is
+  outstanding until its response and, with op 1, its data have been
+  accepted. The host may snoop a line whose read own it has not yet granted.
 * Requests from one slice are handled in the order accepted. A request
   accepted on ``agt_req`` before a snoop response is accepted on
   ``agt_srsp`` is seen by the host first.

@@ -130,7 +130,9 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer inside. Assertion is bounded at 2.0 ns, one period of
-``csr_clk``, and has no hold check.
+``csr_clk``, and has no hold check. Each pin must stay low across at least
+two rising edges of its domain's clock (``clk`` for ``rst_n``, ``csr_clk``
+for ``csr_rst_n``).
 
 ``rst_n`` resets the core domain: the slices, the hub and the CSR registers.
 It drops every line, dirty ones too, and forgets every open agent

@@ -33,17 +33,23 @@ Core reset (``rst_n`` low):
 * After ``rst_n`` rises, the release passes a two-stage synchronizer and a
   distribution register, then each slice writes state I into all 64 sets
   (64 cycles). Until that sweep ends, every ready and every valid output of
-  the block is low.
+  the block is low. The readies rise 71 ``clk`` cycles after ``rst_n``
+  rises, or 69 with ``test_mode`` high.
   ``STATUS.ready`` reads 1 once all slices have swept.
 * The first transfer accepted after release is handled normally; nothing
   before it is replayed.
 
 CSR reset (``csr_rst_n`` low) returns the AXI4-Lite slave to idle and aborts a
 transfer in progress without a response. The registers, counters, error log
-and the cache are untouched. While ``csr_rst_n`` is low, or ``rst_n`` is low or
-the sweep runs, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low.
+and the cache are untouched. A write whose data was accepted before the
+reset may or may not take effect. While ``csr_rst_n`` is low, or ``rst_n`` is
+low or the sweep runs, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are
+low.
 Either pin asserts the slave's reset, which is released through one two-stage
 synchronizer on ``csr_clk`` once both pins are high.
+
+Each reset pin must stay low across at least two rising edges of its
+domain's clock (``clk`` for ``rst_n``, ``csr_clk`` for ``csr_rst_n``).
 
 In test mode (``test_mode`` high) each synchronizer is bypassed after its last
 stage, and the domains follow the pins: ``rst_n`` the core, and either pin the
@@ -76,9 +82,13 @@ Port                  Dir    Width  Description
 
 An update produces no response. Lookups and updates are accepted only
 while ``CTRL.enable`` is 1, no flush runs and the sweep after reset has
-ended. The block does not check tags. A tag reused while its lookup is in
-flight gives two responses with one tag, in an order that is free unless
-both lookups are on one QP.
+ended. A lookup that finds its line in fill pending is a miss (status bit 0,
+counted in ``MISS_s``). A slice holds one update at a time until it has
+been applied, so once an update misses, the next update to its slice keeps
+``sch_upd_ready`` low, for every slice, until the fill lands. The block does
+not check tags. A tag reused while its lookup is in flight gives two
+responses with one tag, in an order that is free unless both lookups are on
+one QP.
 
 Agent ports
 -----------
@@ -116,6 +126,8 @@ Port                   Dir    Width  Description
 ``agt_wb_data``        out    512
 =====================  =====  =====  ================================================
 
+* On every valid/ready channel a valid output stays high, with its payload
+  unchanged, until it is accepted, unless a reset drops it.
 * A read own is answered by exactly one fill with its id. The agent may
   return fills in any order.
 * A dirty evict is followed by exactly one ``agt_wb`` transfer with the same
@@ -139,12 +151,28 @@ Port                   Dir    Width  Description
   stop responses or snoops. The one exception is a snoop to a resident line
   that finds no free tracker entry and every snoop slot busy (see
   *Ordering and outcomes*). It waits until a slot's data has left on
-  ``agt_wb``.
+  ``agt_wb``. Until then the fills and snoops of its slice wait behind it,
+  and since the hub holds one fill at a time, the fills of every slice stop
+  once the next fill is for that slice.
 * Taking a snoop never waits for a fill. A snoop the slice cannot answer at
   once waits only for ``agt_req``, ``agt_srsp`` or ``agt_wb`` to accept.
+  While it waits, later snoops of its slice and the fills behind them wait
+  in the hub, so a stall of these channels delays the misses of every slice.
+* Every snoop in the table needs its slice's response handshake, so one
+  slice takes at most one snoop in two cycles (one in three for slices 6
+  and 7). The rate of one snoop per cycle holds for snoops spread over the
+  slices.
+* A snoop that finds its line held is limited further, because it holds a
+  tracker entry until its refetch fill lands, or a snoop slot until its data
+  has left on ``agt_wb``. With every agent channel ready and fills returned
+  within 40 cycles, such snoops were taken at about 0.29 per cycle over all
+  slices, 0.10 per cycle for one near slice and 0.065 per cycle for one far
+  slice (measured in simulation).
 * A snoop response is never offered before an evict request (dirty or clean)
-  of its line that the block made earlier. The block presents a slice's
-  snoop response only after every request of that slice made before it.
+  of its line that the block made earlier. For one line, an evict request
+  that the block made before a snoop response is accepted on ``agt_req`` in
+  an earlier cycle than the response. Against requests of other lines the
+  order is free.
   The host must handle a request accepted on ``agt_req`` before a snoop
   response accepted on ``agt_srsp`` in that order.
 * Requests from one slice leave ``agt_req`` in the order the slice made
@@ -236,10 +264,13 @@ Ordering and outcomes
 * Fill with error status: waiting lookups are answered with status bit 1 and
   zero data, their operations are not applied, pending updates are dropped,
   the line stays invalid and the error log records it. A refetch fill with
-  error keeps the cached copy and refetches again.
+  error keeps the cached copy, is logged as a fill error, and refetches
+  again.
 * Tag parity error: the way is treated as invalid, the error log records it,
   and the access proceeds as a miss. Device-owned updates made since the last
-  writeback of that line are lost.
+  writeback of that line are lost. The way keeps its bad parity until it is
+  written again, and each access to its set before then reports the error
+  again.
 * Two snoops to one line back to back: the second finds the line refetch
   pending and is answered invalid without data.
 * Stall: when no tracker entry, way or waiting slot is free, the operation is
@@ -274,7 +305,7 @@ Port              Dir    Width  Description
 ================  =====  =====  ===================================================
 
 An unmapped address reads zero and ignores writes. Byte strobes are honoured
-on RW registers.
+on RW and RW1C registers.
 
 ============  =======  ======  ==========  ==================================================================================================================
 Offset        Name     Access  Reset       Fields
@@ -295,19 +326,25 @@ Offset        Name     Access  Reset       Fields
 
 * A write acts exactly once, on the core clock, at most four core cycles
   after its response. A read returns the value held at most four core cycles
-  before its response.
+  before its response. A response here is the first cycle in which
+  ``bvalid`` or ``rvalid`` is high.
 * Counters count every event exactly once. A lookup counts as a hit or a miss
   once, when it first reaches the tag compare; a retried lookup is not counted
   again.
 * Flush writes back every valid dirty line, invalidates every valid line,
-  and holds lookups and updates off (ready low) until done. Lines in a
-  pending state are left to complete. The flush is done once the evict
-  request of every line it invalidated has been accepted on ``agt_req``.
+  and holds lookups and updates off (ready low) until done. A line in fill
+  or refetch pending is completed first, and then written back and
+  invalidated by the flush. A flush evict carries the id of a free tracker
+  entry of its slice. The flush is done, and ``STATUS.flush busy`` falls,
+  once no line is left pending and the evict request of every line it
+  invalidated has been accepted on ``agt_req``.
 * The error log keeps the first error until cleared, and later errors are
   not recorded. When several slices report in one cycle, the lowest slice is
   logged. An error that arrives in the cycle of a clear is logged, and
   ``ERRLOG`` bit 0 stays 1. ``ERRLOG`` reads 0 in every field while bit 0 is
-  0.
+  0. For a tag parity error, ``ERRQPN`` holds the QP of the access that found
+  it (tag 0 of the walked set for a flush), so bits 8:0 give the slice and
+  set of the bad way.
 * The slave holds one write and one read at a time. A read accepted after a
   write's response sees that write. A read and a write in flight together
   may take effect in either order.
@@ -393,6 +430,7 @@ Port                  Dir    Width  Description
 ``wb_req``            out    1      Request for the writeback stream
 ``wb_grant``          in     1      Registered grant for the writeback stream
 ``wb_done``           in     1      One-cycle pulse: an evict line of this slice was accepted on ``agt_wb``
+``wb_open``           in     1      The writeback stream has room for a line of this slice
 ``out_valid``         out    1      S6 holds a line, which leaves when its grant is high
 ``out_wb``            out    1      0 return, 1 writeback
 ``out_tag``           out    8      Return: lookup tag
@@ -436,7 +474,11 @@ request again in every cycle until it is granted. A slice never gets both
 grants in one cycle. A writeback grant is withheld while the slice has a
 dirty evict or a snoop response with data that has not yet left the
 ``agt_req`` or ``agt_srsp`` port, so the slice must offer that request or
-response no later than the matching ``wb_req``.
+response no later than the matching ``wb_req``. The hub raises ``wb_open``
+from a register while its writeback registers have room and no such request
+or response of the slice is on its way, and the slice starts a writeback
+only while it sees ``wb_open`` high. A line refused in S6 waits 15 cycles
+before it is offered again.
 
 A granted line can still wait in the hub's band and output registers. The
 hub therefore raises ``wb_done`` from a register in the cycle after

@@ -199,13 +199,18 @@ cycle is left, so no register can be added on the return path.
 
 The skid buffer keeps the full rate. The lookup register hands its lookup on
 whenever the buffer's second entry is empty, and that entry fills only when
-the slice refuses a lookup. A slice therefore takes one lookup in every
-cycle, as long as no two of them fall in the same set, which the slice
-itself refuses in consecutive cycles. The hub counts the lookups that are
-older than a held update across the queue, the lookup register and both
-entries, and takes the count down one cycle after the slice takes a lookup,
-so that the update leaves at most one cycle later than it would with the
-count on ``lkp_ready`` itself.
+the slice refuses a lookup. A slice therefore takes one READ lookup in
+every cycle, as long as no two of them fall in the same set, which the slice
+itself refuses in consecutive cycles. A lookup with a field operation, or an
+update, costs its slice one more cycle, because it also writes the one-port
+data array. A stream of such lookups to one slice, each in another set, is
+taken in one cycle of two, and its hits then take 18 to 21 cycles (measured
+in simulation). Spread over the slices they go at the full rate of one
+lookup per cycle. The hub counts the lookups that are older than a held
+update across the queue, the lookup register and both entries, and takes
+the count down one cycle after the slice takes a lookup, so that the update
+leaves at most one cycle later than it would with the count on ``lkp_ready``
+itself.
 
 Coherence behaviour
 -------------------
