@@ -72,6 +72,9 @@
       "+test=wbstall,s4_stall",
       "+test=reset",
       "+test=csr,flush_pending,flush_evict_stall",
+      "+test=snoop_evict_order,flush_disable",
+      "+test=parity_flush,parity_flush_write,parity_victim",
+      "+test=upd_block,wb_retry_latency",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

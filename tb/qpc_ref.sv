@@ -228,6 +228,8 @@ package qpc_ref;
   int     hit_responses = 0;
   int     responses = 0;
   line_t  last_response[int];
+  longint answered_at[int];       // cycle of the last response on each QP
+  int     answered_latency[int];  // its latency from the accept
   int     error_qpns[$];
 
   // EVENT COUNTS PER SLICE
@@ -657,6 +659,8 @@ package qpc_ref;
     ctx.inflight.delete(idx);
 
     latency = int'(cycle - lkp.accepted);
+    answered_at[ctx.qpn] = cycle;
+    answered_latency[ctx.qpn] = latency;
     if (status[0])
       miss_count[slice]++;
     else

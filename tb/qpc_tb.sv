@@ -251,14 +251,29 @@ module qpc_tb;
     logic [511:0] data;
   } wb_seen_t;
 
-  int       evict_requests = 0;
-  bit       wb_log = 0;
-  wb_seen_t wb_seen[$];
+  typedef struct {
+    int         qpn;
+    logic [1:0] op;
+    longint     at;
+  } req_seen_t;
+
+  int        evict_requests = 0;
+  bit        wb_log = 0;
+  wb_seen_t  wb_seen[$];
+  bit        req_log = 0;
+  req_seen_t req_seen[$];
 
   always @(negedge clk) begin
     #(3 * eps_ns);
     if (rst_n && agt_req_valid && agt_req_ready && agt_req_op != REQ_READ_OWN)
       evict_requests++;
+    if (rst_n && req_log && agt_req_valid && agt_req_ready) begin
+      req_seen_t r;
+      r.qpn = int'(agt_req_addr[23:0]);
+      r.op = agt_req_op;
+      r.at = cycle;
+      req_seen.push_back(r);
+    end
     if (rst_n && wb_log && agt_wb_valid && agt_wb_ready) begin
       wb_seen_t w;
       w.qpn = agt_wb_snp ? sid_qpn[agt_wb_id] : id_qpn[agt_wb_id];
@@ -282,6 +297,29 @@ module qpc_tb;
       for (int i = 0; i < evict_fifo[slice].size(); i++)
         if (evict_fifo[slice][i].qpn == qpn)
           fail($sformatf("snoop %02h to QP %06h answered without data ahead of the evict data", agt_srsp_sid, qpn));
+    end
+  end
+
+  // An evict of a line accepted in or after the cycle of its snoop response, with no
+  // fill of the line in between, returns a line that the host has already taken back.
+  bit     evict_snoop_watch = 0;
+  longint srsp_taken_at[int];
+  longint fill_taken_at[int];
+
+  always @(negedge clk) begin
+    #(3 * eps_ns);
+    if (rst_n && evict_snoop_watch) begin
+      if (agt_fill_valid && agt_fill_ready)
+        fill_taken_at[id_qpn[agt_fill_id]] = cycle;
+      if (agt_srsp_valid && agt_srsp_ready && sid_qpn[agt_srsp_sid] >= 0)
+        srsp_taken_at[sid_qpn[agt_srsp_sid]] = cycle;
+      if (agt_req_valid && agt_req_ready && agt_req_op != REQ_READ_OWN) begin
+        int qpn;
+        qpn = int'(agt_req_addr[23:0]);
+        if (srsp_taken_at.exists(qpn) && !(fill_taken_at.exists(qpn) && fill_taken_at[qpn] > srsp_taken_at[qpn]))
+          fail($sformatf("%0s evict of QP %06h accepted on agt_req in cycle %0d, but the response to its snoop was accepted on agt_srsp in cycle %0d",
+                         agt_req_op == REQ_CLEAN_EVICT ? "clean" : "dirty", qpn, cycle, srsp_taken_at[qpn]));
+      end
     end
   end
 
@@ -2718,6 +2756,426 @@ module qpc_tb;
     check_counters("flush_evict_stall");
   endtask
 
+  // PORT FAULT CASES
+  // Wait until STATUS shows the flush done. The first read waits until the write that
+  // started the flush has surely acted.
+  task automatic flush_wait(string what);
+    logic [31:0] value;
+    longint      start;
+    start = cycle;
+    while (cycle < csr_done_at + 2 * CSR_ACT_CYCLES)
+      tick();
+    value = 32'h2;
+    while (value[1]) begin
+      csr_read(CSR_STATUS, value);
+      if (cycle - start > 5000) begin
+        fail($sformatf("%0s: flush still busy after 5000 cycles", what));
+        return;
+      end
+    end
+  endtask
+
+  // A way left with a wrong parity bit is found again by later accesses to its set, so the
+  // log may hold that error once more.
+  task automatic clear_parity_log(int slice, string what);
+    logic [31:0] value;
+    csr_read(CSR_ERRLOG, value);
+    if (value != 32'h0 && value != {25'h0, 3'(slice), 4'h3})
+      fail($sformatf("%0s: ERRLOG reads %08h, expected 0 or a tag parity error in slice %0d", what, value, slice));
+    clear_error_log();
+  endtask
+
+  function automatic int requests_of(int qpn, logic [1:0] op);
+    int n;
+    n = 0;
+    foreach (req_seen[i])
+      if (req_seen[i].qpn == qpn && req_seen[i].op == op)
+        n++;
+    return n;
+  endfunction
+
+  // SNOOP AFTER A CLEAN EVICT WHOSE LINE MISSES AGAIN
+  // Four clean lines fill a set of slice 3 and agt_req is held, so that four read owns
+  // wait in the slice. A miss into the set queues the clean evict of one line behind
+  // them, then each line of the set is snooped and looked up, the victim missing again.
+  // The round is repeated with the lookups a few cycles before and after the snoops.
+  task automatic test_snoop_evict_order();
+    int offsets[3] = '{0, -3, 3};
+
+    power_on();
+    set_base(20'h00024, 2'b01);
+    fill_delay_min = 10;
+    fill_delay_max = 10;
+    req_log = 1;
+
+    foreach (offsets[r]) begin
+      int     set;
+      int     lines[$];
+      int     evicted;
+      longint t0;
+
+      set = 20 + 8 * r;
+      lines.delete();
+      for (int w = 0; w < 4; w++)
+        lines.push_back(qp(3, set, 'h100 + w));
+      warm(lines, OP_READ);
+      srsp_taken_at.delete();
+      fill_taken_at.delete();
+      req_seen.delete();
+      evict_snoop_watch = 1;
+
+      req_ready_pct = 0;
+      t0 = cycle;
+      for (int i = 0; i < 4; i++)
+        lookup(qp(3, set + 1 + i, 'h200 + i), OP_READ, 0, 1, t0 + i);
+      lookup(qp(3, set, 'h300), OP_READ, 0, 1, t0 + 10);
+      foreach (lines[i]) begin
+        snoop(lines[i], -1, t0 + 30 + i);
+        lookup(lines[i], OP_READ, 0, -1, t0 + 30 + i + offsets[r]);
+      end
+      while (cycle < t0 + 230)
+        tick();
+      req_ready_pct = 100;
+      drain();
+      evict_snoop_watch = 0;
+
+      evicted = 0;
+      foreach (lines[i])
+        evicted += requests_of(lines[i], REQ_CLEAN_EVICT);
+      if (evicted == 0)
+        fail($sformatf("snoop_evict_order: no clean evict of a line of set %0d, so the case was not reached", set));
+      foreach (lines[i])
+        lookup(lines[i], OP_READ);
+      drain();
+    end
+    req_log = 0;
+    check_counters("snoop_evict_order");
+  endtask
+
+  // TAG PARITY ERROR IN ONE WAY, FLUSH
+  // A dirty line shares its set with a line whose dirty-bit tag write stores a wrong
+  // parity bit. The flush must still write back and invalidate the dirty line.
+  task automatic test_parity_flush();
+    int dirty_q;
+    int bad_q;
+
+    power_on();
+    set_base(20'h00027, 2'b10);
+    dirty_q = qp(1, 9, 'h100);
+    bad_q = qp(1, 9, 'h101);
+    warm('{dirty_q, bad_q}, OP_READ);
+    lookup(dirty_q, OP_SSN_ADD, 24'd1, 0);
+    drain();
+    csr_write(CSR_ERRINJ, 32'h0000_0011);
+    tick(CSR_ACT_CYCLES);
+    lookup(bad_q, OP_SSN_ADD, 24'd1, 0);
+    drain();
+    expect_parity_loss(bad_q, 1);
+    csr_expect(CSR_ERRINJ, 32'h0000_0010, "ERRINJ once used");
+
+    req_seen.delete();
+    req_log = 1;
+    csr_write(CSR_CTRL, 32'h3);
+    flush_wait("parity_flush");
+    drain();
+    req_log = 0;
+    if (requests_of(dirty_q, REQ_DIRTY_EVICT) != 1)
+      fail($sformatf("parity_flush: %0d dirty evicts of QP %06h, a valid dirty line in the set of a way with a tag parity error, expected 1 from the flush",
+                     requests_of(dirty_q, REQ_DIRTY_EVICT), dirty_q));
+    if (entry(dirty_q).held)
+      fail($sformatf("parity_flush: QP %06h still cached after the flush", dirty_q));
+    csr_expect(CSR_ERRLOG, 32'h0000_0013, "parity_flush: ERRLOG after the flush of a set with a tag parity error");
+    clear_error_log();
+
+    lookup(dirty_q, OP_READ, 0, 1);
+    lookup(bad_q, OP_READ, 0, 1);
+    drain();
+    if (entry(bad_q).parity_loss)
+      fail($sformatf("parity_flush: no read own of QP %06h after its tag parity error", bad_q));
+    expect_parity_loss(bad_q, 0);
+    clear_parity_log(1, "parity_flush");
+    check_counters("parity_flush");
+  endtask
+
+  // TAG PARITY ERROR FROM THE FLUSH'S OWN WRITE
+  // Three dirty lines in one set, and the invalidation write of the first one that the
+  // flush takes stores a wrong parity bit. The other two must still be written back.
+  task automatic test_parity_flush_write();
+    int lines[$];
+
+    power_on();
+    set_base(20'h00028, 2'b01);
+    for (int w = 0; w < 3; w++)
+      lines.push_back(qp(4, 0, 'h100 + w));
+    warm(lines, OP_SSN_ADD);
+    csr_write(CSR_ERRINJ, 32'h0000_0041);
+    tick(CSR_ACT_CYCLES);
+
+    req_seen.delete();
+    req_log = 1;
+    csr_write(CSR_CTRL, 32'h3);
+    flush_wait("parity_flush_write");
+    drain();
+    req_log = 0;
+    foreach (lines[i]) begin
+      if (requests_of(lines[i], REQ_DIRTY_EVICT) != 1)
+        fail($sformatf("parity_flush_write: %0d dirty evicts of QP %06h, a valid dirty line, expected 1 from the flush",
+                       requests_of(lines[i], REQ_DIRTY_EVICT), lines[i]));
+      if (entry(lines[i]).held)
+        fail($sformatf("parity_flush_write: QP %06h still cached after the flush", lines[i]));
+    end
+
+    // The corrupted way holds no line, so whether it is logged is left open.
+    foreach (lines[i])
+      lookup(lines[i], OP_READ, 0, 1);
+    drain();
+    clear_parity_log(4, "parity_flush_write");
+    check_counters("parity_flush_write");
+  endtask
+
+  // TAG PARITY ERROR ON A PENDING WAY, VICTIM CHOICE
+  // Three dirty lines and a free way in one set. The allocation write of a miss into the
+  // free way stores a wrong parity bit while its fill is held, then a second miss into
+  // the set must evict one of the dirty lines with its data.
+  task automatic test_parity_victim();
+    int     lines[$];
+    int     pending_q;
+    int     miss_q;
+    int     evicts;
+    longint t0;
+
+    power_on();
+    set_base(20'h00029, 2'b11);
+    for (int w = 0; w < 3; w++)
+      lines.push_back(qp(3, 45, 'h2100 + w));
+    pending_q = qp(3, 45, 'h2200);
+    miss_q = qp(3, 45, 'h2201);
+    warm(lines, OP_SSN_ADD);
+    csr_write(CSR_ERRINJ, 32'h0000_0031);
+    tick(CSR_ACT_CYCLES);
+
+    req_seen.delete();
+    req_log = 1;
+    hold_fill_qpn = pending_q;
+    t0 = cycle + 2;
+    lookup(pending_q, OP_READ, 0, 1, t0);
+    lookup(miss_q, OP_READ, 0, 1, t0 + 30);
+    while (cycle < t0 + 200)
+      tick();
+    hold_fill_qpn = -1;
+    drain();
+    req_log = 0;
+
+    evicts = 0;
+    foreach (lines[i])
+      evicts += requests_of(lines[i], REQ_DIRTY_EVICT);
+    if (evicts != 1)
+      fail($sformatf("parity_victim: %0d dirty evicts of the three dirty lines of set 45 for the miss of QP %06h into the full set, expected 1",
+                     evicts, miss_q));
+    csr_expect(CSR_ERRLOG, 32'h0000_0033, "parity_victim: ERRLOG after the tag parity error in slice 3");
+    clear_error_log();
+
+    foreach (lines[i])
+      lookup(lines[i], OP_READ);
+    lookup(pending_q, OP_READ);
+    lookup(miss_q, OP_READ);
+    drain();
+    clear_parity_log(3, "parity_victim");
+    check_counters("parity_victim");
+  endtask
+
+  // FLUSH WITH CTRL.ENABLE AT 0 AND FILLS WITHHELD
+  // A refetch started by a snoop and a miss wait for fills that the agent withholds
+  // while a flush with enable 0 runs. Once the fills are granted and the flush is done,
+  // no line may be cached, so that the table base can be changed.
+  task automatic test_flush_disable();
+    int     snooped_q;
+    int     missed_q;
+    longint t0;
+
+    power_on();
+    set_base(20'h00000, 2'b00);
+    snooped_q = qp(2, 17, 'h6a1);
+    missed_q = qp(5, 40, 'h6a2);
+    warm('{snooped_q}, OP_READ);
+    lookup(snooped_q, OP_SSN_ADD, 24'd5, 0);
+    drain();
+
+    hold_fills = 1;
+    t0 = cycle + 2;
+    snoop(snooped_q, 1, t0);
+    lookup(missed_q, OP_SSN_ADD, 24'd7, 1, t0 + 20);
+    wait_fills_queued(2);
+    while (cycle < t0 + 40)
+      tick();
+    csr_write(CSR_CTRL, 32'h2);
+    while (cycle < t0 + 700)
+      tick();
+    hold_fills = 0;
+    flush_wait("flush_disable");
+    drain();
+    foreach (entries[k])
+      if (entries[k].held)
+        fail($sformatf("flush_disable: QP %06h still cached after a flush with CTRL.enable at 0 and the fills it waited for", k));
+
+    // the table base changes, then the line must miss at the new base
+    set_base(20'h00001, 2'b00);
+    csr_write(CSR_CTRL, 32'h1);
+    tick(CSR_ACT_CYCLES);
+    lookup(missed_q, OP_READ, 0, 1);
+    lookup(snooped_q, OP_READ, 0, 1);
+    drain();
+    check_counters("flush_disable");
+  endtask
+
+  // LOOKUPS BEHIND AN UPDATE THAT WAITS FOR ITS FILL
+  // An update to a line of slice 2 that is not resident waits for its fill, which the
+  // agent withholds, and a second update to it follows. A lookup of that QP, then
+  // lookups of resident lines of slice 2 and of slice 5, two cycles apart so that no
+  // two meet on the return stream. Only the lookup of the waiting QP may wait for the
+  // fill. Each other one is a hit without contention, so it must be answered 11 cycles
+  // after it is offered.
+  task automatic test_upd_block();
+    localparam int HIT_CYCLES = 11;
+    int     waiting_q;
+    int     hits[$];
+    longint offered[$];
+    longint t0;
+
+    power_on();
+    set_base(20'h0002a, 2'b00);
+    fill_delay_min = 10;
+    fill_delay_max = 10;
+    hits.push_back(qp(2, 11, 'h100));
+    for (int set = 12; set < 18; set++)
+      hits.push_back(qp(2, set, 'h100));
+    hits.push_back(qp(5, 11, 'h100));
+    warm(hits, OP_READ);
+    tick(20);
+
+    for (int round = 0; round < 2; round++) begin
+      int gap;
+      gap = round == 0 ? 0 : 20;
+      waiting_q = qp(2, 10, 'h100 + round);
+      answered_at.delete();
+      offered.delete();
+      hold_fill_qpn = waiting_q;
+      t0 = cycle + 2;
+      update(waiting_q, pattern(waiting_q, 2 * round), t0);
+      update(waiting_q, pattern(waiting_q, 2 * round + 1), t0 + 12 + gap);
+      lookup(waiting_q, OP_READ, 0, -1, t0 + 17 + gap);
+      foreach (hits[i]) begin
+        offered.push_back(t0 + 18 + gap + 2 * i);
+        lookup(hits[i], OP_READ, 0, 0, offered[i]);
+      end
+      while (cycle < offered[offered.size() - 1] + HIT_CYCLES + 20)
+        tick();
+      foreach (hits[i])
+        if (!answered_at.exists(hits[i]))
+          fail($sformatf("upd_block: lookup of QP %06h offered in cycle %0d not answered after %0d cycles while an update of QP %06h waits for its fill",
+                         hits[i], offered[i], cycle - offered[i], waiting_q));
+        else if (answered_at[hits[i]] - offered[i] != HIT_CYCLES)
+          fail($sformatf("upd_block: lookup of QP %06h answered %0d cycles after it was offered, a hit without contention takes %0d",
+                         hits[i], answered_at[hits[i]] - offered[i], HIT_CYCLES));
+      while (cycle < t0 + 300)
+        tick();
+      hold_fill_qpn = -1;
+      drain();
+      lookup(waiting_q, OP_READ, 0, 0);
+      drain();
+    end
+    check_counters("upd_block");
+  endtask
+
+  // ISOLATED HITS WHILE WRITEBACKS ARE PARKED
+  // Three resident lines in each slice, and four dirty evicts in each of slices 6 and 7
+  // parked behind a held agt_wb. Then single READ lookups of the resident lines, every
+  // second one in slice 6 or 7, each offered 0 to 6 cycles after the previous response.
+  // Every one is a hit without contention and must return in 11 cycles.
+  task automatic test_wb_retry_latency();
+    localparam int HIT_CYCLES = 11;
+    localparam int LOOKUPS = 400;
+    int     resident[$];
+    int     far[$];
+    int     dirty[$];
+    int     late;
+    int     worst;
+    longint start;
+
+    power_on();
+    set_base(20'h0002b, 2'b01);
+    fill_delay_min = 20;
+    fill_delay_max = 20;
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 3; k++) begin
+        resident.push_back(qp(s, 30 + 4 * k, 'h100));
+        if (s >= 6)
+          far.push_back(qp(s, 30 + 4 * k, 'h100));
+      end
+    for (int s = 6; s < 8; s++)
+      for (int w = 0; w < 4; w++)
+        dirty.push_back(qp(s, 20, 'h100 + w));
+    warm(resident, OP_READ);
+    warm(dirty, OP_SSN_ADD);
+
+    wb_hold = 1;
+    for (int s = 6; s < 8; s++)
+      for (int w = 4; w < 8; w++)
+        lookup(qp(s, 20, 'h100 + w), OP_SSN_ADD, 24'd1, 1);
+    start = cycle;
+    while (evict_fifo[6].size() != 4 || evict_fifo[7].size() != 4 || lookup_queue.size() != 0 || lookup_offer ||
+           fills_waiting != 0 || fill_offer || tag_pending()) begin
+      tick();
+      if (cycle - start > 2000) begin
+        fail("wb_retry_latency: the dirty evicts of slices 6 and 7 were not all requested within 2000 cycles");
+        report_open();
+        finish_run();
+      end
+    end
+    tick(20);
+
+    // The writeback stream is held for longer than the model lets evict data wait.
+    for (int s = 6; s < 8; s++)
+      for (int i = 0; i < evict_fifo[s].size(); i++)
+        evict_fifo[s][i].late = 1;
+
+    late = 0;
+    worst = 0;
+    for (int n = 0; n < LOOKUPS; n++) begin
+      int q;
+      int answered;
+      q = n % 2 == 0 ? resident[below(resident.size())] : far[below(far.size())];
+      answered = responses;
+      lookup(q, OP_READ, 0, 0, cycle + below(7));
+      start = cycle;
+      while (responses == answered && cycle - start < 200)
+        tick();
+      if (responses == answered) begin
+        fail($sformatf("wb_retry_latency: hit on QP %06h not answered within 200 cycles", q));
+        break;
+      end
+      if (answered_latency[q] != HIT_CYCLES) begin
+        late++;
+        info($sformatf("wb_retry_latency: hit on QP %06h returned after %0d cycles", q, answered_latency[q]));
+        if (answered_latency[q] > worst)
+          worst = answered_latency[q];
+      end
+    end
+    if (late != 0)
+      fail($sformatf("wb_retry_latency: %0d of %0d isolated hits returned after other than %0d cycles (worst %0d) while writebacks were parked behind a held agt_wb",
+                     late, LOOKUPS, HIT_CYCLES, worst));
+    wb_hold = 0;
+    drain();
+    check_counters("wb_retry_latency");
+  endtask
+
+  function automatic bit tag_pending();
+    for (int t = 0; t < 256; t++)
+      if (tag_busy[t])
+        return 1;
+    return 0;
+  endfunction
+
   // RUN CONTROL
   string       test_name;
   string       order_rule;
@@ -2780,6 +3238,13 @@ module qpc_tb;
       "replay_fill": test_replay_fill();
       "flush_pending": test_flush_pending();
       "flush_evict_stall": test_flush_evict_stall();
+      "snoop_evict_order": test_snoop_evict_order();
+      "parity_flush":      test_parity_flush();
+      "parity_flush_write": test_parity_flush_write();
+      "parity_victim":     test_parity_victim();
+      "flush_disable":     test_flush_disable();
+      "upd_block":         test_upd_block();
+      "wb_retry_latency":  test_wb_retry_latency();
       default:    fail($sformatf("unknown test %0s", name));
     endcase
   endtask
