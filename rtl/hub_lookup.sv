@@ -136,16 +136,20 @@ module hub_lookup (
   for (genvar s = 0; s < 8; s++) begin : g_queue
     logic [ENTRY_BITS-1:0]            entry [DEPTH];
     logic [DEPTH-1:0]                 entry_same;
-    logic                             head_same;
-    logic [1:0]                       read_ptr;
-    logic [1:0]                       write_ptr;
+    logic [DEPTH-1:0]                 entry_older;
+    logic [DEPTH-1:0]                 entry_free;    // queued and not held
+    logic [DEPTH-1:0]                 first;
+    logic                             queue_free;
+    logic                             in_free;
     logic [2:0]                       count;
     logic [2:0]                       count_next;
+    logic [2:0]                       write_index;
     logic                             queued;
     logic                             in_here;
-    logic                             held;
+    logic                             ready;
     logic                             out_valid;
     logic [ENTRY_BITS-1:0]            out_word;
+    logic [ENTRY_BITS-1:0]            first_word;
     logic                             out_gclk;
     logic                             take;
     logic                             load;
@@ -155,7 +159,6 @@ module hub_lookup (
     logic                             took;       // an older lookup was taken in the last cycle
     logic [2:0]                       older_left;
     logic [1:0]                       staged;
-    logic                             head_older;
     logic                             pin_valid;
     logic [ENTRY_BITS-1:0]            pin_word;
     logic                             spare_valid;
@@ -174,13 +177,6 @@ module hub_lookup (
     // late, so that lkp_ready reaches only the registers by the slice pins.
     assign older_left = older - 3'(took);
 
-    always_comb begin
-      if (update_new)
-        head_older = queued;
-      else
-        head_older = older_left > 3'(staged);
-    end
-
     assign update_behind[s] = update_here[s] & (update_new ? (queued | (staged != 2'd0)) : (older_left != 3'd0));
 
     always_ff @(posedge clk) begin
@@ -196,17 +192,45 @@ module hub_lookup (
       end
     end
 
+    // Held entries
     // A lookup on the QP of the held update and accepted after it, or with it, waits
-    // until the slice has taken the update. Lookups on other QPs go ahead once queued.
-    // The input register is held regardless, so that the QP compare stays off the load path.
-    assign head_same = ~queued | entry_same[read_ptr];
-    assign held = update_here[s] & ~head_older & head_same;
+    // until the slice has taken the update. Older lookups are never held and leave
+    // first, so they fill the front of the queue and the registers after it, and
+    // entry e is older exactly when more than staged + e older lookups are left.
+    for (genvar e = 0; e < DEPTH; e++) begin : g_held
+      assign entry_older[e] = update_new | (older_left > 3'(staged) + 3'(e));
+      assign entry_free[e] = (count > 3'(e)) & ~(update_here[s] & entry_same[e] & ~entry_older[e]);
+    end
+
+    // Oldest free entry
+    // Lookups of one QP are either all held or all free, and the oldest free one
+    // leaves, so they keep their order. Lookups of the update's QP stay behind it,
+    // and lookups of other QPs pass them. The input register's lookup is never older
+    // than the update, and it passes the queue only when every queued lookup is held.
+    assign queue_free = |entry_free;
+    assign in_free = in_here & ~(update_here[s] & in_same);
+
+    always_comb begin
+      first = '0;
+      for (int e = DEPTH - 1; e >= 0; e--)
+        if (entry_free[e])
+          first = DEPTH'(1) << e;
+    end
+
+    always_comb begin
+      first_word = in_word;
+      for (int e = 0; e < DEPTH; e++)
+        if (first[e])
+          first_word = entry[e];
+    end
 
     // Slice output register
-    // Loaded from the head of the queue, or from the input register when the queue is
-    // empty. It hands its lookup on whenever the spare register by the pins is empty.
+    // Loaded from the oldest free entry, or from the input register when no queued
+    // lookup is free. It hands its lookup on whenever the spare register by the pins
+    // is empty.
     assign pass = out_valid & ~spare_valid;
-    assign load = (queued | in_here) & ~held & (~out_valid | pass);
+    assign ready = queue_free | in_free;
+    assign load = ready & (~out_valid | pass);
 
     clock_gate u_gate_out (
       .clk     (clk),
@@ -217,7 +241,7 @@ module hub_lookup (
     );
 
     always_ff @(posedge out_gclk) begin
-      out_word <= queued ? entry[read_ptr] : in_word;
+      out_word <= first_word;
     end
 
     always_ff @(posedge clk) begin
@@ -280,44 +304,60 @@ module hub_lookup (
     assign lkp_tag[s] = pin_word[7:0];
 
     // Queue
-    assign pop = load & queued;
-    assign push = in_here & ~(load & ~queued);
+    // Entry 0 is the oldest. The entries above the one that leaves move down a place,
+    // and a new lookup goes in above the last one that stays.
+    assign pop = load & queue_free;
+    assign push = in_here & ~(load & ~queue_free);
     assign count_next = count + 3'(push) - 3'(pop);
+    assign write_index = count - 3'(pop);
     assign room[s] = count_next <= 3'(DEPTH - 2);
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       logic write;
+      logic shift;
       logic entry_gclk;
       logic [ENTRY_BITS-1:0] value;
+      logic [ENTRY_BITS-1:0] next_value;
+      logic next_same;
 
-      assign write = push & (write_ptr == 2'(e));
+      assign write = push & (write_index == 3'(e));
+
+      // The entry above is queued exactly when a load of this entry is a shift, so its
+      // count decode steers the data and the late shift term reaches only the clock gate.
+      if (e < DEPTH - 1) begin : g_shift
+        logic above;
+
+        assign above = count > 3'(e + 1);
+        assign shift = pop & (|entry_free[e:0]) & above;
+        assign next_value = above ? entry[e + 1] : in_word;
+        assign next_same = above ? entry_same[e + 1] : in_same;
+      end else begin : g_last
+        assign shift = 1'b0;
+        assign next_value = in_word;
+        assign next_same = in_same;
+      end
 
       clock_gate u_gate_entry (
         .clk     (clk),
-        .enable  (write),
+        .enable  (write | shift),
         .reset   (reset),
         .scan_en (scan_en),
         .gclk    (entry_gclk)
       );
 
       always_ff @(posedge entry_gclk) begin
-        value <= in_word;
-        entry_same[e] <= in_same;
+        value <= next_value;
+        entry_same[e] <= next_same;
       end
 
       assign entry[e] = value;
     end
 
     always_ff @(posedge clk) begin
-      if (reset) begin
-        read_ptr <= 2'd0;
-        write_ptr <= 2'd0;
+      if (reset)
         count <= 3'd0;
-      end else begin
-        read_ptr <= read_ptr + 2'(pop);
-        write_ptr <= write_ptr + 2'(push);
+      else
         count <= count_next;
-      end
     end
   end
 
