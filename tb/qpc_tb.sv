@@ -1726,6 +1726,8 @@ module qpc_tb;
   // REGISTERS, FLUSH AND ERRORS
   // Flush, offer lookups to the given lines while it runs, and check that
   // lookups stay held off until every line owned before it has been given up.
+  localparam int FLUSH_HOLD_CYCLES = 600;
+
   task automatic flush_and_check(int probes[$]);
     logic [31:0] value;
     longint      start;
@@ -1740,12 +1742,18 @@ module qpc_tb;
     foreach (probes[i])
       lookup(probes[i], OP_READ, 0, 1);
 
-    // A read shows the status of at most four cycles before its response.
+    // A read shows the status of at most four cycles before its response. The flush
+    // completes lines in fill or refetch pending, so it must still be busy while their
+    // fills are held, and they are granted FLUSH_HOLD_CYCLES into the flush.
     value = 32'h2;
     while (value[1]) begin
       csr_read(CSR_STATUS, value);
       if (value[1] && flush_ready_at >= 0 && csr_done_at - 4 > flush_ready_at + 2)
         fail("lookup ready rose while STATUS still shows the flush busy");
+      if (!value[1] && hold_fills && fills_waiting != 0)
+        fail($sformatf("flush done with %0d fills still held", fills_waiting));
+      if (value[1] && hold_fills && cycle - start > FLUSH_HOLD_CYCLES)
+        hold_fills = 0;
       if (cycle - start > 5000) begin
         fail("flush still busy after 5000 cycles");
         break;
@@ -2698,8 +2706,9 @@ module qpc_tb;
       tick();
     flush_and_check(none);
 
+    // the flush waited for the refetches and then gave the lines up
     foreach (lines[i])
-      lookup(lines[i], OP_READ, 0, 0);
+      lookup(lines[i], OP_READ, 0, 1);
     drain();
 
     info("case hit_full_tracker");
