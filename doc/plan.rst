@@ -221,7 +221,9 @@ bit), fill pending, refetch pending or evict pending.
 * A miss allocates a tracker entry and a victim way and requests ownership.
   A dirty victim is parked in the line buffer and sent as a dirty evict.
 * Writeback data leaves the line buffer only when the writeback stream has
-  room, so a stalled writeback never blocks returns. A snoop to a line in
+  room, so a stalled writeback never blocks returns. The hub shows each
+  slice that room (``wb_open``), and the slice starts no writeback without
+  it, so a stalled writeback takes no S0 slot from lookups either. A snoop to a line in
   evict pending is answered from the parked copy.
 * A snoop is invalidating. On a hit the slice writes back its device-owned
   words, marks the line refetch pending, requests it again and keeps serving
@@ -290,10 +292,14 @@ falls as the slice takes them, and the update goes to the write stream only
 when it reaches 0. The update then stays in its input register until its
 slice takes it, however long fills hold the stream. Each lookup is marked as
 it enters its queue if it is on the update's QP. Until the slice has taken
-the update, a younger lookup reaches the lookup register only from the
-queue and only if it is not marked. The bypass from the input register is
-closed in that time, which keeps the QP compare off the load path. So an
-update that waits for its own fill holds back only its own QP.
+the update, a younger marked lookup is held in the queue. The queue shifts
+down from any entry that leaves, and the lookup register loads the oldest
+entry that is not held, or the input register's lookup when every queued
+lookup is held and it is not on the update's QP. Older lookups are never
+held, so they stay at the front and the counter still counts them out in
+order. So an update that waits for its own fill holds back only its own QP.
+Only when three lookups of that QP wait in one queue does the lookup port
+stop for every slice, since the hub keeps two entries of each queue free.
 
 Inside the slice, updates rank above lookups at S0. A lookup that the slice
 took before the update but could not issue yet waits in the lookup skid
