@@ -178,8 +178,9 @@ Cycle  Work                                           Register loaded at the end
 =====  =============================================  ==========================================
 
 The count is 11, the specification's limit. The per-slice queue in
-``hub_lookup`` is bypassed when empty, and the bypassed lookup or the queue's
-head is loaded into the slice's own lookup register. A two-entry skid
+``hub_lookup`` is bypassed when no queued lookup can leave, and the bypassed
+lookup or the oldest queued one that can leave is loaded into the slice's own
+lookup register. A two-entry skid
 buffer by the slice pins takes it a cycle later, and its first register, the
 pin register, drives the pins directly. The
 slice raises ``ret_req`` from a register loaded with the S4 register, the
