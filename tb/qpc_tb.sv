@@ -2893,6 +2893,9 @@ module qpc_tb;
                      requests_of(dirty_q, REQ_DIRTY_EVICT), dirty_q));
     if (entry(dirty_q).held)
       fail($sformatf("parity_flush: QP %06h still cached after the flush", dirty_q));
+    if (requests_of(bad_q, REQ_DIRTY_EVICT) + requests_of(bad_q, REQ_CLEAN_EVICT) != 0)
+      fail($sformatf("parity_flush: the flush evicted QP %06h, whose way has a tag parity error and counts as invalid",
+                     bad_q));
     csr_expect(CSR_ERRLOG, 32'h0000_0013, "parity_flush: ERRLOG after the flush of a set with a tag parity error");
     clear_error_log();
 
