@@ -53,13 +53,13 @@
       "+test=smoke",
       "+test=latency",
       "+test=workload",
-      "+test=order,upd_order,lkp_order",
+      "+test=order,upd_order,lkp_order,upd_block",
       "+test=evict,evict_cross",
       "+test=tracker,replay_fill",
-      "+test=snoop,snoop_hold",
-      "+test=wbstall,s4_stall",
+      "+test=snoop,snoop_hold,snoop_evict_order",
+      "+test=wbstall,s4_stall,wb_retry_latency",
       "+test=reset",
-      "+test=csr,flush_pending,flush_evict_stall",
+      "+test=csr,flush_pending,flush_evict_stall,flush_disable,parity_flush,parity_flush_write,parity_victim",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
