@@ -2909,6 +2909,69 @@ module qpc_tb;
     check_counters("parity_flush");
   endtask
 
+  // TAG PARITY ERROR ON A VICTIM HELD IN S2
+  // A miss whose victim way has a wrong parity bit must take the way as invalid, also
+  // while a stall holds the miss in S2. Each round corrupts one line of a full set. A
+  // miss in the next slice, with a fixed fill delay, returns its line at a fixed time,
+  // and two hits of this slice followed by the miss into the corrupted set are sent at
+  // a distance from it that moves by a cycle each round, so that in some rounds the
+  // first hit's return meets the replay and waits, and the pipeline stalls behind it.
+  task automatic test_parity_victim_stall();
+    int     background[$];
+    int     evicts;
+    longint t0;
+
+    power_on();
+    set_base(20'h0002a, 2'b00);
+    fill_delay_min = 20;
+    fill_delay_max = 20;
+    for (int s = 0; s < 8; s++)
+      for (int w = 0; w < 4; w++)
+        background.push_back(qp(s, 60 + w, 'h3c0));
+    warm(background, OP_READ);
+
+    for (int round = 0; round < 48; round++) begin
+      int slice;
+      int other;
+      int lines[$];
+      int bad_q;
+      int miss_q;
+      int start;
+
+      slice = round % 8;
+      other = (slice + 1) % 8;
+      for (int w = 0; w < 4; w++)
+        lines.push_back(qp(slice, 16 + round / 2, 'h300 + (round % 2) * 16 + w));
+      warm(lines, OP_READ);
+      bad_q = lines[round % 4];
+      miss_q = qp(slice, 16 + round / 2, 'h380 + round % 2);
+      csr_write(CSR_ERRINJ, 32'(slice * 16 + 1));
+      tick(CSR_ACT_CYCLES);
+      lookup(bad_q, OP_SSN_ADD, 24'd1, 0);
+      drain();
+      expect_parity_loss(bad_q, 1);
+
+      req_seen.delete();
+      req_log = 1;
+      t0 = cycle + 2;
+      start = t0 + 24 + round % 24;
+      lookup(qp(other, 40 + round % 20, 'h500 + round), OP_READ, 0, 1, t0);
+      lookup(background[slice * 4], OP_READ, 0, 0, start);
+      lookup(background[slice * 4 + 1], OP_READ, 0, 0, start + 1);
+      lookup(miss_q, OP_READ, 0, 1, start + 3);
+      drain();
+      req_log = 0;
+
+      evicts = requests_of(bad_q, REQ_DIRTY_EVICT) + requests_of(bad_q, REQ_CLEAN_EVICT);
+      if (evicts != 0)
+        fail($sformatf("parity_victim_stall: %0d evicts of QP %06h, whose way has a tag parity error and counts as invalid",
+                       evicts, bad_q));
+      expect_parity_loss(bad_q, 0);
+      clear_parity_log(slice, "parity_victim_stall");
+    end
+    check_counters("parity_victim_stall");
+  endtask
+
   // TAG PARITY ERROR FROM THE FLUSH'S OWN WRITE
   // Three dirty lines in one set, and the invalidation write of the first one that the
   // flush takes stores a wrong parity bit. The other two must still be written back.
@@ -3254,6 +3317,7 @@ module qpc_tb;
       "parity_flush":      test_parity_flush();
       "parity_flush_write": test_parity_flush_write();
       "parity_victim":     test_parity_victim();
+      "parity_victim_stall": test_parity_victim_stall();
       "flush_disable":     test_flush_disable();
       "upd_block":         test_upd_block();
       "wb_retry_latency":  test_wb_retry_latency();
