@@ -634,6 +634,28 @@ holds ``way_valid`` of way 1 at 0 in ``way_allowed``, which lets a valid
 way 1 that is not in state V be chosen as victim. Such a way is in fill
 or refetch and always blocked, as read above.
 
+The mends of the snoop order, tag parity, flush, lookup queue and
+writeback offer move the draw again. In the slice's sign-off draw on that
+RTL three survivors are read above (bit 22 of the tag word, ``way_valid``
+of way 1 in ``way_allowed`` and the ``installed && waiters == 0`` term),
+and the fourth was a gap in the bench:
+
+* ``s2_way_parity_error`` cleared while the S2 register holds lets a miss
+  that a return stall holds in S2 take a victim way with a tag parity
+  error as a valid line, and evict it. The new ``parity_victim_stall``
+  stalls a pipeline with such a miss in S2 and fails on the mutant with
+  an evict of the corrupted line, and the slice's next sign-off run
+  catches 29 of 30 (run 025). ``parity_flush`` also requires now that
+  the flush evicts no line whose way has the error.
+
+The top's draw in a CI dry run of the same RTL leaves the S2 term of
+``port_ops_in_flight``, ``staged != 2'd0`` in ``update_behind``, the
+``error_valid`` guard of the S2 parity flag and the lost reset of
+``snoop_skid``, all read above. The top's sign-off run on that RTL
+(run 125) left these four and also ``c2.kind != KIND_SEND`` inverted in
+slice 5's ``array_read``, which the CI dry run caught; that survivor has
+not been read and has no new test.
+
 Line budget and scheduler crossings
 -----------------------------------
 

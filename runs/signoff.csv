@@ -2,31 +2,31 @@ name,figure,value
 qpc_cache,bench_hit_latency_cycles,11
 qpc_cache,bench_lookup_rate_pct,100
 qpc_cache,bench_snoop_rate_pct,100
-qpc_cache,cell_area_um2,10725.6
+qpc_cache,cell_area_um2,11104.1
 qpc_cache,core_area_um2,174970
 qpc_cache,die_area_um2,393683
-qpc_cache,excepted_endpoints,12962
+qpc_cache,excepted_endpoints,12938
 qpc_cache,exceptions,9
-qpc_cache,hold_slack_ns,0.005887
+qpc_cache,hold_slack_ns,0.009045
 qpc_cache,max_delays_ns,2
 qpc_cache,period_ns,1
-qpc_cache,power_mw,389.951
-qpc_cache,setup_slack_ns,-0.151689
-qpc_cache,synth_cells,35356
-qpc_cache,timed_endpoints,76686
-qpc_cache,wire_length_um,2.84992e+06
+qpc_cache,power_mw,390.623
+qpc_cache,setup_slack_ns,-0.096403
+qpc_cache,synth_cells,37375
+qpc_cache,timed_endpoints,76582
+qpc_cache,wire_length_um,3.0033e+06
 qpc_slice,bench_hit_latency_cycles,11
 qpc_slice,bench_lookup_rate_pct,100
 qpc_slice,bench_snoop_rate_pct,100
-qpc_slice,cell_area_um2,4394.15
+qpc_slice,cell_area_um2,4368.36
 qpc_slice,core_area_um2,24525
 qpc_slice,die_area_um2,25214
 qpc_slice,excepted_endpoints,0
 qpc_slice,exceptions,2
-qpc_slice,hold_slack_ns,0.008158
+qpc_slice,hold_slack_ns,0.008376
 qpc_slice,period_ns,1
-qpc_slice,power_mw,45.4535
-qpc_slice,setup_slack_ns,0.078652
-qpc_slice,synth_cells,22578
-qpc_slice,timed_endpoints,32741
-qpc_slice,wire_length_um,382457
+qpc_slice,power_mw,45.4184
+qpc_slice,setup_slack_ns,0.059512
+qpc_slice,synth_cells,22444
+qpc_slice,timed_endpoints,32751
+qpc_slice,wire_length_um,386554

@@ -35,6 +35,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 022  slice-release             sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
 023  slice-release-2           sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
 024  slice-release-3           sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
+025  slice-port-faults         sign-off       +59.5       0         +8.4        0             0      29,871  4,368 (55.20%)
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 
 Overflow is the router's final figure, with that of its first routes in
@@ -87,6 +88,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 122  top-trunk-port-registers  global route   -409.3      -15,607   +10.0       6 edges             --     --      --
 123  top-hold-reference        sign-off (s)   -144.5      -3,741    +5.0        46 edges            0      77,260  10,923
 124  top-crossings             sign-off       -151.7      -708      +5.9        34 edges            0      74,003  10,726
+125  top-port-faults           sign-off       -96.4       -1,538    +9.0        48 edges            0      77,743  11,104
 ===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
 
 Runs 102 to 104 used the hub as it stood before commit e6d5b8a, and run
@@ -151,3 +153,5 @@ of the slack and electrical checks only, whose figures are given. Run
 124 is the current flow's top (staggered output buffers and crossing
 repeaters), built on the release's slice in two folders rather than from a
 clean checkout.
+Run 125 is the current flow's top on run 025's slice, with the mends of
+the faults seen at the ports, built from a clean folder with run 025.
