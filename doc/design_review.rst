@@ -653,8 +653,10 @@ The top's draw in a CI dry run of the same RTL leaves the S2 term of
 ``error_valid`` guard of the S2 parity flag and the lost reset of
 ``snoop_skid``, all read above. The top's sign-off run on that RTL
 (run 125) left these four and also ``c2.kind != KIND_SEND`` inverted in
-slice 5's ``array_read``, which the CI dry run caught; that survivor has
-not been read and has no new test.
+slice 5's ``array_read``, which an earlier CI dry run caught and the CI
+dry run of commit 08991d9 did not; that run's control draw also left
+``~far_update_taken`` held at 1 in the far repeater's ``valid``. Neither
+has been read or has a new test.
 
 Line budget and scheduler crossings
 -----------------------------------

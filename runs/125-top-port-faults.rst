@@ -61,7 +61,7 @@ The worst setup path runs from ``u_slice7/out_valid`` into
 passes in both modes at every corner. The mutant draw left survivors 1,
 4, 26 and 94, read in *Design review, Mutants that no test reaches*, and
 survivor 21 (``c2.kind != KIND_SEND`` inverted in slice 5's
-``array_read``), which an earlier sign-off run of the same RTL and bench
+``array_read``), which an earlier CI dry run of the same RTL and bench
 caught and which has not been read.
 
 Own checks
