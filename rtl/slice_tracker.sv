@@ -49,6 +49,7 @@ module slice_tracker
   input  logic        send_taken,
   output logic        install_pending,
   output logic [2:0]  replay_count,
+  output logic        wait_empty,
   output logic [2:0]  aside_count,
   output logic        evict_live,
 
@@ -200,11 +201,10 @@ module slice_tracker
   // QUEUE STATE
 
   // waiting queue
-  waiting_t              wait_item [2**WAIT_BITS];   // slots past WAIT_DEPTH are never used
-  logic [WAIT_BITS-1:0]  wait_head;
-  logic [WAIT_BITS-1:0]  wait_tail;
+  waiting_t              wait_item [WAIT_DEPTH];     // slot 0 is the oldest
   logic [WAIT_BITS:0]    wait_count;
-  logic                  wait_busy;       // head issued, not yet resolved
+  logic                  wait_busy;       // one issued, not yet resolved
+  logic [WAIT_BITS-1:0]  wait_issued;     // its slot
 
   // replay queue
   queued_t               replay_item [REPLAY_DEPTH];
@@ -425,7 +425,7 @@ module slice_tracker
             if (named.install_error) begin
               action.proceed = is_lookup;
               action.respond = is_lookup;
-              action.status = 2'b11;
+              action.status = {1'b1, resolve_op.missed};
               action.zero = 1'b1;
               action.release_update = is_update;
             end else begin
@@ -953,11 +953,23 @@ module slice_tracker
   end
 
   // WAITING QUEUE
+  // The oldest operation whose entry is merged replays, so a line whose fill is late holds
+  // back only its own operations. The slots above the one that leaves move down a place,
+  // and a new operation goes in above the last one that stays.
   logic [WAIT_DEPTH-1:0] wait_clock;
+  logic [WAIT_DEPTH-1:0] wait_ready;
+  logic [WAIT_DEPTH-1:0] wait_first;
+  logic [WAIT_BITS-1:0]  wait_first_index;
+  logic [WAIT_BITS:0]    wait_write_index;
   waiting_t              wait_new;
+  waiting_t              wait_pick;
   logic                  wait_push;
+  logic                  wait_pop;
 
   assign wait_push = commit && to_wait;
+  assign wait_pop = commit && pop_wait;
+  assign wait_empty = wait_count == '0;
+  assign wait_write_index = wait_count - (WAIT_BITS+1)'(wait_pop);
 
   always_comb begin
     wait_new.update = is_update;
@@ -969,44 +981,69 @@ module slice_tracker
   end
 
   for (genvar slot = 0; slot < WAIT_DEPTH; slot++) begin : g_wait
+    logic     write;
+    logic     shift;
+    waiting_t next_value;
+    waiting_t value;
+
+    assign write = wait_push && wait_write_index == (WAIT_BITS+1)'(slot);
+
+    if (slot < WAIT_DEPTH - 1) begin : g_shift
+      logic above;
+
+      assign above = wait_count > (WAIT_BITS+1)'(slot + 1);
+      assign shift = wait_pop && above && wait_issued <= WAIT_BITS'(slot);
+      assign next_value = above ? wait_item[slot + 1] : wait_new;
+    end else begin : g_last
+      assign shift = 1'b0;
+      assign next_value = wait_new;
+    end
+
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (wait_push && wait_tail == slot),
+      .enable  (write || shift),
       .reset   (reset),
       .scan_en (scan_en),
       .gclk    (wait_clock[slot])
     );
 
-    waiting_t value;
-
     always_ff @(posedge wait_clock[slot]) begin
-      value <= wait_new;
+      value <= next_value;
     end
 
     assign wait_item[slot] = value;
+    assign wait_ready[slot] = wait_count > (WAIT_BITS+1)'(slot) && entry[value.entry].installed;
   end
 
-  for (genvar slot = WAIT_DEPTH; slot < 2**WAIT_BITS; slot++) begin : g_wait_unused
-    assign wait_item[slot] = '0;
+  // oldest ready slot
+  always_comb begin
+    wait_first = '0;
+    wait_first_index = '0;
+    wait_pick = '0;
+    for (int slot = WAIT_DEPTH - 1; slot >= 0; slot--) begin
+      if (wait_ready[slot]) begin
+        wait_first = WAIT_DEPTH'(1) << slot;
+        wait_first_index = WAIT_BITS'(slot);
+      end
+    end
+    for (int slot = 0; slot < WAIT_DEPTH; slot++) begin
+      if (wait_first[slot]) begin
+        wait_pick = wait_pick | wait_item[slot];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      wait_head <= '0;
-      wait_tail <= '0;
       wait_count <= '0;
       wait_busy <= 1'b0;
+      wait_issued <= '0;
     end else begin
-      if (wait_push) begin
-        wait_tail <= (wait_tail == WAIT_BITS'(WAIT_DEPTH - 1)) ? '0 : wait_tail + 1'b1;
-      end
-      if (commit && pop_wait) begin
-        wait_head <= (wait_head == WAIT_BITS'(WAIT_DEPTH - 1)) ? '0 : wait_head + 1'b1;
-      end
-      wait_count <= wait_count + (WAIT_BITS+1)'(wait_push) - (WAIT_BITS+1)'(commit && pop_wait);
+      wait_count <= wait_count + (WAIT_BITS+1)'(wait_push) - (WAIT_BITS+1)'(wait_pop);
       if (wait_taken) begin
         wait_busy <= 1'b1;
-      end else if (commit && pop_wait) begin
+        wait_issued <= wait_first_index;
+      end else if (wait_pop) begin
         wait_busy <= 1'b0;
       end
     end
@@ -1014,17 +1051,17 @@ module slice_tracker
 
   always_comb begin
     wait_op = '0;
-    wait_op.valid = wait_count != '0 && !wait_busy && entry[wait_item[wait_head].entry].installed;
-    wait_op.kind = wait_item[wait_head].update ? KIND_UPDATE : KIND_LOOKUP;
+    wait_op.valid = (|wait_ready) && !wait_busy;
+    wait_op.kind = wait_pick.update ? KIND_UPDATE : KIND_LOOKUP;
     wait_op.source = SOURCE_WAIT;
-    wait_op.qpn = entry[wait_item[wait_head].entry].qpn;
-    wait_op.op = wait_item[wait_head].op;
-    wait_op.arg = wait_item[wait_head].arg;
-    wait_op.tag = wait_item[wait_head].tag;
-    wait_op.entry = wait_item[wait_head].entry;
-    wait_op.missed = wait_item[wait_head].missed;
+    wait_op.qpn = entry[wait_pick.entry].qpn;
+    wait_op.op = wait_pick.op;
+    wait_op.arg = wait_pick.arg;
+    wait_op.tag = wait_pick.tag;
+    wait_op.entry = wait_pick.entry;
+    wait_op.missed = wait_pick.missed;
     wait_op.fixed = 1'b1;
-    wait_op.way = entry[wait_item[wait_head].entry].way;
+    wait_op.way = entry[wait_pick.entry].way;
   end
 
   // REPLAY QUEUE
