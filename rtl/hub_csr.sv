@@ -29,6 +29,7 @@ module hub_csr (
   // SLICE STATUS AND EVENTS
   input  logic [7:0]        sts_ready,
   input  logic [7:0]        sts_flush_busy,
+  input  logic              intake_idle,
   input  logic [7:0]        req_pending,
   input  logic [7:0]        evt_lookup,
   input  logic [7:0]        evt_hit,
@@ -275,16 +276,39 @@ module hub_csr (
   end
 
   // FLUSH
-  // The slices raise sts_flush_busy a few cycles after the pulse, so busy is also held
-  // for the first four cycles.
+  // A written flush closes the ports at once, but reaches the slices only once every lookup
+  // and update accepted before it has left the hub, so that they resolve ahead of the walk.
+  // The last ones can be accepted up to two cycles after the write. The slices raise
+  // sts_flush_busy a few cycles after the pulse, so busy is also held for four cycles.
+  logic       flush_write;
+  logic       flush_request;
+  logic [1:0] request_age;
+  logic       intake_quiet;
+  logic       flush_send;
   logic [1:0] flush_wait;
+
+  assign flush_write = write_ctrl & write_strb[0] & write_data_low[1];
+  assign flush_send = flush_request & (request_age == 2'd3) & intake_quiet;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      flush_request <= 1'b0;
+      request_age <= 2'd0;
+      intake_quiet <= 1'b0;
       cfg_flush <= 1'b0;
       flush_wait <= 2'd0;
     end else begin
-      cfg_flush <= write_ctrl & write_strb[0] & write_data_low[1];
+      intake_quiet <= intake_idle;
+      if (flush_write) begin
+        flush_request <= 1'b1;
+        request_age <= 2'd0;
+      end else begin
+        if (flush_send)
+          flush_request <= 1'b0;
+        if (request_age != 2'd3)
+          request_age <= request_age + 2'd1;
+      end
+      cfg_flush <= flush_send & ~flush_write;
       if (cfg_flush)
         flush_wait <= 2'd3;
       else if (flush_wait != 2'd0)
@@ -292,7 +316,7 @@ module hub_csr (
     end
   end
 
-  assign flush_busy = cfg_flush | (flush_wait != 2'd0) | (|flushing);
+  assign flush_busy = flush_request | cfg_flush | (flush_wait != 2'd0) | (|flushing);
 
   // ERROR INJECTION
   // The arm bit is handed to the slice as a pulse in the next cycle and then reads 0.

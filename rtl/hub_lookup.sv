@@ -32,7 +32,10 @@ module hub_lookup (
   output logic [7:0][23:0]  lkp_qpn,
   output logic [7:0][2:0]   lkp_op,
   output logic [7:0][23:0]  lkp_arg,
-  output logic [7:0][7:0]   lkp_tag
+  output logic [7:0][7:0]   lkp_tag,
+
+  // NOTHING ACCEPTED LEFT IN THE HUB
+  output logic              idle
 );
 
   localparam int DEPTH = 4;
@@ -132,6 +135,7 @@ module hub_lookup (
 
   // PER-SLICE QUEUES
   logic [7:0] room;
+  logic [7:0] empty;
 
   for (genvar s = 0; s < 8; s++) begin : g_queue
     logic [ENTRY_BITS-1:0]            entry [DEPTH];
@@ -359,7 +363,11 @@ module hub_lookup (
       else
         count <= count_next;
     end
+
+    assign empty[s] = ~queued & ~out_valid & ~pin_valid & ~spare_valid;
   end
+
+  assign idle = (&empty) & ~in_valid & ~update_held;
 
   // LOOKUP READY
   // The input register is assumed full, so every queue keeps two entries free, for the

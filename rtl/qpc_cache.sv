@@ -203,6 +203,7 @@ module qpc_cache (
   logic [23:0]       upd_qpn;
   logic [511:0]      upd_data;
   logic              upd_take;
+  logic              intake_idle;
   logic              outside_valid;
   logic [7:0]        outside_sid;
   logic              outside_take;
@@ -233,7 +234,8 @@ module qpc_cache (
     .lkp_qpn       (lkp_qpn),
     .lkp_op        (lkp_op),
     .lkp_arg       (lkp_arg),
-    .lkp_tag       (lkp_tag)
+    .lkp_tag       (lkp_tag),
+    .idle          (intake_idle)
   );
 
   // RETURN STREAM
@@ -369,6 +371,7 @@ module qpc_cache (
     .axi_rresp      (axi_rresp),
     .sts_ready      (sts_ready),
     .sts_flush_busy (sts_flush_busy),
+    .intake_idle    (intake_idle),
     .req_pending    (req_pending),
     .evt_lookup     (evt_lookup),
     .evt_hit        (evt_hit),

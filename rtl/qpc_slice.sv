@@ -180,6 +180,12 @@ module qpc_slice
   end
 
   // FLUSH WALK AND ERROR INJECTION
+  logic       flush_request;
+  logic       flush_start;
+  logic       drained;
+  logic       lookups_idle;
+  logic       wait_empty;
+  logic [2:0] replay_count;
   logic       flush_walking;
   logic [7:0] flush_index;
   logic       flush_taken;
@@ -199,14 +205,27 @@ module qpc_slice
   assign retry_index = {resolve_op.way, resolve_op.qpn[8:3]};
   assign rewind = flush_retry && advance && (!flush_walking || retry_index < flush_index);
 
+  // The walk starts once every lookup and update that reached the slice before the flush
+  // has resolved and left the waiting and replay queues. One that missed behind the walk
+  // would cache its line again after the flush.
+  assign drained = lookups_idle && wait_empty && replay_count == 3'd0 && !holding_valid;
+  assign flush_start = flush_request && drained;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       flush_walking <= 1'b0;
       flush_index <= 8'd0;
       sts_flush_busy <= 1'b0;
+      flush_request <= 1'b0;
       inject_armed <= 1'b0;
     end else begin
       if (cfg_flush && running) begin
+        flush_request <= 1'b1;
+      end else if (flush_start) begin
+        flush_request <= 1'b0;
+      end
+
+      if (flush_start) begin
         flush_walking <= 1'b1;
         flush_index <= 8'd0;
       end else if (rewind) begin
@@ -216,7 +235,7 @@ module qpc_slice
         flush_index <= flush_index + 8'd1;
         flush_walking <= flush_index != 8'd255;
       end
-      sts_flush_busy <= (cfg_flush && running) || flush_walking || flush_in_flight
+      sts_flush_busy <= (cfg_flush && running) || flush_request || flush_walking || flush_in_flight
                         || (sts_flush_busy && evict_live);
 
       if (cfg_err_inject) begin
@@ -239,7 +258,6 @@ module qpc_slice
   logic        aside_taken;
   logic        send_taken;
   logic        install_pending;
-  logic [2:0]  replay_count;
   logic [2:0]  aside_count;
   op_t         match_op;
   logic [3:0]  match_pending_ways;
@@ -279,7 +297,8 @@ module qpc_slice
     .scan_en              (scan_en),
     .running              (running),
     .sweep_set            (sweep_set),
-    .hold_lookups         (sts_flush_busy),
+    .hold_lookups         (sts_flush_busy && !flush_request),
+    .lookups_idle         (lookups_idle),
     .lkp_valid            (lkp_valid),
     .lkp_ready            (lkp_ready),
     .lkp_qpn              (lkp_qpn),
@@ -398,6 +417,7 @@ module qpc_slice
     .send_taken           (send_taken),
     .install_pending      (install_pending),
     .replay_count         (replay_count),
+    .wait_empty           (wait_empty),
     .aside_count          (aside_count),
     .evict_live           (evict_live),
     .send_done            (send_done),

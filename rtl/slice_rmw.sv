@@ -8,6 +8,7 @@ module slice_rmw
   input  logic         running,            // sweep after reset done
   input  logic [5:0]   sweep_set,
   input  logic         hold_lookups,       // flush in progress
+  output logic         lookups_idle,       // no lookup or update from the ports left before S3
 
   // LOOKUP PORT
   input  logic         lkp_valid,
@@ -257,6 +258,8 @@ module slice_rmw
       end
     end
   end
+
+  assign lookups_idle = !lookup_candidate.valid && port_ops_in_flight == 3'd0;
 
   // What the operation in S3 may write, from its tag result. An operation issued now
   // reads tags and arrays at the same edges, so it waits when it would read one of them.
