@@ -154,6 +154,14 @@ Port                   Dir    Width  Description
   ``agt_wb``. Until then the fills and snoops of its slice wait behind it,
   and since the hub holds one fill at a time, the fills of every slice stop
   once the next fill is for that slice.
+* Lookups of a line whose read own waits for ``agt_wb``, because its dirty
+  evict data or its snoop data is still inside, wait for ``agt_wb`` as well.
+  Once four of them wait in one slice's replay queue, that slice takes no
+  lookup and the lookup port stops for every slice until ``agt_wb`` moves.
+  Lookups of a line with its evict data inside go to the replay queue at
+  once. Those of a line with its snoop data inside first wait behind its
+  miss in the waiting list, which holds ``TRACKER_ENTRIES`` + 4 operations
+  of every line, and go to the replay queue once that list is full.
 * Taking a snoop never waits for a fill. A snoop the slice cannot answer at
   once waits only for ``agt_req``, ``agt_srsp`` or ``agt_wb`` to accept.
   While it waits, later snoops of its slice and the fills behind them wait
@@ -332,7 +340,9 @@ Offset        Name     Access  Reset       Fields
   once, when it first reaches the tag compare; a retried lookup is not counted
   again.
 * Flush writes back every valid dirty line, invalidates every valid line,
-  and holds lookups and updates off (ready low) until done. A line in fill
+  and holds lookups and updates off (ready low) until done. Lookups and
+  updates accepted before the flush are carried out before its walk, so
+  the lines they bring in are flushed as well. A line in fill
   or refetch pending is completed first, and then written back and
   invalidated by the flush. A flush evict carries the id of a free tracker
   entry of its slice. The flush is done, and ``STATUS.flush busy`` falls,

@@ -130,6 +130,11 @@ S4 still finds the line that it forwards from S5 or from the buffer when the
 pipeline moves on. No operation skips its read, so the buffer never has to
 keep a line for a later one.
 
+An operation on a line in fill or refetch pending waits in the slice's
+waiting list, which holds ``TRACKER_ENTRIES`` + 4 operations. The oldest
+operation whose line has been merged replays, so a late fill holds back the
+operations of its own line only.
+
 An operation that cannot proceed at S2 (tracker full, all four ways
 pending, waiting list full) leaves the pipeline as a bubble and enters the
 slice's replay queue. The fill it waits for can still pass, because fills
