@@ -71,7 +71,7 @@
       "+test=snoop,snoop_hold,snoop_evict_order",
       "+test=wbstall,s4_stall,wb_retry_latency",
       "+test=reset",
-      "+test=csr,flush_pending,flush_evict_stall,flush_disable,parity_flush,parity_flush_write,parity_victim,parity_victim_stall",
+      "+test=csr,flush_pending,flush_evict_stall,flush_disable,parity_flush,parity_flush_write,parity_victim,parity_victim_stall,flush_inflight",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

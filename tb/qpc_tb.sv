@@ -3244,6 +3244,149 @@ module qpc_tb;
     check_counters("wb_retry_latency");
   endtask
 
+  // FLUSH WITH CTRL.ENABLE AT 0 BEHIND ACCEPTED OPERATIONS
+  // Lookups and updates accepted before such a flush can still wait in the hub or in
+  // the slice's own queues when it starts. Once STATUS shows it done no line may be
+  // cached, so no read own may follow until lookups are enabled again.
+  bit flush_off_watch = 0;
+  bit flush_off_reported = 0;
+
+  always @(negedge clk) begin
+    #(3 * eps_ns);
+    if (rst_n && flush_off_watch && !flush_off_reported && agt_req_valid && agt_req_ready && agt_req_op == REQ_READ_OWN) begin
+      fail($sformatf("read own of QP %06h accepted on agt_req after STATUS showed the flush with CTRL.enable at 0 done, when no line may be cached",
+                     int'(agt_req_addr[23:0])));
+      flush_off_reported = 1;
+    end
+  end
+
+  // Wait for the flush to be done and for every lookup accepted before it, then check
+  // that no line is cached. The table base moves, as software may do then, and the
+  // probes must miss at the new base. A line already reported as cached is probed
+  // without an expected status.
+  task automatic flush_off_check(string what, int probes[$], logic [19:0] base_high);
+    longint start;
+    int     quiet_cycles;
+    int     cached[$];
+
+    flush_wait(what);
+    flush_off_watch = 1;
+    flush_off_reported = 0;
+    start = cycle;
+    quiet_cycles = 0;
+    while (quiet_cycles < 50) begin
+      tick();
+      quiet_cycles = tag_pending() || agent_open() ? 0 : quiet_cycles + 1;
+      if (cycle - start > 5000) begin
+        fail($sformatf("%0s: traffic accepted before the flush still open after 5000 cycles", what));
+        report_open();
+        finish_run();
+      end
+    end
+    foreach (entries[k])
+      if (entries[k].held)
+        cached.push_back(k);
+    if (cached.size() != 0)
+      fail($sformatf("%0s: %0d line%0s cached after STATUS showed the flush with CTRL.enable at 0 done, the first QP %06h. Every line that an operation accepted before the flush touched must be written back and invalidated by it",
+                     what, cached.size(), cached.size() == 1 ? "" : "s", cached[0]));
+
+    set_base(base_high, 2'b00);
+    flush_off_watch = 0;
+    csr_write(CSR_CTRL, 32'h1);
+    foreach (probes[i])
+      lookup(probes[i], OP_READ, 0, entry(probes[i]).held ? -1 : 1);
+    drain();
+  endtask
+
+  task automatic test_flush_inflight();
+    int     stream[$];
+    int     probes[$];
+    int     updated_q;
+    int     waiting_q;
+    int     resident_q;
+    longint t0;
+
+    power_on();
+    set_base(20'h00d00, 2'b00);
+
+    // lookups of every set of a slice, some still in the hub when the flush starts,
+    // SSN_ADD to slice 6, which takes one in two cycles, then READ to slice 1
+    fill_delay_min = 20;
+    fill_delay_max = 60;
+    for (int round = 0; round < 2; round++) begin
+      int slice;
+      slice = round == 0 ? 6 : 1;
+      stream.delete();
+      for (int set = 0; set < 64; set++)
+        stream.push_back(qp(slice, set, 'h6c00));
+      t0 = cycle + 2;
+      foreach (stream[i])
+        lookup(stream[i], round == 0 ? OP_SSN_ADD : OP_READ, 24'd1, -1, t0);
+      while (cycle < t0 + (round == 0 ? 20 : 33))
+        tick();
+      csr_write(CSR_CTRL, 32'h2);
+      tick(CSR_ACT_CYCLES);
+      probes.delete();
+      for (int i = 0; i < 64 - lookup_queue.size() - (lookup_offer ? 1 : 0); i++)
+        probes.push_back(stream[i]);
+      info($sformatf("flush_inflight: %0d lookups of slice %0d accepted before the flush", probes.size(), slice));
+      flush_off_check($sformatf("flush_inflight, lookups of slice %0d", slice), probes, 20'h00d01 + 20'(round));
+    end
+
+    // an update in the hub behind an update that waits for its fill
+    fill_delay_min = 20;
+    fill_delay_max = 20;
+    resident_q = qp(5, 1, 'h6c01);
+    updated_q = qp(5, 50, 'h6c00);
+    warm('{resident_q}, OP_READ);
+    hold_fill_qpn = updated_q;
+    t0 = cycle + 2;
+    update(updated_q, pattern(updated_q, 1), t0);
+    update(resident_q, pattern(resident_q, 1), t0 + 1);
+    while (cycle < t0 + 7)
+      tick();
+    csr_write(CSR_CTRL, 32'h2);
+    t0 = csr_done_at;
+    while (cycle < t0 + 200)
+      tick();
+    hold_fill_qpn = -1;
+    flush_off_check("flush_inflight, update", '{resident_q, updated_q}, 20'h00d03);
+
+    // lookups waiting on a line whose fill is withheld, and misses replayed while every
+    // entry is taken
+    waiting_q = qp(2, 7, 'h6c00);
+    probes = '{waiting_q};
+    hold_fills = 1;
+    for (int i = 0; i < 6; i++)
+      lookup(waiting_q, OP_SSN_ADD, 24'd1, 1);
+    for (int set = 8; set < 24; set++) begin
+      lookup(qp(2, set, 'h6c00), OP_MSN_ADD, 24'd2, 1);
+      probes.push_back(qp(2, set, 'h6c00));
+    end
+    wait_lookups_taken();
+    tick(20);
+    csr_write(CSR_CTRL, 32'h2);
+    t0 = csr_done_at;
+    while (cycle < t0 + 100)
+      tick();
+    hold_fills = 0;
+    flush_off_check("flush_inflight, waiting and replayed lookups", probes, 20'h00d04);
+
+    check_counters("flush_inflight");
+  endtask
+
+  function automatic bit agent_open();
+    if (fill_offer || fills_waiting != 0)
+      return 1;
+    for (int i = 0; i < 256; i++)
+      if (id_open[i] || sid_busy[i] || sid_wb_due[i])
+        return 1;
+    for (int s = 0; s < 8; s++)
+      if (evict_fifo[s].size() != 0)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic bit tag_pending();
     for (int t = 0; t < 256; t++)
       if (tag_busy[t])
@@ -3321,6 +3464,7 @@ module qpc_tb;
       "flush_disable":     test_flush_disable();
       "upd_block":         test_upd_block();
       "wb_retry_latency":  test_wb_retry_latency();
+      "flush_inflight":    test_flush_inflight();
       default:    fail($sformatf("unknown test %0s", name));
     endcase
   endtask
