@@ -3375,6 +3375,88 @@ module qpc_tb;
     check_counters("flush_inflight");
   endtask
 
+  // Wait until every lookup accepted so far is answered, whatever else is open.
+  task automatic wait_responses(string what, int limit = 2000);
+    longint start;
+    start = cycle;
+    while (tag_pending()) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("%0s: lookups unanswered after %0d cycles", what, limit));
+        report_open();
+        finish_run();
+      end
+    end
+  endtask
+
+  // MISSES WHILE A SNOOP SLOT WAITS FOR AGT_WB
+  // Twelve misses of slice 3 hold their entries while agt_wb_ready goes low for good.
+  // Snoops to three resident lines then take the last two entries as refetches and a
+  // snoop slot, which gives its line up. Once the twelve fills land, a lookup of the
+  // given-up line misses, and the host withholds its fill until the slot's data has
+  // been taken. Ten later misses of slice 3 must still be answered while agt_wb is
+  // stalled, because their fills are granted at once.
+  task automatic test_wbstall_slot();
+    localparam int ANSWER_LIMIT = 200;
+    int     given_up_q;
+    int     refetched[$];
+    int     held_misses[$];
+    int     late_misses[$];
+    int     late;
+    longint start;
+
+    power_on();
+    set_base(20'h0003d, 2'b01);
+    fill_delay_min = 20;
+    fill_delay_max = 20;
+    given_up_q = qp(3, 1, 'h7900);
+    refetched = '{qp(3, 2, 'h7901), qp(3, 3, 'h7902)};
+    warm({given_up_q, refetched}, OP_READ);
+
+    hold_fills = 1;
+    for (int set = 8; set < 20; set++)
+      held_misses.push_back(qp(3, set, 'h7900));
+    foreach (held_misses[i])
+      lookup(held_misses[i], OP_READ, 0, 1);
+    wait_lookups_taken();
+    wait_fills_queued(12);
+    tick(20);
+
+    // refetches take the last two entries, then a slot gives the third line up
+    wb_hold = 1;
+    foreach (refetched[i])
+      snoop(refetched[i], 1);
+    snoop(given_up_q, 1);
+    while (snoop_queue.size() != 0 || snoop_offer || snoop_unanswered())
+      tick();
+
+    hold_fills = 0;
+    wait_responses("wbstall_slot");
+    lookup(given_up_q, OP_READ, 0, 1);
+    wait_lookups_taken();
+    tick(20);
+
+    answered_at.delete();
+    start = cycle;
+    for (int set = 30; set < 40; set++)
+      late_misses.push_back(qp(3, set, 'h7900));
+    foreach (late_misses[i])
+      lookup(late_misses[i], OP_READ, 0, 1);
+    while (cycle - start < ANSWER_LIMIT)
+      tick();
+    late = 0;
+    foreach (late_misses[i])
+      if (!answered_at.exists(late_misses[i]))
+        late++;
+    if (late != 0)
+      fail($sformatf("wbstall_slot: %0d of %0d misses of slice 3 unanswered %0d cycles after they were offered, although the agent grants their fills at once. While agt_wb_ready is low only lookups of the line given up through a snoop slot may wait, because a stalled writeback must not block returns",
+                     late, late_misses.size(), ANSWER_LIMIT));
+
+    wb_hold = 0;
+    drain();
+    check_counters("wbstall_slot");
+  endtask
+
   function automatic bit agent_open();
     if (fill_offer || fills_waiting != 0)
       return 1;
@@ -3465,6 +3547,7 @@ module qpc_tb;
       "upd_block":         test_upd_block();
       "wb_retry_latency":  test_wb_retry_latency();
       "flush_inflight":    test_flush_inflight();
+      "wbstall_slot":      test_wbstall_slot();
       default:    fail($sformatf("unknown test %0s", name));
     endcase
   endtask
