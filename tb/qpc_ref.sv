@@ -682,9 +682,9 @@ package qpc_ref;
     end
 
     // error responses
+    // Bit 0 still shows the lookup's first tag compare, so a lookup that hit there and
+    // then waited on a fill that failed is answered with status 2. The counters check it.
     if (status[1]) begin
-      if (status != 2'b11)
-        fail($sformatf("QP %06h tag %02h: error status %0d without the miss bit", ctx.qpn, tag, status));
       if (data != '0)
         fail($sformatf("QP %06h tag %02h: error response with nonzero data", ctx.qpn, tag));
       if (!(ctx.error_fill_at >= lkp.accepted - LAG && ctx.error_fill_at > ctx.ok_fill_at))

@@ -3457,6 +3457,94 @@ module qpc_tb;
     check_counters("wbstall_slot");
   endtask
 
+  // ERROR FILL AFTER A COUNTED HIT
+  // A line of slice 6 misses with a full waiting list behind its withheld fill, so one
+  // more lookup of it replays as a miss, queued behind a miss on another line that
+  // waits for a free entry. Once the line is filled, an SSN_ADD and a READ lookup of it
+  // count as hits and replay behind the first. A snoop then gives the line up through a
+  // snoop slot, and all three miss on an entry whose fill comes back with error status.
+  // The two hits must be answered with status 2, and over the case the responses with
+  // bit 0 set must match the rise of MISS_s in every slice.
+  task automatic test_hit_error_status();
+    localparam int WAITING = 18;   // waiting list of a slice with 14 tracker entries
+    int          line_q;
+    int          other_q;
+    int          resident[$];
+    int unsigned miss_before[8];
+    int unsigned missed_before[8];
+    logic [31:0] value;
+
+    power_on();
+    set_base(20'h0003c, 2'b10);
+    fill_delay_min = 20;
+    fill_delay_max = 20;
+    line_q = 'h729036;
+    other_q = qp(6, 11, 'h100);
+    for (int i = 0; i < 14; i++)
+      resident.push_back(qp(6, 20 + i, 'h100));
+    warm(resident, OP_READ);
+    for (int s = 0; s < 8; s++) begin
+      csr_read(CSR_MISS + 12'(16 * s), value);
+      miss_before[s] = value;
+      missed_before[s] = miss_count[s];
+    end
+
+    // the line's fill withheld with the waiting list full
+    hold_fill_qpn = line_q;
+    for (int i = 0; i < WAITING; i++)
+      lookup(line_q, OP_READ, 0, 1);
+    wait_lookups_taken();
+    wait_fills_queued(1);
+    tick(20);
+
+    // refetches leave one entry free, so the next miss replays, then the line's own
+    wb_hold = 1;
+    for (int i = 0; i < 12; i++)
+      snoop(resident[i], 1);
+    while (snoop_queue.size() != 0 || snoop_offer || snoop_unanswered())
+      tick();
+    tick(10);
+    lookup(other_q, OP_READ, 0, 1);
+    tick(10);
+    lookup(line_q, OP_READ, 0, 3);
+    wait_lookups_taken();
+    tick(20);
+
+    // the fill lands and the waiting lookups leave, then two hits replay
+    hold_fill_qpn = -1;
+    while (entry(line_q).inflight.size() != 1)
+      tick();
+    tick(40);
+    lookup(line_q, OP_SSN_ADD, 24'd3, 2);
+    lookup(line_q, OP_READ, 0, 2);
+    wait_lookups_taken();
+    tick(20);
+
+    // two more refetches take the free entries, so a snoop gives the line up
+    snoop(resident[12], 1);
+    snoop(resident[13], 1);
+    while (snoop_queue.size() != 0 || snoop_offer || snoop_unanswered())
+      tick();
+    tick(10);
+    snoop(line_q, 1);
+    while (snoop_queue.size() != 0 || snoop_offer || snoop_unanswered())
+      tick();
+    fail_next_fill(line_q);
+    wb_hold = 0;
+    drain();
+    lookup(line_q, OP_READ, 0, 1);
+    drain();
+
+    for (int s = 0; s < 8; s++) begin
+      csr_read(CSR_MISS + 12'(16 * s), value);
+      if (value - miss_before[s] != miss_count[s] - missed_before[s])
+        fail($sformatf("hit_error_status: %0d responses of slice %0d report a miss, but MISS_%0d rose by %0d. Bit 0 of a response must show whether its lookup counted as a miss at its first tag compare",
+                       miss_count[s] - missed_before[s], s, s, value - miss_before[s]));
+    end
+    clear_error_log();
+    check_counters("hit_error_status");
+  endtask
+
   function automatic bit agent_open();
     if (fill_offer || fills_waiting != 0)
       return 1;
@@ -3548,6 +3636,7 @@ module qpc_tb;
       "wb_retry_latency":  test_wb_retry_latency();
       "flush_inflight":    test_flush_inflight();
       "wbstall_slot":      test_wbstall_slot();
+      "hit_error_status":  test_hit_error_status();
       default:    fail($sformatf("unknown test %0s", name));
     endcase
   endtask
