@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=order,upd_order,lkp_order,upd_block",
       "+test=evict,evict_cross",
-      "+test=tracker,replay_fill,hit_error_status",
+      "+test=tracker,replay_fill,hit_error_status,wait_slots",
       "+test=snoop,snoop_hold,snoop_evict_order",
       "+test=wbstall,s4_stall,wb_retry_latency,wbstall_slot",
       "+test=reset",

@@ -3545,6 +3545,55 @@ module qpc_tb;
     check_counters("hit_error_status");
   endtask
 
+  // WAITING LIST DEPTHS
+  // A line of slice 4 misses into entry 0 and its fill is withheld, with depth - 1 more
+  // lookups of it waiting behind the miss. A miss of a second line then takes entry 1
+  // and its fill comes back at once, so that lookup replays from slot depth of the
+  // waiting list while every slot below it still waits. Depths 1 to 17 reach every slot
+  // of the 18-slot list, and each replay must return the second line's own context.
+  task automatic test_wait_slots();
+    localparam int WAITING = 18;   // waiting list of a slice with 14 tracker entries
+    int     held_q;
+    int     replay_q;
+    longint start;
+
+    power_on();
+    set_base(20'h00051, 2'b11);
+    fill_delay_min = 12;
+    fill_delay_max = 12;
+
+    for (int depth = 1; depth < WAITING; depth++) begin
+      held_q = qp(4, 2 * depth, 'h140 + depth);
+      replay_q = qp(4, 2 * depth + 1, 'h160 + depth);
+
+      // held line and its waiting lookups
+      hold_fill_qpn = held_q;
+      lookup(held_q, OP_SSN_ADD, 24'(depth), 1);
+      for (int i = 1; i < depth; i++)
+        lookup(held_q, i % 3 == 0 ? OP_READ : (i % 3 == 1 ? OP_RSN_ADD : OP_MSN_ADD), 24'(5 * i + 1), 1);
+      wait_lookups_taken();
+      wait_fills_queued(1);
+      tick(10);
+
+      // second line replays past the held slots
+      answered_at.delete();
+      lookup(replay_q, depth % 2 ? OP_SSN_ADD : OP_CREDIT_ADD, 24'(3 * depth + 7), 1);
+      start = cycle;
+      while (!answered_at.exists(replay_q)) begin
+        tick();
+        if (cycle - start > 500) begin
+          fail($sformatf("wait_slots: lookup of QP %06h behind %0d waiting lookups of QP %06h not answered after 500 cycles",
+                         replay_q, depth, held_q));
+          break;
+        end
+      end
+
+      hold_fill_qpn = -1;
+      drain();
+    end
+    check_counters("wait_slots");
+  endtask
+
   function automatic bit agent_open();
     if (fill_offer || fills_waiting != 0)
       return 1;
@@ -3637,6 +3686,7 @@ module qpc_tb;
       "flush_inflight":    test_flush_inflight();
       "wbstall_slot":      test_wbstall_slot();
       "hit_error_status":  test_hit_error_status();
+      "wait_slots":        test_wait_slots();
       default:    fail($sformatf("unknown test %0s", name));
     endcase
   endtask
