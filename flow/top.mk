@@ -67,7 +67,7 @@ $(TOP_PNR)/bumps.toml: $(TOP_PNR)/2_floorplan.odb $(TOP_FLOW_DIR)/qpc_cache/bump
 
 # PLACEMENT, SCAN STITCHING AND TIMING REPAIR
 $(TOP_PNR)/3_place.sha: $(TOP_PNR)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/qpc_cache/place.tcl $(TOP_FLOW_DIR)/common/scan_stitch.tcl $(TOP_FLOW_DIR)/common/port_buffers.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/qpc_cache/place.tcl $(TOP_FLOW_DIR)/qpc_cache/spread_buffers.tcl $(TOP_FLOW_DIR)/common/scan_stitch.tcl $(TOP_FLOW_DIR)/common/port_buffers.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
 
 $(TOP_PNR)/3_place.odb: $(TOP_PNR)/3_place.sha
 	$(call run_logged,$(TOP_LOGS)/3_place.log,$(TOP_PNR_ENV) $(PNR_RUN) $(TOP_FLOW_DIR)/qpc_cache/place.tcl)
@@ -85,7 +85,7 @@ $(TOP_PNR)/3_2_groute.odb: $(TOP_PNR)/3_2_groute.sha
 # CLOCK TREE
 # Built against the slices' insertion delay, which their timing views give.
 $(TOP_PNR)/4_cts.sha: $(TOP_PNR)/3_place.odb FORCE
-	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/qpc_cache/cts.tcl $(TOP_FLOW_DIR)/qpc_cache/clock_trunk.tcl $(TOP_FLOW_DIR)/common/clock_report.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/qpc_cache/cts.tcl $(TOP_FLOW_DIR)/qpc_cache/spread_buffers.tcl $(TOP_FLOW_DIR)/qpc_cache/clock_trunk.tcl $(TOP_FLOW_DIR)/common/clock_report.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
 
 $(TOP_PNR)/4_cts.odb: $(TOP_PNR)/4_cts.sha
 	$(call run_logged,$(TOP_LOGS)/4_cts.log,$(TOP_PNR_ENV) $(PNR_RUN) $(TOP_FLOW_DIR)/qpc_cache/cts.tcl)

@@ -84,6 +84,7 @@ report_timing_stage $reports/4_cts_before_repair
 
 # TIMING REPAIR
 repair_timing -setup
+source [file dirname [info script]]/spread_buffers.tcl
 detailed_placement
 
 free_hold_cells

@@ -133,11 +133,13 @@ write_verilog $results/3_1_gplace.v
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
+source [file dirname [info script]]/spread_buffers.tcl
 detailed_placement
 
 # SETUP REPAIR
 estimate_parasitics -placement
 repair_timing -setup
+source [file dirname [info script]]/spread_buffers.tcl
 detailed_placement
 check_placement
 

@@ -41,6 +41,9 @@ set design(cut_strip_high) 0.7
 set design(port_buffer) BUFx4_ASAP7_75t_L
 set design(crossing_buffer) BUFx12f_ASAP7_75t_L   ;# drives a scheduler output over a slice
 set design(crossing_rows) 24              ;# rows that the scheduler's output buffers are staggered over
+set design(crowd_bin) 6.0               ;# um, square in which repair buffers are counted
+set design(crowd_limit) 150             ;# repair buffers in one bin above which each is padded
+set design(crowd_padding) 2             ;# sites on either side of a padded buffer
 
 # GLOBAL ROUTE
 # The top's last overflow, a few edges at the scheduler pins and at the band's cut, is
