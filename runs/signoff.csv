@@ -18,15 +18,15 @@ qpc_cache,wire_length_um,3.0033e+06
 qpc_slice,bench_hit_latency_cycles,11
 qpc_slice,bench_lookup_rate_pct,100
 qpc_slice,bench_snoop_rate_pct,100
-qpc_slice,cell_area_um2,4368.36
+qpc_slice,cell_area_um2,4613.3
 qpc_slice,core_area_um2,24525
 qpc_slice,die_area_um2,25214
 qpc_slice,excepted_endpoints,0
 qpc_slice,exceptions,2
-qpc_slice,hold_slack_ns,0.008376
+qpc_slice,hold_slack_ns,0.008557
 qpc_slice,period_ns,1
-qpc_slice,power_mw,45.4184
-qpc_slice,setup_slack_ns,0.059512
-qpc_slice,synth_cells,22444
-qpc_slice,timed_endpoints,32751
-qpc_slice,wire_length_um,386554
+qpc_slice,power_mw,45.4675
+qpc_slice,setup_slack_ns,0.067625
+qpc_slice,synth_cells,24348
+qpc_slice,timed_endpoints,32765
+qpc_slice,wire_length_um,386988
