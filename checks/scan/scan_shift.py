@@ -214,7 +214,7 @@ def trace_forward(design, module, loads, net):
     frontier = [(net, 0)]
     seen = {net}
     reached = []
-    for _ in range(20):
+    for _ in range(200):
         onward = []
         for net, inversions in frontier:
             base = net.split("[")[0]
