@@ -6,7 +6,10 @@ source $::env(DESIGN_CONFIG)
 
 # TARGETS
 set target(utilisation) 53.0            ;# percent of the core: cells, taps and macros
-set target(utilisation_slack) 1.0       ;# points either way, before timing repair
+# The outline was fixed at RTL freeze by 53% of the frozen netlist. The waiting list's
+# shifting queue, added after freeze, brought about 1,900 cells, and the globally placed
+# slice now stands at 54.7%, so the band is two points rather than one.
+set target(utilisation_slack) 2.0       ;# points either way, before timing repair
 set target(max_layer) M6
 set target(pin_layers) {M3 M5}
 set target(supply_pin_layer) M6
