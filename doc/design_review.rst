@@ -658,6 +658,21 @@ dry run of commit 08991d9 did not; that run's control draw also left
 ``~far_update_taken`` held at 1 in the far repeater's ``valid``. Neither
 has been read or has a new test.
 
+The flush drain, the waiting list's oldest-ready replay and the error
+answers' miss bit move the draw again. The top's sign-off draw on that RTL
+(run 126) leaves the S2 term of ``port_ops_in_flight``, ``staged !=
+2'd0`` in ``update_behind``, the ``error_valid`` guard of the S2 parity
+flag and the lost reset of ``snoop_skid``, all read above. The slice's
+draw (run 026) leaves the three read above and one gap in the bench:
+
+* Bit 3 of the waiting list's pick, entry bit 2, held at 1 in one slot of
+  its select chain gives a waiting operation picked from that slot the
+  wrong entry. The bench replayed waiting operations almost only from
+  slot 0. The new ``wait_slots`` makes a miss replay from every slot from
+  1 to 17 behind a held fill, with entry 1, and failed on hand-made copies
+  of the fault in each of the 18 slots in the four-state simulator. No
+  sign-off run of the slice has been made with it.
+
 Line budget and scheduler crossings
 -----------------------------------
 

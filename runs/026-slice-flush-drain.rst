@@ -61,11 +61,13 @@ runs from ``update_select`` into the S4 data register (+67.6 ps).
    SIGNOFF PASS qpc_slice: 28 passed; not applicable: frozen, antenna,
      rebuilt, levels, faults, record
 
-The mutant draw left survivors 5 and 93 and 99, read in *Design review,
+The mutant draw left survivors 5, 93 and 99, read in *Design review,
 Mutants that no test reaches*, and survivor 15, bit 3 (entry bit 2) of
 the waiting list's pick held at 1 in one slot of its select chain. The
 bench replayed waiting operations almost only from slot 0, so a wrong
-entry number picked from a deeper slot went unseen.
+entry number picked from a deeper slot went unseen. The bench case
+``wait_slots`` (commit 97ba45a), which replays from every slot, came
+after this run; the slice has had no sign-off run with it.
 
 Own checks
 ----------

@@ -36,6 +36,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 023  slice-release-2           sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
 024  slice-release-3           sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
 025  slice-port-faults         sign-off       +59.5       0         +8.4        0             0      29,871  4,368 (55.20%)
+026  slice-flush-drain         sign-off       +67.6       0         +8.6        0             0      31,883  4,613 (56.20%)
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 
 Overflow is the router's final figure, with that of its first routes in
@@ -89,6 +90,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 123  top-hold-reference        sign-off (s)   -144.5      -3,741    +5.0        46 edges            0      77,260  10,923
 124  top-crossings             sign-off       -151.7      -708      +5.9        34 edges            0      74,003  10,726
 125  top-port-faults           sign-off       -96.4       -1,538    +9.0        48 edges            0      77,743  11,104
+126  top-flush-drain           sign-off       -113.0      -2,457    -0.6        46 edges            0      77,505  11,017
 ===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
 
 Runs 102 to 104 used the hub as it stood before commit e6d5b8a, and run
@@ -155,3 +157,8 @@ repeaters), built on the release's slice in two folders rather than from a
 clean checkout.
 Run 125 is the current flow's top on run 025's slice, with the mends of
 the faults seen at the ports, built from a clean folder with run 025.
+Run 026 is the slice with the flush drain, the waiting list's
+oldest-ready replay and the error answers' miss bit. Run 126 is the top on
+run 026's slice with the hub's half of the flush mend, laid out again from
+placement after the first build's route repair failed at the hub's corner
+(its record gives both builds).
