@@ -3555,6 +3555,7 @@ module qpc_tb;
     localparam int WAITING = 18;   // waiting list of a slice with 14 tracker entries
     int     held_q;
     int     replay_q;
+    int     slices[2] = '{0, 4};
     longint start;
 
     power_on();
@@ -3562,9 +3563,11 @@ module qpc_tb;
     fill_delay_min = 12;
     fill_delay_max = 12;
 
+    // slice 0 is the one that the slice-level mutation run changes
+    foreach (slices[n])
     for (int depth = 1; depth < WAITING; depth++) begin
-      held_q = qp(4, 2 * depth, 'h140 + depth);
-      replay_q = qp(4, 2 * depth + 1, 'h160 + depth);
+      held_q = qp(slices[n], 2 * depth, 'h140 + depth);
+      replay_q = qp(slices[n], 2 * depth + 1, 'h160 + depth);
 
       // held line and its waiting lookups
       hold_fill_qpn = held_q;
