@@ -669,9 +669,9 @@ draw (run 026) leaves the three read above and one gap in the bench:
   its select chain gives a waiting operation picked from that slot the
   wrong entry. The bench replayed waiting operations almost only from
   slot 0. The new ``wait_slots`` makes a miss replay from every slot from
-  1 to 17 behind a held fill, with entry 1, and failed on hand-made copies
-  of the fault in each of the 18 slots in the four-state simulator. No
-  sign-off run of the slice has been made with it.
+  1 to 17 behind a held fill, with entry 1, in slices 0 and 4. The
+  slice's bench, mutation and coverage checks with it catch 29 of 30 and
+  18 of 20 (run 026).
 
 Line budget and scheduler crossings
 -----------------------------------

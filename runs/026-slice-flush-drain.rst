@@ -65,9 +65,22 @@ The mutant draw left survivors 5, 93 and 99, read in *Design review,
 Mutants that no test reaches*, and survivor 15, bit 3 (entry bit 2) of
 the waiting list's pick held at 1 in one slot of its select chain. The
 bench replayed waiting operations almost only from slot 0, so a wrong
-entry number picked from a deeper slot went unseen. The bench case
-``wait_slots`` (commit 97ba45a), which replays from every slot, came
-after this run; the slice has had no sign-off run with it.
+entry number picked from a deeper slot went unseen.
+
+The slice's design file keeps its own list of bench runs, and it still
+named the twelve runs without the new cases, so this run's bench and
+mutation checks ran without ``flush_inflight``, ``wbstall_slot``,
+``hit_error_status`` and the later ``wait_slots``, which replays a miss
+from every slot of the waiting list. With the list brought in line with
+the top's and ``wait_slots`` run in slice 0 too, the slice the mutation
+run changes (commit 6e2ff3e), ``signoff run --only bench,mutants,coverage``
+into a folder of its own catches survivor 15:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed      (99.7% lines, 99.2% branches)
+   PASS  mutants      2 of 2 items passed      (29 of 30, 18 of 20)
 
 Own checks
 ----------
@@ -89,7 +102,9 @@ Own checks
 Not checked
 -----------
 
-* The slice's three new bench cases (``flush_inflight``, ``wbstall_slot``,
+* No whole sign-off run of the slice has been made with the four new
+  bench cases; the bench, mutation and coverage checks have.
+* The slice's new bench cases (``flush_inflight``, ``wbstall_slot``,
   ``hit_error_status``) are directed at the default 14 tracker entries.
   At 24 entries ``wbstall_slot`` and ``hit_error_status`` do not reach
   their scenario and fail on their own set-up checks; only the tracker
