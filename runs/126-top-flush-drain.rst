@@ -74,9 +74,18 @@ whole block, cells without taps, fill  316,703               332,649
           3 of 43375 endpoints miss
      fail setup/func/SS: -0.11296 ns, u_agent_in.g_far[7].entry[2]$_DFF_P_/QN
           to u_slice7/wr_entry[2]; 66 of 43383 endpoints miss
-   PASS  drc          3 of 3 items passed
+   OPEN  ir           0 of 2 items passed      (2.747% VDD, 3.411% VSS, over slice 2)
+   PASS  drc          3 of 3 items passed      (803 of 4012 windows)
    PASS  lvs          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
    PASS  mutants      2 of 2 items passed      (27 of 30, 19 of 20)
+   PASS  coverage     3 of 3 items passed      (99.8% lines, 99.3% branches)
+   SIGNOFF FAIL qpc_cache (not signed off): 26 passed; failed: slack; open: ir,
+     electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 113 minutes. Slack fails rather than stays open because the
+pending rows it read named only the setup item at SS; the output and hold
+items have rows from commit 1b5e19b on.
 
 The worst scheduler output is a routing fault. Its buffer
 (``output25916``, BUFx12f) stands in its pin's column as the flow intends,
@@ -112,8 +121,16 @@ Own checks
   the check's forward trace followed. The trace now follows up to 200
   (commit 5eb301a), and the cut chain of the broken copy still fails.
 * The four-state reset check passes, and its broken copy fails.
-* Layer RC fails: M2, M3, M5, M6 and M7 over 5% (M3 +65.0%), 68.5% of the
-  34,230 nets over 20 um within 15%.
+* Layer RC fails: +12.3% in total, M2, M3, M5, M6 and M7 over 5% (M3
+  +65.0%), 68.5% of the 34,230 nets over 20 um within 15%.
+* SLVT share 16.2%, pass.
+* Stage margins fail: -330.5, -75.1 and -222.8 ps after placement, the
+  tree and global route, 51.8 ps below, 203.7 ps above and 55.9 ps below
+  the sign-off figure of -278.7 ps, which is the detoured scheduler
+  output.
+* Clock check fails: skew 93.4 ps after the tree and 107.1 ps routed at
+  SS, port-register offset 41.6 ps routed at SS, mean insertion 13.3 ps
+  (SS) and 14.5 ps (FF) early against sign-off.
 
 Not checked
 -----------
