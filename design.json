@@ -69,7 +69,7 @@
       "+test=evict,evict_cross",
       "+test=tracker,replay_fill,hit_error_status,wait_slots",
       "+test=snoop,snoop_hold,snoop_evict_order",
-      "+test=wbstall,s4_stall,wb_retry_latency,wbstall_slot",
+      "+test=wbstall,s4_stall,wb_retry_latency,wbstall_slot,replay_wb",
       "+test=reset",
       "+test=csr,flush_pending,flush_evict_stall,flush_disable,parity_flush,parity_flush_write,parity_victim,parity_victim_stall,flush_inflight",
       "+test=random +seed=1",

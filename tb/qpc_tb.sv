@@ -3457,6 +3457,125 @@ module qpc_tb;
     check_counters("wbstall_slot");
   endtask
 
+  // MISSES BEHIND A LOOKUP THAT WAITS FOR AGT_WB
+  // A miss evicts a dirty line of the slice while agt_wb_ready is low, and a lookup of
+  // the evicted line then waits for agt_wb. A burst of misses of the same slice, each
+  // followed by a hit of a line held in one of the slices, overflows the tracker into
+  // the replay queue behind it while the fills are withheld. Once the fills are
+  // granted, every lookup but those of the evicted line must be taken and answered
+  // with agt_wb still stalled. The last miss and the evicted line are looked up twice,
+  // so that two lookups of one QP sit in the replay queue and must keep their order.
+  function automatic int busy_tags(int qpn, bit matching);
+    int count;
+    count = 0;
+    for (int t = 0; t < 256; t++)
+      if (tag_busy[t] && (tag_qpn[t] == qpn) == matching)
+        count++;
+    return count;
+  endfunction
+
+  task automatic replay_wb_round(int slice, int set, int misses, int hold_cycles, int held[$]);
+    localparam int ANSWER_LIMIT = 300;
+    int     dirty[$];
+    int     missed[$];
+    int     victim;
+    int     offered;
+    int     taken;
+    int     taken_at_grant;
+    int     unanswered;
+    int     waiting;
+    int     others_waiting;
+    longint victim_answered;
+    longint start;
+    longint granted;
+
+    for (int w = 0; w < 4; w++)
+      dirty.push_back(qp(slice, set, 'h40 + w));
+    warm(dirty, OP_SSN_ADD);
+
+    // dirty victim parked behind a stalled agt_wb
+    wb_hold = 1;
+    lookup(qp(slice, set, 'h44), OP_READ, 0, 1);
+    start = cycle;
+    while (evict_fifo[slice].size() == 0) begin
+      tick();
+      if (cycle - start > 200) begin
+        fail($sformatf("replay_wb: no dirty evict from set %0d of slice %0d within 200 cycles", set, slice));
+        report_open();
+        finish_run();
+      end
+    end
+    victim = evict_fifo[slice][0].qpn;
+    victim_answered = answered_at[victim];
+    lookup(victim, OP_SSN_ADD, 24'd3);
+    wait_lookups_taken();
+    start = cycle;
+    while (busy_tags(victim, 0) != 0) begin
+      tick();
+      if (cycle - start > 200) begin
+        fail($sformatf("replay_wb: miss in set %0d of slice %0d unanswered after 200 cycles", set, slice));
+        report_open();
+        finish_run();
+      end
+    end
+
+    // misses and hits interleaved
+    hold_fills = hold_cycles > 0;
+    for (int i = 0; i < misses; i++)
+      missed.push_back(qp(slice, 16 + i, 'h40));
+    foreach (missed[i]) begin
+      lookup(missed[i], i == misses - 1 ? OP_SSN_ADD : OP_READ, 24'd1, 1);
+      lookup(held[i % held.size()], OP_READ, 0, 0);
+    end
+    lookup(missed[misses - 1], OP_READ);
+    lookup(victim, OP_READ);
+    offered = 2 * misses + 2;
+    tick(hold_cycles);
+    taken_at_grant = offered - lookup_queue.size() - int'(lookup_offer);
+    hold_fills = 0;
+    granted = cycle;
+
+    while (cycle - granted < ANSWER_LIMIT && (busy_tags(victim, 0) != 0 || lookup_queue.size() != 0 || lookup_offer))
+      tick();
+    waiting = lookup_queue.size() + int'(lookup_offer);
+    taken = offered - waiting;
+    unanswered = busy_tags(victim, 0);
+    others_waiting = 0;
+    foreach (lookup_queue[i])
+      if (slice_of(lookup_queue[i].qpn) != slice)
+        others_waiting++;
+    if (lookup_offer && slice_of(u_sched.lookup_now.qpn) != slice)
+      others_waiting++;
+    info($sformatf("replay_wb: slice %0d, %0d lookups offered, %0d taken when the fills were granted, %0d taken and %0d answered %0d cycles later",
+                   slice, offered, taken_at_grant, taken, taken - unanswered - busy_tags(victim, 1), cycle - granted));
+    if (waiting != 0 || unanswered != 0)
+      fail($sformatf("replay_wb: %0d of %0d lookups not taken (%0d of them hits of other slices) and %0d taken but unanswered %0d cycles after the fills of slice %0d were granted, with agt_wb_ready low. Only lookups of the evicted line %06h may wait for agt_wb, because a stalled writeback must not block returns",
+                     waiting, offered, others_waiting, unanswered, ANSWER_LIMIT, slice, victim));
+    if (answered_at[victim] != victim_answered)
+      fail($sformatf("replay_wb: lookup of QP %06h answered in cycle %0d, before its evict data left on agt_wb",
+                     victim, answered_at[victim]));
+
+    wb_hold = 0;
+    drain();
+  endtask
+
+  task automatic test_replay_wb();
+    int held[$];
+
+    power_on();
+    set_base(20'h0007c, 2'b10);
+    fill_delay_min = 20;
+    fill_delay_max = 20;
+    for (int s = 0; s < 8; s++)
+      held.push_back(qp(s, 50, 'h41));
+    warm(held);
+
+    replay_wb_round(5, 5, 24, 60, held);
+    replay_wb_round(2, 9, 14, 40, held);
+
+    check_counters("replay_wb");
+  endtask
+
   // ERROR FILL AFTER A COUNTED HIT
   // A line of slice 6 misses with a full waiting list behind its withheld fill, so one
   // more lookup of it replays as a miss, queued behind a miss on another line that
@@ -3688,6 +3807,7 @@ module qpc_tb;
       "wb_retry_latency":  test_wb_retry_latency();
       "flush_inflight":    test_flush_inflight();
       "wbstall_slot":      test_wbstall_slot();
+      "replay_wb":         test_replay_wb();
       "hit_error_status":  test_hit_error_status();
       "wait_slots":        test_wait_slots();
       default:    fail($sformatf("unknown test %0s", name));
