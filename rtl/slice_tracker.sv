@@ -207,11 +207,11 @@ module slice_tracker
   logic [WAIT_BITS-1:0]  wait_issued;     // its slot
 
   // replay queue
-  queued_t               replay_item [REPLAY_DEPTH];
-  logic [1:0]            replay_head;
-  logic [1:0]            replay_tail;
+  queued_t               replay_item [REPLAY_DEPTH];     // slot 0 is the oldest
+  logic [REPLAY_DEPTH-1:0] replay_tried;  // failed since the tracker last changed
   logic                  replay_busy;
-  logic                  replay_wake;
+  logic [1:0]            replay_issued;   // its slot
+  logic                  replay_changed;  // tracker changed since the issue
 
   // set-aside snoops
   logic [23:0]           aside_qpn [ASIDE_DEPTH];
@@ -355,7 +355,7 @@ module slice_tracker
   always_comb begin
     replay_cam = 1'b0;
     for (int slot = 0; slot < REPLAY_DEPTH; slot++) begin
-      if (3'(slot) < replay_count && replay_item[replay_head + 2'(slot)].qpn == resolve_op.qpn) begin
+      if (3'(slot) < replay_count && replay_item[slot].qpn == resolve_op.qpn) begin
         replay_cam = 1'b1;
       end
     end
@@ -1065,12 +1065,23 @@ module slice_tracker
   end
 
   // REPLAY QUEUE
+  // The oldest operation that has not failed since the tracker last changed replays,
+  // unless an older operation of its QP is queued, so a lookup that waits for agt_wb
+  // keeps its place without holding back other QPs. Push and pop never meet, since
+  // one operation resolves at a time.
   logic [REPLAY_DEPTH-1:0] replay_clock;
+  logic [REPLAY_DEPTH-1:0] replay_ready;
+  logic [1:0]              replay_first;
   queued_t                 replay_new;
+  queued_t                 replay_pick;
   logic                    replay_push;
+  logic                    replay_pop;
+  logic                    replay_fail;
   logic                    tracker_event;
 
   assign replay_push = commit && to_replay && resolve_op.source != SOURCE_REPLAY;
+  assign replay_pop = commit && pop_replay;
+  assign replay_fail = commit && to_replay && resolve_op.source == SOURCE_REPLAY;
 
   always_comb begin
     replay_new.update = is_update;
@@ -1082,21 +1093,58 @@ module slice_tracker
   end
 
   for (genvar slot = 0; slot < REPLAY_DEPTH; slot++) begin : g_replay
+    logic    write;
+    logic    shift;
+    logic    behind;
+    queued_t next_value;
+    queued_t value;
+
+    assign write = replay_push && replay_count == 3'(slot);
+
+    if (slot < REPLAY_DEPTH - 1) begin : g_shift
+      assign shift = replay_pop && replay_count > 3'(slot + 1) && replay_issued <= 2'(slot);
+      assign next_value = shift ? replay_item[slot + 1] : replay_new;
+    end else begin : g_last
+      assign shift = 1'b0;
+      assign next_value = replay_new;
+    end
+
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (replay_push && replay_tail == slot),
+      .enable  (write || shift),
       .reset   (reset),
       .scan_en (scan_en),
       .gclk    (replay_clock[slot])
     );
 
-    queued_t value;
-
     always_ff @(posedge replay_clock[slot]) begin
-      value <= replay_new;
+      value <= next_value;
     end
 
     assign replay_item[slot] = value;
+
+    // same QP queued ahead
+    always_comb begin
+      behind = 1'b0;
+      for (int older = 0; older < slot; older++) begin
+        if (replay_item[older].qpn == value.qpn) begin
+          behind = 1'b1;
+        end
+      end
+    end
+
+    assign replay_ready[slot] = replay_count > 3'(slot) && !replay_tried[slot] && !behind;
+  end
+
+  // oldest ready slot
+  always_comb begin
+    replay_first = '0;
+    for (int slot = REPLAY_DEPTH - 1; slot >= 0; slot--) begin
+      if (replay_ready[slot]) begin
+        replay_first = 2'(slot);
+      end
+    end
+    replay_pick = replay_item[replay_first];
   end
 
   // entries freed, lines installed and requests sent can unblock a waiting operation
@@ -1105,43 +1153,47 @@ module slice_tracker
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      replay_head <= '0;
-      replay_tail <= '0;
       replay_count <= '0;
+      replay_tried <= '0;
       replay_busy <= 1'b0;
-      replay_wake <= 1'b0;
+      replay_issued <= '0;
+      replay_changed <= 1'b0;
     end else begin
-      if (replay_push) begin
-        replay_tail <= replay_tail + 1'b1;
-      end
-      if (commit && pop_replay) begin
-        replay_head <= replay_head + 1'b1;
-      end
-      replay_count <= replay_count + 3'(replay_push) - 3'(commit && pop_replay);
+      replay_count <= replay_count + 3'(replay_push) - 3'(replay_pop);
       if (replay_taken) begin
         replay_busy <= 1'b1;
+        replay_issued <= replay_first;
       end else if (commit && resolve_op.source == SOURCE_REPLAY
                    && (resolve_op.kind == KIND_LOOKUP || resolve_op.kind == KIND_UPDATE)) begin
         replay_busy <= 1'b0;
       end
       if (tracker_event) begin
-        replay_wake <= 1'b1;
+        replay_changed <= 1'b1;
       end else if (replay_taken) begin
-        replay_wake <= 1'b0;
+        replay_changed <= 1'b0;
+      end
+
+      // A failure is kept only when nothing changed while the operation was in flight,
+      // because the tracker state it resolved against may already be stale. A pop is a
+      // change, so no kept failure has to move down with the slots.
+      if (tracker_event) begin
+        replay_tried <= '0;
+      end else if (replay_fail && !replay_changed) begin
+        replay_tried[replay_issued] <= 1'b1;
       end
     end
   end
 
   always_comb begin
     replay_op = '0;
-    replay_op.valid = replay_count != '0 && !replay_busy && replay_wake;
-    replay_op.kind = replay_item[replay_head].update ? KIND_UPDATE : KIND_LOOKUP;
+    replay_op.valid = (|replay_ready) && !replay_busy;
+    replay_op.kind = replay_pick.update ? KIND_UPDATE : KIND_LOOKUP;
     replay_op.source = SOURCE_REPLAY;
-    replay_op.qpn = replay_item[replay_head].qpn;
-    replay_op.op = replay_item[replay_head].op;
-    replay_op.arg = replay_item[replay_head].arg;
-    replay_op.tag = replay_item[replay_head].tag;
-    replay_op.missed = replay_item[replay_head].missed;
+    replay_op.qpn = replay_pick.qpn;
+    replay_op.op = replay_pick.op;
+    replay_op.arg = replay_pick.arg;
+    replay_op.tag = replay_pick.tag;
+    replay_op.missed = replay_pick.missed;
   end
 
   // SET-ASIDE SNOOPS
