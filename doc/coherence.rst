@@ -145,6 +145,9 @@ model needs them, with the additions marked (new).
   replay queue (R9).
 * The replay queue is kept in acceptance order. A lookup or update replays at
   S2 while an older operation on its QP is in the replay queue or in S1 (new).
+  The queue offers its oldest operation that has not failed since the tracker
+  last changed and has no older operation of its QP queued, so a failed
+  operation keeps its place without holding back other QPs.
 * S0 takes the fill and snoop queue first, then the replay queue, then
   scheduler operations (new).
 * A write (lookup, update, fill or merge) replays at S2 while a write to
@@ -243,7 +246,7 @@ queue depth         4      per channel
 
 It leaves out fills with error status, tag parity errors, flush, reset,
 replay (a stalled operation keeps its place, which delays only later
-operations) and more than one slice. Slices share no line, so one slice is
+operations of its QP) and more than one slice. Slices share no line, so one slice is
 enough.
 
 Pipeline model

@@ -139,9 +139,12 @@ An operation that cannot proceed at S2 (tracker full, all four ways
 pending, waiting list full) leaves the pipeline as a bubble and enters the
 slice's replay queue. The fill it waits for can still pass, because fills
 win S0 ahead of the replay queue. With replay first, two operations waiting
-on one line replay in turn and the fill is never taken. Only the head of the
-queue is retried, one operation at a time, and only once the tracker has
-changed since its last try, so replays take few S0 slots. A miss with a
+on one line replay in turn and the fill is never taken. The queue holds four
+operations in the order they came. One operation replays at a time, the
+oldest that has not failed since the tracker last changed and has no older
+operation of its QP in the queue. An operation that fails again keeps its
+place, so a lookup that waits for ``agt_wb`` holds back only the later
+operations of its own QP, and replays take few S0 slots. A miss with a
 dirty victim takes two tracker entries or none.
 
 The write buffer holds one line for one advancing cycle, so writes to any
