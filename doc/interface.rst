@@ -148,20 +148,38 @@ Port                   Dir    Width  Description
   the host granted them, and the block keeps that order. A fill and a snoop
   accepted in the same cycle are taken as fill first.
 * Writeback data waits in the line buffer, so a low ``agt_wb_ready`` does not
-  stop responses or snoops. The one exception is a snoop to a resident line
-  that finds no free tracker entry and every snoop slot busy (see
-  *Ordering and outcomes*). It waits until a slot's data has left on
-  ``agt_wb``. Until then the fills and snoops of its slice wait behind it,
-  and since the hub holds one fill at a time, the fills of every slice stop
-  once the next fill is for that slice.
-* Lookups of a line whose read own waits for ``agt_wb``, because its dirty
-  evict data or its snoop data is still inside, wait for ``agt_wb`` as well.
-  Once four of them wait in one slice's replay queue, that slice takes no
-  lookup and the lookup port stops for every slice until ``agt_wb`` moves.
-  Lookups of a line with its evict data inside go to the replay queue at
-  once. Those of a line with its snoop data inside first wait behind its
-  miss in the waiting list, which holds ``TRACKER_ENTRIES`` + 4 operations
-  of every line, and go to the replay queue once that list is full.
+  by itself stop responses or snoops. Work that waits for ``agt_wb`` holds
+  places in its slice, though, and once those are taken, other work of the
+  slice waits for ``agt_wb`` as well:
+
+  * Each dirty evict holds a tracker entry until its data has been accepted
+    on ``agt_wb``, and each snoop answered with data holds one until its
+    refetch fill lands, which the host grants only after that data. Once
+    such entries hold every entry that a miss may take (all but the two kept
+    for snoops), every miss of that slice waits for ``agt_wb``.
+  * Lookups of a line whose read own waits for ``agt_wb``, because its dirty
+    evict data or its snoop data is still inside, wait for ``agt_wb`` as
+    well. Those of a line with its evict data inside go to the replay queue
+    at once. Those of a line with its snoop data inside first wait behind its
+    miss in the waiting list, which holds ``TRACKER_ENTRIES`` + 4 operations
+    of every line, and go to the replay queue once that list is full. Every
+    miss needs a place in that list, so while lookups that wait for
+    ``agt_wb`` fill it, no miss of that slice is answered.
+  * The replay queue holds four lookups or updates. Operations behind one
+    that waits replay past it unless they are on its QP. Once four that
+    cannot proceed are queued, the slice takes no lookup or update, and the
+    lookup port stops for every slice once that slice's queue in the hub is
+    full. Four lookups that wait for ``agt_wb`` keep it stopped until
+    ``agt_wb`` moves.
+  * An update of a line whose read own waits for ``agt_wb`` waits for it in
+    the slice, and so does the next update to that slice, which keeps
+    ``sch_upd_ready`` low for every slice (see *Scheduler ports*).
+  * A snoop to a resident line that finds no free tracker entry and every
+    snoop slot busy waits until a slot's data has left on ``agt_wb``. Until
+    then the fills and snoops of its slice wait behind it, and since the hub
+    holds one fill at a time, the fills of every slice stop once the next
+    fill is for that slice (see *Ordering and outcomes*).
+
 * Taking a snoop never waits for a fill. A snoop the slice cannot answer at
   once waits only for ``agt_req``, ``agt_srsp`` or ``agt_wb`` to accept.
   While it waits, later snoops of its slice and the fills behind them wait
@@ -170,9 +188,9 @@ Port                   Dir    Width  Description
   slice takes at most one snoop in two cycles (one in three for slices 6
   and 7). The rate of one snoop per cycle holds for snoops spread over the
   slices.
-* A snoop that finds its line held is limited further, because it holds a
-  tracker entry until its refetch fill lands, or a snoop slot until its data
-  has left on ``agt_wb``. With every agent channel ready and fills returned
+* A snoop that finds its line held is limited further by the tracker entry
+  that it holds (see above), or by its snoop slot, which it holds until its
+  data has left on ``agt_wb``. With every agent channel ready and fills returned
   within 40 cycles, such snoops were taken at about 0.29 per cycle over all
   slices, 0.10 per cycle for one near slice and 0.065 per cycle for one far
   slice (measured in simulation).
