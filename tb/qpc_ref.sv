@@ -156,6 +156,7 @@ package qpc_ref;
     logic [2:0]  op;
     logic [23:0] arg;
     int          expect_status;   // -1 when not checked
+    int          expect_missed;   // bit 0 alone, -1 when not checked
     int          max_latency;     // 0 when not checked
     longint      at;              // not offered before this cycle
   } lookup_req_t;
@@ -226,6 +227,7 @@ package qpc_ref;
   int     worst_hit_latency = 0;
   int     best_hit_latency = 1_000_000;
   int     hit_responses = 0;
+  int     hit_error_responses = 0;  // error answers to lookups counted as hits
   int     responses = 0;
   line_t  last_response[int];
   longint answered_at[int];       // cycle of the last response on each QP
@@ -246,6 +248,7 @@ package qpc_ref;
     logic [7:0]  tag;
     longint      accepted;
     int          expect_status;
+    int          expect_missed;
     int          max_latency;
   } lookup_t;
 
@@ -563,6 +566,7 @@ package qpc_ref;
     lkp.tag = tag;
     lkp.accepted = cycle;
     lkp.expect_status = req.expect_status;
+    lkp.expect_missed = req.expect_missed;
     lkp.max_latency = req.max_latency;
     ctx.inflight.push_back(lkp);
     lookup_count[slice_of(req.qpn)]++;
@@ -667,6 +671,11 @@ package qpc_ref;
       hit_count[slice]++;
     if (lkp.expect_status >= 0 && status != lkp.expect_status[1:0])
       fail($sformatf("QP %06h tag %02h: status %0d, expected %0d", ctx.qpn, tag, status, lkp.expect_status));
+    if (lkp.expect_missed >= 0 && status[0] != lkp.expect_missed[0])
+      fail($sformatf("QP %06h tag %02h: status %0d, but the lookup %0s at its first tag compare. Bit 0 must show whether the lookup missed there, where it counts as a hit or a miss once (Interface of the QP context cache, Scheduler ports and CSR port)",
+                     ctx.qpn, tag, status, lkp.expect_missed ? "missed" : "hit"));
+    if (status[1] && !(lkp.expect_missed >= 0 ? lkp.expect_missed[0] : status[0]))
+      hit_error_responses++;
     if (lkp.max_latency > 0 && latency > lkp.max_latency)
       fail($sformatf("QP %06h tag %02h: response after %0d cycles, limit %0d", ctx.qpn, tag, latency, lkp.max_latency));
     if (status[0] && !ctx.parity_loss)
@@ -1020,12 +1029,13 @@ package qpc_ref;
 
   // STIMULUS
   function automatic void lookup(int qpn, logic [2:0] op = OP_READ, logic [23:0] arg = '0, int expect_status = -1,
-                                 longint at = 0, int max_latency = 0);
+                                 longint at = 0, int max_latency = 0, int expect_missed = -1);
     lookup_req_t req;
     req.qpn = qpn;
     req.op = op;
     req.arg = arg;
     req.expect_status = expect_status;
+    req.expect_missed = expect_missed;
     req.max_latency = max_latency;
     req.at = at;
     lookup_queue.push_back(req);
