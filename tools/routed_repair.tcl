@@ -1,21 +1,25 @@
 # ROUTED REPAIR
 # The place-and-route tool's own repair on extracted wires: each round changes
 # cells, routes the touched nets again and extracts anew, and a round that
-# leaves timing worse is taken back. Setup stays as routed (its margin lies far
-# below any slack), so that the earlier stages' setup figures stay comparable
-# with sign-off. Slew and capacitance are repaired first, with the delay cells
-# still barred: run 118 freed them before this repair, which then took 1,443
-# of them as slew buffers, two of them on the worst setup path. Hold is
-# repaired second, with the delay cells freed. The router's time limit holds
-# for both calls together. In between, the far pair's crossing lines get
-# repeaters on both sides of the stretch without rows, so that hold is
-# repaired on their final wires.
+# leaves timing worse is taken back. Slew and capacitance are repaired first,
+# with the delay cells still barred: run 118 freed them before this repair,
+# which then took 1,443 of them as slew buffers, two of them on the worst
+# setup path. The far pair's crossing lines then get repeaters on both sides
+# of the stretch without rows. Setup is repaired next, still without the delay
+# cells, and last hold, with them freed and setup left as it stands. The
+# router's time limit holds for all calls together.
 set eco_began [clock seconds]
 set eco_route_args [list -droute_time_limit $design(route_time_limit) -output_drc $reports/5_4_eco.drc]
 set eco_extract_args [list -ext_model_file $kit(rcx_rules)]
 repair_routed_timing -setup_margin -1000 -skip_hold -began $eco_began \
     -extract_args $eco_extract_args -route_args $eco_route_args
 source [file join [file dirname $flow_common] qpc_cache crossing_repeaters.tcl]
+
+# Setup on the final wires. A late net that goes round is shortened and the
+# clock of a late register moved where that closes a narrow miss.
+repair_routed_timing -setup_margin 0 -skip_hold -skip_design -all_gains -began $eco_began \
+    -extract_args $eco_extract_args -route_args $eco_route_args
+
 free_hold_cells
 repair_routed_timing -setup_margin -1000 -skip_design -began $eco_began \
     -hold_margin $design(eco_hold_margin) \

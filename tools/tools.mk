@@ -21,6 +21,9 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 # The repair on extracted wires after routing uses the tool's own command,
 # which the flow's ECO stage sources from here.
 ROUTED_REPAIR := $(abspath $(TOOLS_DIR)/routed_repair.tcl)
+# Length bounds on the top's scheduler outputs, set by the tool's own command
+# in every stage that routes.
+CROSSING_ROUTES := $(abspath $(TOOLS_DIR)/crossing_routes.tcl)
 
 # SIMULATION
 SIM := poppy
