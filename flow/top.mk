@@ -24,7 +24,7 @@ TOP_SLICE_FILES = $(TOP_SLICE_VIEWS)/qpc_slice.lef $(foreach corner,SS TT FF,$(T
 
 TOP_PNR_ENV = KIT_TCL=$(abspath $(KIT_TCL)) CELLS_DIR=$(TOP_FLOW_DIR)/cells DESIGN_CONFIG=$(TOP_CONFIG) \
 	RESULTS=$(TOP_PNR) REPORTS=$(TOP_PNR)/reports NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
-	SLICE_GDS=$(TOP_SLICE_GDS)
+	SLICE_GDS=$(TOP_SLICE_GDS) NET_ROUTING=$(CROSSING_ROUTES)
 
 define top_views_present
 	@for file in $(TOP_SLICE_FILES); do \
@@ -94,7 +94,7 @@ $(TOP_PNR)/4_cts.odb: $(TOP_PNR)/4_cts.sha
 
 # GLOBAL ROUTE AFTER THE TREE
 $(TOP_PNR)/5_1_groute.sha: $(TOP_PNR)/4_cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(addprefix $(TOP_FLOW_DIR)/common/,groute.tcl clock_report.tcl) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(addprefix $(TOP_FLOW_DIR)/common/,groute.tcl clock_report.tcl) $(CROSSING_ROUTES) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
 
 $(TOP_PNR)/5_1_groute.odb: $(TOP_PNR)/5_1_groute.sha
 	$(call run_logged,$(TOP_LOGS)/5_1_groute.log,$(TOP_PNR_ENV) $(PNR_RUN) $(TOP_FLOW_DIR)/common/groute.tcl)
@@ -103,7 +103,7 @@ $(TOP_PNR)/5_1_groute.odb: $(TOP_PNR)/5_1_groute.sha
 
 # DETAILED ROUTE
 $(TOP_PNR)/5_2_route.sha: $(TOP_PNR)/5_1_groute.odb FORCE
-	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/common/route.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/common/route.tcl $(CROSSING_ROUTES) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
 
 $(TOP_PNR)/5_2_route.odb: private override THREADS = $(ROUTE_THREADS)
 $(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/5_2_route.sha
@@ -113,7 +113,7 @@ $(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/5_2_route.sha
 # REPAIR ROUND
 # The nets that the router left in violation lose their wires and are routed again.
 $(TOP_PNR)/5_3_route_repair.sha: $(TOP_PNR)/5_2_route.odb FORCE
-	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(addprefix $(TOP_FLOW_DIR)/common/,route_repair.tcl nets_near.py) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(addprefix $(TOP_FLOW_DIR)/common/,route_repair.tcl nets_near.py) $(CROSSING_ROUTES) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
 
 $(TOP_PNR)/5_3_route_repair.odb: private override THREADS = $(ROUTE_THREADS)
 $(TOP_PNR)/5_3_route_repair.odb: $(TOP_PNR)/5_3_route_repair.sha
@@ -124,7 +124,7 @@ $(TOP_PNR)/5_3_route_repair.odb: $(TOP_PNR)/5_3_route_repair.sha
 # ROUTED REPAIR
 # Hold, slew and setup mended on extracted wires, with the touched nets routed again.
 $(TOP_PNR)/5_4_eco.sha: $(TOP_PNR)/5_3_route_repair.odb FORCE
-	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/common/eco.tcl $(TOP_FLOW_DIR)/qpc_cache/crossing_repeaters.tcl $(ROUTED_REPAIR) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
+	$(call stamp,$@,$< $(TOP_SLICE_FILES) $(TOP_FLOW_DIR)/common/eco.tcl $(TOP_FLOW_DIR)/qpc_cache/crossing_repeaters.tcl $(ROUTED_REPAIR) $(CROSSING_ROUTES) $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_CELL_LISTS) $(KIT_TCL))
 
 $(TOP_PNR)/5_4_eco.odb: private override THREADS = $(ROUTE_THREADS)
 $(TOP_PNR)/5_4_eco.odb: $(TOP_PNR)/5_4_eco.sha

@@ -13,6 +13,7 @@ foreach corner $design(corners) {
     read_spef -corner $corner $results/$design(eco_from).spef
 }
 constrain 1
+net_routing
 set report $reports/5_4_eco.drc
 file delete -force $report
 

@@ -3,6 +3,7 @@ source $flow_common/reports.tcl
 source $flow_common/clock_report.tcl
 read_stage 4_cts
 constrain 1
+net_routing
 free_hold_cells
 
 # GLOBAL ROUTE

@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source $flow_common/reports.tcl
 read_stage 5_1_groute
 constrain 1
+net_routing
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/5_2_route.drc -droute_time_limit $design(route_time_limit) -verbose 1

@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source $flow_common/reports.tcl
 read_stage 5_2_route
 constrain 1
+net_routing
 
 # NETS IN VIOLATION
 # Every signal net that the router's last report names loses its wires and

@@ -86,6 +86,12 @@ proc constrain {{clock_tree 0}} {
     unset_dont_use [cell_patterns $::env(CELLS_DIR)/clock.txt]
 }
 
+# Routing bounds on single nets, which a level may name as a hook of the
+# place-and-route tool. Stages that route call it after the constraints.
+proc net_routing {} {
+    if {[info exists ::env(NET_ROUTING)]} { uplevel #0 [list source $::env(NET_ROUTING)] }
+}
+
 # Extraction with the kit's rules. The timer takes the result from the
 # SPEF, read once for each corner.
 proc extract_to {spef} {

@@ -137,9 +137,14 @@ source [file dirname [info script]]/spread_buffers.tcl
 detailed_placement
 
 # SETUP REPAIR
+# The padded buffers move away from the wires they were sized for, so setup is
+# repaired once more after they are spread (run 126 left placement at -330.5 ps).
 estimate_parasitics -placement
 repair_timing -setup
 source [file dirname [info script]]/spread_buffers.tcl
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -44,6 +44,7 @@ set design(crossing_rows) 24              ;# rows that the scheduler's output bu
 set design(crowd_bin) 6.0               ;# um, square in which repair buffers are counted
 set design(crowd_limit) 150             ;# repair buffers in one bin above which each is padded
 set design(crowd_padding) 2             ;# sites on either side of a padded buffer
+set design(crossing_slack_length) 5.0   ;# um over the straight pin-to-buffer length of an output
 
 # GLOBAL ROUTE
 # The top's last overflow, a few edges at the scheduler pins and at the band's cut, is
@@ -69,7 +70,9 @@ set design(sram_clock_pin) clk          ;# the slices' clock pin, reported with 
 # ROUTING AND FILL
 set design(route_time_limit) 2400       ;# s, after which the repair round takes over
 set design(eco_from) 5_3_route_repair
-set design(eco_hold_margin) 5            ;# ps, on extracted wires
+# Sign-off picks the register that port delays count from in each corner's run alone,
+# and read the scheduler inputs' hold 5.8 ps tighter than this stage did (run 126).
+set design(eco_hold_margin) 12           ;# ps, on extracted wires
 set design(routed_stage) 5_4_eco
 set design(route_repair_rounds) 3
 set design(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
