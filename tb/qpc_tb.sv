@@ -3465,6 +3465,7 @@ module qpc_tb;
   // granted, every lookup but those of the evicted line must be taken and answered
   // with agt_wb still stalled. The last miss and the evicted line are looked up twice,
   // so that two lookups of one QP sit in the replay queue and must keep their order.
+  // A round runs in slice 0 as well, the slice that the mutation run changes.
   function automatic int busy_tags(int qpn, bit matching);
     int count;
     count = 0;
@@ -3572,6 +3573,7 @@ module qpc_tb;
 
     replay_wb_round(5, 5, 24, 60, held);
     replay_wb_round(2, 9, 14, 40, held);
+    replay_wb_round(0, 5, 24, 60, held);
 
     check_counters("replay_wb");
   endtask
