@@ -73,6 +73,11 @@ set design(eco_from) 5_3_route_repair
 # Sign-off picks the register that port delays count from in each corner's run alone,
 # and read the scheduler inputs' hold 5.8 ps tighter than this stage did (run 126).
 set design(eco_hold_margin) 12           ;# ps, on extracted wires
+# Sign-off's timing read up to 64 ps more setup delay and 0.23 ns more slew than the
+# routed repair's on long wires of the far pair (run 127).
+set design(eco_setup_margin) 30          ;# ps, setup slack that the routed repair aims for
+set design(eco_hold_setup_margin) 10     ;# ps, setup slack that hold buffers must leave
+set design(eco_slew_margin) 20           ;# percent of each slew and load limit kept in hand
 set design(routed_stage) 5_4_eco
 set design(route_repair_rounds) 3
 set design(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
