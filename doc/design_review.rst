@@ -673,6 +673,37 @@ draw (run 026) leaves the three read above and one gap in the bench:
   slice's bench, mutation and coverage checks with it catch 29 of 30 and
   18 of 20 (run 026).
 
+The replay queue's oldest-ready pick moves the draw again. The slice's
+draw (run 027) leaves the three read above (bit 22 of the tag word,
+``way_valid`` of way 1 in ``way_allowed`` and the ``installed && waiters ==
+0`` term), two that change no output and one gap in the bench:
+
+* ``c2.valid`` held at 1 in the S2 register. An idle S2 holds an all-zero
+  operation of kind 0, on which no stage acts. Held valid, it only starts
+  an array read of set 0 in cycles without an array write, and nothing
+  takes that read.
+* Bit 0 of the constant in ``replay_count > 3'(slot + 1)`` inverted in the
+  shift of slot 0. Slot 0 then also shifts when the last operation
+  leaves, so it loads the stale slot 1 while the count marks it empty, and
+  the next operation to enter writes it again.
+* ``replay_changed`` inverted where a failed replay keeps its failed flag.
+  ``replay_wb`` ran in slices 5 and 2 only, and the mutation run changes
+  slice 0. It now runs a round in slice 0 too, and fails on the mutant
+  with a lookup unanswered after 4,000 cycles.
+
+The case ``hit_error_status`` no longer reaches its scenario. It held a
+lookup that had counted as a hit in the replay queue behind another QP's
+miss until its line was given up and refetched with error status. With
+the oldest-ready pick that lookup replays at once, and no lasting hold
+keeps a counted hit in the queue until its line is given up: its line
+keeps a tracker entry while it waits, which a snoop turns into a refetch
+rather than giving the line up. The case now checks bit 0 of each
+response against the lookup's first tag compare, passes, and prints that
+no counted hit was answered with error status. On the RTL before the
+error answers' miss bit was mended it still fails. A counted hit answered
+from an error fill is reached only by races of a cycle or two, and no
+directed case covers it.
+
 Line budget and scheduler crossings
 -----------------------------------
 

@@ -18,15 +18,15 @@ qpc_cache,wire_length_um,2.98499e+06
 qpc_slice,bench_hit_latency_cycles,11
 qpc_slice,bench_lookup_rate_pct,100
 qpc_slice,bench_snoop_rate_pct,100
-qpc_slice,cell_area_um2,4613.3
+qpc_slice,cell_area_um2,4615.91
 qpc_slice,core_area_um2,24525
 qpc_slice,die_area_um2,25214
 qpc_slice,excepted_endpoints,0
 qpc_slice,exceptions,2
-qpc_slice,hold_slack_ns,0.008557
+qpc_slice,hold_slack_ns,0.007314
 qpc_slice,period_ns,1
-qpc_slice,power_mw,45.4675
-qpc_slice,setup_slack_ns,0.067625
-qpc_slice,synth_cells,24348
-qpc_slice,timed_endpoints,32765
-qpc_slice,wire_length_um,386988
+qpc_slice,power_mw,45.4856
+qpc_slice,setup_slack_ns,0.069304
+qpc_slice,synth_cells,24765
+qpc_slice,timed_endpoints,32775
+qpc_slice,wire_length_um,391335
