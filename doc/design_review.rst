@@ -704,6 +704,21 @@ error answers' miss bit was mended it still fails. A counted hit answered
 from an error fill is reached only by races of a cycle or two, and no
 directed case covers it.
 
+The top's draw on the same RTL (run 127) leaves the S2 term of
+``port_ops_in_flight``, ``staged != 2'd0`` in ``update_behind``, the
+inverted kind bit of ``array_read``, the ``error_valid`` guard of the S2
+parity flag and the lost reset of ``snoop_skid``, all read above, and one
+new survivor:
+
+* ``replay_fail && !replay_changed`` held at 1 (slice 6) keeps a failed
+  replay's flag even when the tracker changed while the operation was in
+  flight. The guard covers the cycles between the S2 match and the
+  resolve, in which a change could leave the failure stale, and the
+  operation would then wait for the next change. With the change in all
+  eight slices in a copy of the RTL, the twelve runs of the four-state
+  bench pass. Whether that window can hold a stale failure was not proven,
+  and no case reaches it, so this survivor stays a listed weakness.
+
 Line budget and scheduler crossings
 -----------------------------------
 

@@ -2,19 +2,19 @@ name,figure,value
 qpc_cache,bench_hit_latency_cycles,11
 qpc_cache,bench_lookup_rate_pct,100
 qpc_cache,bench_snoop_rate_pct,100
-qpc_cache,cell_area_um2,11016.9
+qpc_cache,cell_area_um2,10714.4
 qpc_cache,core_area_um2,174970
 qpc_cache,die_area_um2,393683
 qpc_cache,excepted_endpoints,12942
 qpc_cache,exceptions,9
-qpc_cache,hold_slack_ns,-0.000621
+qpc_cache,hold_slack_ns,0.010256
 qpc_cache,max_delays_ns,2
 qpc_cache,period_ns,1
-qpc_cache,power_mw,390.515
-qpc_cache,setup_slack_ns,-0.278744
+qpc_cache,power_mw,390.473
+qpc_cache,setup_slack_ns,-0.034578
 qpc_cache,synth_cells,37318
 qpc_cache,timed_endpoints,76602
-qpc_cache,wire_length_um,2.98499e+06
+qpc_cache,wire_length_um,2.87618e+06
 qpc_slice,bench_hit_latency_cycles,11
 qpc_slice,bench_lookup_rate_pct,100
 qpc_slice,bench_snoop_rate_pct,100

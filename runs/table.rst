@@ -37,6 +37,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 024  slice-release-3           sign-off       +78.7       0         +8.2        0             0      30,249  4,394 (55.31%)
 025  slice-port-faults         sign-off       +59.5       0         +8.4        0             0      29,871  4,368 (55.20%)
 026  slice-flush-drain         sign-off       +67.6       0         +8.6        0             0      31,883  4,613 (56.20%)
+027  slice-replay-pick         sign-off       +69.3       0         +7.3        0             0      32,528  4,616 (56.21%)
 ===  ========================  =============  ==========  ========  ==========  ============  =====  ======  =============
 
 Overflow is the router's final figure, with that of its first routes in
@@ -91,6 +92,7 @@ Run  Name                      Stage reached  WNS (ps)    TNS (ps)  Hold (ps)   
 124  top-crossings             sign-off       -151.7      -708      +5.9        34 edges            0      74,003  10,726
 125  top-port-faults           sign-off       -96.4       -1,538    +9.0        48 edges            0      77,743  11,104
 126  top-flush-drain           sign-off       -113.0      -2,457    -0.6        46 edges            0      77,505  11,017
+127  top-replay-pick           sign-off       -34.6       -298      +10.3       4 edges             0      75,462  10,714
 ===  ========================  =============  ==========  ========  ==========  ==================  =====  ======  ==========
 
 Runs 102 to 104 used the hub as it stood before commit e6d5b8a, and run
@@ -161,4 +163,8 @@ Run 026 is the slice with the flush drain, the waiting list's
 oldest-ready replay and the error answers' miss bit. Run 126 is the top on
 run 026's slice with the hub's half of the flush mend, laid out again from
 placement after the first build's route repair failed at the hub's corner
-(its record gives both builds).
+(its record gives both builds). Run 027 is the slice with the replay queue's
+oldest-ready pick. Run 127 is the top on run 027's slice, with the
+scheduler outputs bounded to their straight routes, setup repaired again
+after the spread at placement, and the routed repair's setup pass and
+margins (its record gives both builds).
